@@ -1,0 +1,480 @@
+BALASORE-BDET specification
+===========================
+
+BALASORE-BDET finds MF-TDMA bursts for one carrier group of the LEO gateway
+demodulator. Each 128-sample hop from the channelizer is joined to the previous
+hop of its carrier into a 256-sample overlap-save window. The window is
+transformed forward once, multiplied by the conjugate preamble spectrum at 15
+Doppler hypotheses, and transformed back once per hypothesis. The 15 x 128
+magnitude map is searched for its strongest cell, which is reported when it
+clears a threshold over the carrier's running noise floor and over the map's own
+mean. A detection leaves the block as one 64-bit descriptor.
+
+The block is the flat level ``bdet`` in sky130 (sky130_fd_sc_hd and the kit's
+OpenRAM macros). It runs at 80 MHz on ``clk`` with a register ring on its own
+25 MHz ``ring_clk``, and it is signed off at the long-life grade. The ports,
+registers, ring protocol and descriptor are specified in the interface
+specification (doc/interface.rst). This document gives the data path, the
+arithmetic that the reference model and the RTL share bit for bit, the schedule,
+the memories, clocking, resets, test and the floorplan.
+
+Data path
+---------
+
+.. code-block:: text
+
+   hop_* --> hop input --> hop buffer --> window feeder --> transform engine --+--> spectrum store
+                              history <--/   ^                                 |
+                                             |         spectral multiply <-----+  (forward frames)
+                                             +-------- (spectrum x preamble)
+                                                                               +--> magnitude and map
+                                                                                     (inverse frames)
+                                             peak refine <-- map, running peak, noise sum
+                                                  |
+                                             descriptor FIFO --> desc_*
+
+   ring_* <--> ring node --> Gray FIFO --> core registers, preamble memory
+
+The sequencer starts each hop, feeds the engine its frames and keeps the state
+of every carrier. Every frame carries a tag down the engine (valid, forward or
+inverse, hypothesis, hop context and sample index), one register per stage
+beside the data, so a frame can start on any cycle and a forward frame can
+follow an inverse frame with no gap.
+
+Sizing
+~~~~~~
+
+``CARRIERS`` is a parameter of ``bdet``. The nine-macro build takes 6 to 8
+carriers, because each 512 x 32 history macro holds four carriers of 128 words.
+The value in the RTL is the one chosen at the first synthesis (see the run
+table in runs/).
+
+Arithmetic
+----------
+
+All samples are complex with 16-bit two's-complement real (I) and imaginary (Q)
+parts. A 32-bit memory word or bus holds I in bits [15:0] and Q in bits [31:16].
+``sat16(v)`` limits v to -32768..32767. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. ``bitrev8(p)`` reverses the eight bits of p.
+
+Window
+~~~~~~
+
+A hop sample is taken from ``hop_tdata`` as I = sign extension of bits [11:0]
+and Q = sign extension of bits [27:16]. Bits [15:12] and [31:28] are ignored.
+The window of a hop is w[0..127] = the carrier's previous hop and w[128..255] =
+the new hop. When the carrier has no valid history, w[0..127] is zero.
+
+Transform
+~~~~~~~~~
+
+The engine computes a 256-point radix-2\ :sup:`2` decimation-in-frequency
+transform. Its input is in natural order, and output position p holds bin (or,
+for an inverse frame, time index) ``bitrev8(p)``. The arithmetic is defined on
+an array x[0..255] by four stage pairs j = 1..4. Pair j works on blocks of
+B = 256 / 4^(j-1) elements (256, 64, 16, 4), with Q = B/4. Indices below count
+from the start of each block.
+
+Stage 2j-1 (first butterfly), for i = 0..2Q-1::
+
+   a = x[i];  c = x[i + 2Q]
+   x[i]      = bf(a + c)
+   x[i + 2Q] = bf(a - c)
+
+Stage 2j (second butterfly), for each half H = 0, 1 and i = 0..Q-1::
+
+   a = x[2QH + i];  c = x[2QH + Q + i]
+   if H == 1: c = rot(c)
+   x[2QH + i]     = bf(a + c)
+   x[2QH + Q + i] = bf(a - c)
+
+After stage 2j, for j = 1..3, each element at block index r = 2QH + QK + i
+(H, K in 0..1, i in 0..Q-1) is multiplied by the twiddle of exponent
+e = i (H + 2K) (256 / B). Pair 4 has no twiddle.
+
+The operations are:
+
+==============  ===========================================================================
+``bf(s)``       s is the exact sum or difference (17 bits). At a scaled stage
+                bf(s) = (s + 1) >>> 1. At an unscaled stage bf(s) = sat16(s).
+scaled stages   forward frames: stages 4 to 8; inverse frames: stages 5 to 8
+``rot(c)``      forward: (I, Q) -> (Q, sat16(-I)), which is c times -j;
+                inverse: (I, Q) -> (sat16(-Q), I), which is c times +j
+twiddle         W(e) = (C(e), -S(e)) forward and (C(e), S(e)) inverse, where
+                C(e) = round(16384 cos(2 pi e / 256)) and S(e) = round(16384 sin(2 pi e / 256)),
+                rounded half away from zero
+complex product for z = a W: re = a.I W.I - a.Q W.Q, im = a.I W.Q + a.Q W.I (exact),
+                then z = sat16((re + 8192) >>> 14), sat16((im + 8192) >>> 14)
+==============  ===========================================================================
+
+The twiddle for e = 0 is exactly one, so the engine multiplies every sample,
+including those with e = 0, and the result equals the input. The forward
+transform of a full-scale 12-bit window cannot saturate (its output is the DFT
+divided by 32). The inverse frames can saturate on strong correlations, which
+the model reproduces.
+
+Spectral multiply
+~~~~~~~~~~~~~~~~~
+
+The spectrum store holds the forward output X in natural bin order. The
+preamble memory holds the conjugate preamble spectrum C[k], as software loads
+it over the ring. For hypothesis h = -7..+7 the input to inverse frame h is,
+for k = 0..255::
+
+   s = (k + h * SPAN) mod 256
+   re = X[s].I C[k].I - X[s].Q C[k].Q
+   im = X[s].I C[k].Q + X[s].Q C[k].I
+   Y[k] = sat16((re + 16384) >>> 15), sat16((im + 16384) >>> 15)
+
+SPAN is the hypothesis spacing in bins from the register of that name, latched
+for the hop. The inverse frames run in the order h = -7, -6, ..., +7.
+
+Magnitude and map
+~~~~~~~~~~~~~~~~~
+
+For inverse-frame output z at position p, the delay is t = bitrev8(p) and the
+magnitude is::
+
+   a = |z.I|,  b = |z.Q|            (17-bit, |-32768| = 32768)
+   m(h, t) = max(a, b) + ((3 min(a, b)) >> 3)
+
+m never exceeds 45,056 and is held as an unsigned 16-bit value. Delays 0 to 127
+are valid and are searched. Lag 128 is kept for refinement only. Delays above
+128 wrap around the window and are discarded.
+
+The map holds m(h, t) for h = -7..+7 and t = 0..128, at the linear index
+``i = (h + 7) * 129 + t``. Two magnitudes share a 32-bit word: word ``i >> 1``,
+bits [15:0] when i is even and bits [31:16] when it is odd. Words 0 to 511 are in
+map macro 0 and words 512 to 967 in map macro 1.
+
+Running peak and noise sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the 15 inverse frames leave the engine, every valid cell (t <= 127) is
+compared with the running peak in arrival order: hypothesis -7 first, and
+within a frame by output position p, so delays come in bit-reversed order. A
+cell replaces the peak only when its magnitude is strictly greater, so the
+first of equal cells is kept. The peak records m0, h*, t* and the complex value
+z at that cell. The noise sum S adds m over the same 1,920 cells, and the hop's
+mean level is ``M = S >> 11`` (S / 2048, which is 0.9375 times the mean).
+
+Noise floor and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier has a floor F with 4 fraction bits (20 bits unsigned) and a bit
+that says the floor is valid. For a hop that is eligible (defined under
+Sequencer), the decision uses the floor as it was before the hop::
+
+   floor     = max(F >> 4, MIN_FLOOR)
+   level     = (floor * THRESHOLD) >> 3
+   map_level = (M * PEAK_MEAN) >> 3
+   detected  = floor valid and m0 > level and m0 > map_level
+
+THRESHOLD and PEAK_MEAN are multiples in eighths (64 is 8.0). PEAK_MEAN = 0
+switches the map-mean test off. Both compares are strict. After the decision
+the floor is updated::
+
+   if floor valid:  F = F + (((M << 4) - F) >>> 3)
+   else:            F = M << 4, and the floor becomes valid
+
+A hop whose carrier had no valid floor therefore seeds the floor and sends no
+descriptor. The map-mean test rejects hops whose map is raised as a whole, as
+by the payload of a strong burst, which raises the mean together with the peak.
+A full 128-sample preamble in noise gives a peak of about 12 times the mean,
+and payload about 3.
+
+Refinement
+~~~~~~~~~~
+
+For a detection at (h*, t*) with magnitude m0, the neighbours are read from
+the map. The fraction of a neighbour pair (m-, m+) is::
+
+   N = m+ - m-
+   D = 2 m0 - m- - m+
+   if D <= 0:  frac = 0
+   else:       q = floor((64 |N| + D) / (2 D))
+               frac = min(q, 31) when N >= 0, and -min(q, 32) when N < 0
+
+frac is a signed 6-bit value in 1/64 of a step, so the reported position is the
+integer plus frac / 64.
+
+* Delay: m- = m(h*, t* - 1) and m+ = m(h*, t* + 1). Lag 128 serves as m+ for
+  t* = 127. For t* = 0, m- comes from the seam state below when it holds one,
+  and otherwise the delay fraction is 0 and the delay-edge flag is set.
+* Doppler: m- = m(h* - 1, t*) and m+ = m(h* + 1, t*). At h* = -7 or +7 the
+  Doppler fraction is 0 and the Doppler-edge flag is set.
+
+Seam rule
+~~~~~~~~~
+
+Lag 128 of one window is lag 0 of the carrier's next window, because both
+correlate the same hop. A burst near that seam would clear the threshold in
+both windows, so each carrier keeps a seam state (NONE, REPORTED or DEFERRED),
+a hypothesis and one magnitude (21 bits in all). For a detection:
+
+1. When t* = 127 and m(h*, 128) > m0, the peak lies beyond the window. No
+   descriptor is sent, the state becomes DEFERRED, and the carrier keeps h* and
+   m0, which is lag -1 of the next window.
+2. Otherwise, when t* = 0 and the state is REPORTED, the detection repeats the
+   previous window's descriptor. No descriptor is sent and the state becomes
+   NONE.
+3. Otherwise a descriptor is sent. When t* = 0, the state is DEFERRED and the
+   kept hypothesis equals h*, the kept magnitude is m- for the delay fraction.
+   The state becomes REPORTED when t* = 127 and NONE otherwise.
+
+Every other processed hop of the carrier sets the state to NONE. So do a core
+reset and clearing the carrier's enable. The state is also NONE while the
+carrier has no valid history.
+
+Descriptor
+~~~~~~~~~~
+
+The 64-bit layout is in the interface specification. The peak I and Q fields
+are z.I >>> 3 and z.Q >>> 3 (13 bits each). The hop number is the carrier's
+count of processed hops, modulo 512, of the newer hop of the window. The first
+processed hop of a carrier after reset is number 0. The delay counts from the
+first sample of the older hop of the window.
+
+Sequencer
+---------
+
+Carrier state
+~~~~~~~~~~~~~
+
+For each carrier the core keeps: history valid (1 bit), hop number (9 bits),
+floor (20 bits) and floor valid, and the seam state. History valid is cleared
+by a core reset, while the carrier is disabled, and when a hop of the carrier
+is dropped as malformed. It is set when a hop of the carrier is processed. Floor
+valid is cleared by a core reset, while the carrier is disabled, and for every
+carrier whenever a preamble write is applied or PRE_UPDATE is set.
+
+Processed, eligible and tainted hops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hop is processed when the sequencer starts its forward frame. It is eligible
+for a decision when its carrier had valid history at that moment and the hop is
+not tainted. A hop is tainted when PRE_UPDATE is set at its forward-frame start,
+or when a preamble write is applied or PRE_UPDATE is set at any cycle from its
+forward-frame start to its last preamble read. A processed hop that is not
+eligible sends no descriptor and leaves the floor unchanged. Its new samples are
+still written to history.
+
+Start of a hop
+~~~~~~~~~~~~~~
+
+The sequencer starts the oldest complete hop in the hop buffer when the engine
+input is free and a descriptor FIFO entry is free for it, that is when the
+number of queued descriptors plus the hops in flight (started and not yet
+decided) is below the FIFO depth of 4. At the start it checks the carrier's
+enable again, and a hop whose carrier has been disabled meanwhile is discarded.
+It latches SPAN, THRESHOLD, PEAK_MEAN and MIN_FLOOR for the hop, with the
+carrier, its hop number and its history-valid bit, in one of two hop contexts.
+So back-pressure on ``desc_tready`` stops the engine between hops, fills the hop
+buffer and then lowers ``hop_tready``. No descriptor is dropped.
+
+Schedule
+~~~~~~~~
+
+The engine takes one sample a cycle. Frames enter as 256 samples on consecutive
+cycles, and any number of idle cycles (0 included) may pass between frames. The
+delay lines advance on every cycle, so the second half of a frame leaves the
+engine whatever follows it.
+
+With the forward frame of a hop entering at cycle 0, L = 255 + P the engine
+latency from input sample 0 to output position 0, and M the latency of the
+spectrum and preamble read path and the multiply:
+
+=========================  =======================================  ==================
+event                      cycle                                    note
+=========================  =======================================  ==================
+forward frame in           0 to 255                                 history read in 0 to 127, history written in 128 to 255
+forward spectrum written   L to L + 255                             spectrum store, port 0
+first spectrum read        L + 256 + T                              T turnaround after the last write
+inverse frame h in         L + 256 + T + M + 256 (h + 7), 256 each  back to back
+next forward frame in      L + 256 + T + M + 3,840                  follows directly
+last map write             L + 256 + T + M + 3,839 + L
+decision and descriptor    last map write + R                       R refinement cycles
+=========================  =======================================  ==================
+
+A hop therefore takes 4,351 + P + T + M cycles of the engine, against the
+requirement of one hop every 4,400 cycles. The RTL must keep P + T + M at 40 or
+below, which gives 4,391 cycles. The latency from the hop's last sample to its
+descriptor, when the engine is idle on arrival and ``desc_tready`` is high, is
+about S0 + 256 + 2L + T + M + 3,840 + R + 2, where S0 (under 10) is the start
+delay. With P + T + M = 40 and R = 30 that is about 4,700 cycles, within the
+requirement of 5,000. The bench measures both figures on the RTL.
+
+A schedule built on a free-running 256-cycle frame counter cannot meet the hop
+period, because it takes 18 x 256 = 4,608 cycles a hop.
+
+The preamble and the spectrum are read for a hop from the first spectrum read
+to the last input of inverse frame +7, which is the hop's last preamble read.
+
+Memories
+--------
+
+All nine macros are clocked by ``clk``. Each macro sits behind a wrapper that
+launches every input from a flip-flop beside its pins and captures the read data
+in a flip-flop at the next rising edge, because ``dout`` leaves the macro after
+the falling edge and allows only 28 fF. A request presented to a wrapper in
+cycle c therefore returns its read data in cycle c + 3. An unused port has
+``csb1`` tied high and its other inputs tied low. A port-0 write and a port-1
+read of one address in the same cycle give undefined read data, so the wrappers
+assert against it and the control avoids it.
+
+==============  ====================================  =====  ======================================================
+memory          macro                                 count  use
+==============  ====================================  =====  ======================================================
+hop buffer      sky130_sram_1kbyte_1rw1r_32x256_8     1      two slots of 128 words; port 0 written by the hop input, port 1 read by the feeder
+delay lines     sky130_sram_1kbyte_1rw1r_32x256_8     2      delays of 128 and 64 words; port 0 writes and port 1 reads every cycle, the read address 3 ahead of the write address
+spectrum        sky130_sram_1kbyte_1rw1r_32x256_8     1      port 0 only, written by forward frames, read by the multiply
+preamble        sky130_sram_1kbyte_1rw1r_32x256_8     1      port 0 written from the ring, port 1 read by the multiply
+history         sky130_sram_2kbyte_1rw1r_32x512_8     2      port 0 only; carrier c in macro c / 4, words 128 (c mod 4) to 128 (c mod 4) + 127
+map             sky130_sram_2kbyte_1rw1r_32x512_8     2      port 0 only, half-word writes by byte mask, read for refinement
+==============  ====================================  =====  ======================================================
+
+A preamble write that meets a multiply read of the same address in the same
+cycle is held for one cycle. The shorter delay lines (32, 16, 8, 4, 2 and 1
+words) are flip-flops.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read data path is half a cycle: from the falling edge of ``clk`` to the
+capture flip-flop at the next rising edge. At 80 MHz with the duty cycle at its
+worst permitted value of 55% high, the falling edge comes at 6.875 ns, so the
+path has 5.625 ns, less 0.375 ns of setup uncertainty, the capture flip-flop's
+setup time and the clock skew between the macro and the flip-flop (both hang on
+one leaf buffer). The constraints time ``clk`` with that latest falling edge.
+
+The macros have a typical timing view only. The grade applies a late derate of
+about 1.31 at the slow corner (10% process, about 12% for 1.60 V from the kit's
+sibling 32 x 256 views, and 6% aging). The largest read-delay factor that the
+path tolerates is the measured slack divided by the typical read delay, plus the
+applied derate, and is recorded in the run records with each placed or routed
+run. Every SRAM timing figure in this project is an estimate, because it rests
+on that derated typical view. The kit's 100 C sibling view gives a read about 13
+times its 25 C view and disagrees with its other views, so it is not used, and
+it stands as an open risk.
+
+Address, write-mask and chip-select pins carry a 0.04 ns slew limit in the
+kit's Liberty that no sky130_fd_sc_hd cell meets at the slow corner. Each such
+pin is driven by a buffer at the pin, placed after hold fixing, and is listed in
+the sign-off configuration with that reason, so that it is held to the
+constraints' 0.75 ns.
+
+Clocking and resets
+-------------------
+
+=========  ==========  ==============  ================================================
+clock      functional  scan shift      trunk
+=========  ==========  ==============  ================================================
+clk        12.5 ns     50 ns           from the west pin, met5 horizontal and met4 vertical, double width and spacing, to the last buffer level
+ring_clk   40 ns       50 ns           short, beside the ring node on the west edge, same rule
+=========  ==========  ==============  ================================================
+
+``clk`` and ``ring_clk`` are asynchronous. Setup uncertainty is 0.375 ns and
+hold uncertainty 0.05 ns on both clocks in both modes. The high time of ``clk``
+must lie between 45% and 55% of its period.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a
+two-flip-flop reset synchronizer in their own domain. A third, the link reset,
+is asserted while either port reset is asserted and is released through its own
+synchronizer in each domain. It clears both sides of the Gray FIFO, the ring
+node's copy of the registers and the core's copy, so the two copies always
+agree. What each reset does at the ports is in the interface specification.
+Each reset must be held for at least 3 ring_clk cycles (120 ns, about 10 clk
+cycles) while both clocks run, so that both link-reset synchronizers see it.
+
+Crossings
+~~~~~~~~~
+
+Every signal between the domains is a two-flip-flop synchronizer or data
+qualified by one:
+
+* Register and preamble writes cross from ``ring_clk`` to ``clk`` in a Gray-pointer
+  FIFO of 4 entries, each holding the kind (register or preamble), an 8-bit
+  address and 32 bits of data. The entries have no reset, so a write in flight
+  lands whole or not at all. The pointers cross in two-flop synchronizers.
+* The link reset is released in each domain by its own synchronizer.
+* The ring node's status bits (core ready, writes done) are derived in the ring
+  domain from the synchronized link reset and the FIFO pointers.
+
+Register settings cross as one word, and the core latches them for each hop
+when its forward frame starts.
+
+Test
+~~~~
+
+Every flip-flop is a scan flip-flop. Eight chains run on ``clk`` and one on
+``ring_clk``, and no chain mixes clocks. Chains are stitched by location after
+the first global placement, and no chain ends on a synchronizer's first stage.
+Clock gates are the kit's sdlclkp behind the clock-gate wrapper, with the test
+enable on ``scan_en``. ``scan_mode`` holds every internal reset inactive, so
+that shift is not disturbed by the synchronizers. Until the chains are stitched,
+``scan_out`` is tied low.
+
+Units
+-----
+
+=================  =====================================================================
+unit (instance)    job
+=================  =====================================================================
+hop input          AXI4-Stream slave, hop length and carrier checks, two-slot hop buffer
+(u_hop_input)
+window feeder      history read and write, window stream into the engine
+(u_feeder)
+transform engine   radix-2\ :sup:`2` single-path delay-feedback transform, three twiddle multipliers,
+(u_fft)            delay lines of 128 and 64 words in macros
+spectrum store     forward spectrum in natural bin order
+(u_spectrum)
+spectral multiply  rotated spectrum read, preamble memory, complex multiply
+(u_specmul)
+magnitude and map  magnitudes, map writes, running peak, noise sum
+(u_map)
+peak refine        floor, thresholds, seam rule, neighbour reads, fractions
+(u_refine)
+descriptor output  AXI4-Stream master with a 4-entry FIFO
+(u_desc_out)
+sequencer          hop start, frame order, hop contexts, carrier state, taint
+(u_seq)
+ring node          ring protocol, register copy, Gray FIFO write side
+(u_ring)
+core registers     Gray FIFO read side, core register copy, preamble writes
+(u_core_regs)
+=================  =====================================================================
+
+Floorplan
+---------
+
+The core area is (standard-cell area after synthesis with scan flip-flops plus
+2,091,717 um\ :sup:`2` of macros) / 0.46, as a rectangle about 2:1, wider than
+tall. Utilization in this document always counts the macros.
+
+.. code-block:: text
+
+    north +----------------------------------------------------------------+
+          | [HIST0 512]  [HIST1 512]     channel     [MAP0 512]  [MAP1 512] |
+          |  feeder, history control        engine    magnitude, peak       |
+    west  | [HOPBUF 256] [DLY128 256] [DLY64 256] [SPEC 256] [PRE 256]      | east
+    clk   |  hop input      engine stages 1-4, twiddles     refine          |
+    ring  |  ring node      spectral multiply               descriptor FIFO |
+    scan  +----------------------------------------------------------------+
+    south          hop_* pins                            desc_* pins
+
+The four 512 x 32 macros sit flush with the north edge, port 0 facing south,
+with a channel above them for the ties of their unused port. The five 256 x 32
+macros form a second row across the middle, port 0 facing south and port 1
+north. Macros keep at least 60 um between them, sit on the placement grid, and
+their top edges follow the routing pitch. Signals route on met1 to met4. met5
+carries only the power grid and the clock trunks.
+
+The power grid has met1 rails, met4 vertical straps and met5 horizontal straps
+that also cross the macros and join their met4 rings. Supply enters as pins at
+both ends of every met5 strap on the west and east edges. Static IR drop must
+stay within 2% of the supply (36 mV at 1.80 V) on each rail, counting 5 mW in
+each SRAM. With about 50 mA in total, the met5 strap pitch over width is held at
+or below 50.
