@@ -96,7 +96,8 @@ The operations are:
 
 ==============  ===========================================================================
 ``bf(s)``       s is the exact sum or difference (17 bits). At a scaled stage
-                bf(s) = (s + 1) >>> 1. At an unscaled stage bf(s) = sat16(s).
+                bf(s) = sat16((s + 1) >>> 1), which matters only for s = 65535.
+                At an unscaled stage bf(s) = sat16(s).
 scaled stages   forward frames: stages 4 to 8; inverse frames: stages 5 to 8
 ``rot(c)``      forward: (I, Q) -> (Q, sat16(-I)), which is c times -j;
                 inverse: (I, Q) -> (sat16(-Q), I), which is c times +j
@@ -163,7 +164,8 @@ Noise floor and threshold
 
 Each carrier has a floor F with 4 fraction bits (20 bits unsigned) and a bit
 that says the floor is valid. For a hop that is eligible (defined under
-Sequencer), the decision uses the floor as it was before the hop::
+Sequencer), the decision uses the carrier's floor as it stands at the decision,
+before this hop's own update::
 
    floor     = max(F >> 4, MIN_FLOOR)
    level     = (floor * THRESHOLD) >> 3
@@ -226,6 +228,16 @@ Every other processed hop of the carrier sets the state to NONE. So do a core
 reset and clearing the carrier's enable. The state is also NONE while the
 carrier has no valid history.
 
+Detection tolerance
+~~~~~~~~~~~~~~~~~~~
+
+A burst whose hypothesis lies within -6 to +6 and whose delay lies within 1 to
+126 must be reported with the delay within 0.5 sample and the Doppler within 0.5
+hypothesis step of the true values. With a 128-sample preamble, THRESHOLD 64,
+PEAK_MEAN 40 and MIN_FLOOR 16, at least 95% of such bursts must be found at a
+per-sample SNR of +3 dB with SPAN 1 and +6 dB with SPAN 2, and noise alone must
+give no descriptor. The reference model's test measures these figures.
+
 Descriptor
 ~~~~~~~~~~
 
@@ -245,8 +257,18 @@ For each carrier the core keeps: history valid (1 bit), hop number (9 bits),
 floor (20 bits) and floor valid, and the seam state. History valid is cleared
 by a core reset, while the carrier is disabled, and when a hop of the carrier
 is dropped as malformed. It is set when a hop of the carrier is processed. Floor
-valid is cleared by a core reset, while the carrier is disabled, and for every
-carrier whenever a preamble write is applied or PRE_UPDATE is set.
+valid is cleared by a core reset, while the carrier is disabled, for every
+carrier in each cycle in which a preamble write is applied, and for every
+carrier in every cycle while PRE_UPDATE is set. So no hop can seed a floor while
+PRE_UPDATE is set, and a preamble write that comes after a hop's last preamble
+read but before its decision makes that hop seed the floor instead of deciding.
+
+A malformed hop clears its carrier's history valid when its ``hop_tlast`` is
+accepted. A complete hop of the same carrier that is still waiting in the hop
+buffer then starts without history. A hop whose carrier is disabled (by a
+register write or by the link reset) after its start and before its decision
+sends no descriptor and changes no state of the carrier, because the floor of a
+disabled carrier is invalid.
 
 Processed, eligible and tainted hops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
