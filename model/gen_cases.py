@@ -1,0 +1,1138 @@
+#!/usr/bin/env python3
+# BALASORE-BDET testbench case generator
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bdet_model as model  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+NOISE_SIGMA = 224.0
+PREAMBLE_AMPLITUDE = 448
+INTERPOLATION_HALF_SPAN = 16
+
+
+# Signal model
+
+def make_preamble(seed, length=model.HOP_LENGTH, amplitude=PREAMBLE_AMPLITUDE):
+    rng = np.random.default_rng(seed)
+    bits_i = rng.integers(0, 2, length) * 2 - 1
+    bits_q = rng.integers(0, 2, length) * 2 - 1
+    return (bits_i + 1j * bits_q) * amplitude
+
+
+def conjugate_spectrum(preamble):
+    padded = np.zeros(model.SIZE, dtype=complex)
+    padded[:len(preamble)] = preamble
+    spectrum = np.conj(np.fft.fft(padded))
+    largest = max(np.abs(spectrum.real).max(), np.abs(spectrum.imag).max())
+    scaled = spectrum * (32767.0 / largest)
+    re = model.round_half_away(scaled.real)
+    im = model.round_half_away(scaled.imag)
+    assert np.abs(re).max() <= 32767 and np.abs(im).max() <= 32767
+    return re, im
+
+
+@dataclass
+class Burst:
+    start: float                 # first preamble sample, in samples of the carrier's stream
+    doppler: float               # offset in bins of the 256-point window
+    preamble: np.ndarray
+    gain: float = 1.0
+    payload: int = 0             # QPSK samples after the preamble
+    phase: float = 0.0
+    label: str = ""
+    carrier: int = 0
+    hypothesis: float = 0.0      # doppler in hypothesis steps
+
+
+def fractional_pulse(offset):
+    """Band-limited interpolation taps for a delay of offset samples (0 <= offset < 1)."""
+    taps = np.arange(-INTERPOLATION_HALF_SPAN, INTERPOLATION_HALF_SPAN + 1)
+    if offset == 0:
+        return taps, (taps == 0).astype(float)
+    x = taps - offset
+    window = 0.5 + 0.5 * np.cos(np.pi * x / (INTERPOLATION_HALF_SPAN + 1))
+    return taps, np.sinc(x) * window
+
+
+class CarrierStream:
+    """Continuous sample stream of one carrier, cut into 128-sample hops."""
+
+    def __init__(self, hops, seed, sigma=NOISE_SIGMA, quiet=False):
+        self.hops = hops
+        self.rng = np.random.default_rng(seed)
+        self.sigma = sigma
+        self.quiet = quiet
+        self.bursts = []
+        self.clipped = 0
+        self._samples = None
+
+    def add(self, burst):
+        self.bursts.append(burst)
+        self._samples = None
+        return burst
+
+    def build(self):
+        length = self.hops * model.HOP_LENGTH
+        noise_rng = np.random.default_rng(self.rng.integers(1 << 62))
+        signal = np.zeros(length, dtype=complex)
+        if not self.quiet:
+            signal += noise_rng.normal(0, self.sigma, length) + 1j * noise_rng.normal(0, self.sigma, length)
+
+        for burst in self.bursts:
+            symbols = burst.preamble
+            if burst.payload:
+                payload_rng = np.random.default_rng(int(burst.start * 64) + 7)
+                data = (payload_rng.integers(0, 2, burst.payload) * 2 - 1) \
+                    + 1j * (payload_rng.integers(0, 2, burst.payload) * 2 - 1)
+                symbols = np.concatenate([symbols, data * np.abs(burst.preamble[0].real)])
+            whole = int(np.floor(burst.start))
+            taps, pulse = fractional_pulse(burst.start - whole)
+            contribution = np.zeros(length, dtype=complex)
+            for tap, weight in zip(taps, pulse):
+                if weight == 0:
+                    continue
+                first = whole + tap
+                lo = max(first, 0)
+                hi = min(first + len(symbols), length)
+                if hi > lo:
+                    contribution[lo:hi] += weight * symbols[lo - first:hi - first]
+            n = np.arange(length)
+            signal += burst.gain * contribution * np.exp(1j * (2 * np.pi * burst.doppler * n / model.SIZE
+                                                               + burst.phase))
+
+        re = np.round(signal.real)
+        im = np.round(signal.imag)
+        self.clipped = int(np.sum((re < -2048) | (re > 2047)) + np.sum((im < -2048) | (im > 2047)))
+        self._samples = (np.clip(re, -2048, 2047).astype(np.int64), np.clip(im, -2048, 2047).astype(np.int64))
+
+    def hop(self, index):
+        if self._samples is None:
+            self.build()
+        lo = index * model.HOP_LENGTH
+        return self._samples[0][lo:lo + model.HOP_LENGTH], self._samples[1][lo:lo + model.HOP_LENGTH]
+
+
+# Case builder
+
+@dataclass
+class HopInfo:
+    carrier: int
+    stream_index: int
+    beats: int
+    tuser: int
+    note: str = ""
+
+
+class Case:
+    def __init__(self, name, title, purpose, carriers, timing):
+        self.name = name
+        self.title = title
+        self.purpose = purpose
+        self.carriers = carriers
+        self.timing = timing
+        self.commands = []
+        self.hop_info = {}
+        self.streams = {}
+        self.bursts = []
+        self.writes = []
+        self.first_use = []
+        self.checks = []
+        self.allow_unmatched = False
+        self.runner = model.Runner(carriers, timing)
+
+    # stimulus
+    def add(self, opcode, argument=0, payload=()):
+        command = model.Command(opcode, argument, list(payload))
+        self.commands.append(command)
+        self.runner.execute(len(self.commands) - 1, command)
+        return len(self.commands) - 1
+
+    def stream(self, carrier, hops, seed, quiet=False):
+        self.streams[carrier] = CarrierStream(hops, seed, quiet=quiet)
+        return self.streams[carrier]
+
+    def burst(self, carrier, window, delay, hypothesis, span, preamble, gain=1.0, payload=0, phase=0.0,
+              label=""):
+        start = model.HOP_LENGTH * (window - 1) + delay
+        burst = Burst(start=start, doppler=hypothesis * span, preamble=preamble, gain=gain, payload=payload,
+                      phase=phase, label=label or f"c{carrier} w{window}", carrier=carrier,
+                      hypothesis=hypothesis)
+        self.streams[carrier].add(burst)
+        self.bursts.append(burst)
+        return burst
+
+    def reg_write(self, address, value, note=""):
+        index = self.add(model.OP_REG_WRITE, address, [value])
+        self.writes.append((index, address, value, note))
+        return index
+
+    def reg_read(self, address):
+        expected = self.runner.read_register(address)
+        return self.add(model.OP_REG_READ, address, [expected])
+
+    def load_preamble(self, spectrum, bins=range(model.SIZE)):
+        re, im = spectrum
+        for k in bins:
+            self.add(model.OP_PRE_WRITE, k, [model.complex_word(re[k], im[k])])
+
+    def setup(self, spectrum, enables, span=1, threshold=64, peak_mean=40, min_floor=16):
+        self.reg_write(model.SPAN, span)
+        self.reg_write(model.THRESHOLD, threshold)
+        self.reg_write(model.PEAK_MEAN, peak_mean)
+        self.reg_write(model.MIN_FLOOR, min_floor)
+        if spectrum is not None:
+            self.load_preamble(spectrum)
+        self.reg_write(model.CARRIER_EN, enables)
+
+    def hop(self, carrier, index, beats=model.HOP_LENGTH, tuser=None, upper_rng=None, note=""):
+        re, im = self.streams[carrier].hop(index)
+        values = list(zip(re, im))
+        if beats > len(values):
+            extra = np.random.default_rng(7919 * index + carrier).normal(0, NOISE_SIGMA, (beats - len(values), 2))
+            values += [(int(np.clip(np.round(a), -2048, 2047)), int(np.clip(np.round(b), -2048, 2047)))
+                       for a, b in extra]
+        values = values[:beats]
+        words = []
+        for a, b in values:
+            upper = int(upper_rng.integers(1, 256)) if upper_rng is not None else 0
+            words.append(model.sample_word(a, b, upper))
+        tuser = carrier if tuser is None else tuser
+        command = self.add(model.OP_HOP, ((beats & 0xFFF) << 8) | (tuser & 0xF), words)
+        self.hop_info[command] = HopInfo(carrier, index, beats, tuser, note)
+        return command
+
+    def wait(self, cycles):
+        return self.add(model.OP_WAIT, cycles)
+
+    def wait_idle(self, margin=200):
+        """Wait until the engine is idle and every hop decided, at the slowest of the timings."""
+        needed = 0
+        for timing in (self.timing,) + model.CORNERS:
+            result, bench = self.forecast(timing)
+            busy = [hop.start + timing.engine_period for hop in result.hops if hop.start is not None]
+            busy += [hop.decision_time for hop in result.hops if hop.decision_time is not None]
+            needed = max(needed, max(busy, default=0) - bench)
+        return self.wait(needed + margin)
+
+    def expected_so_far(self):
+        return len(self.forecast()[0].descriptors)
+
+    def wait_desc(self):
+        return self.add(model.OP_WAIT_DESC, self.expected_so_far())
+
+    def desc_ready(self, level):
+        return self.add(model.OP_DESC_READY, level)
+
+    def reset_core(self, cycles):
+        return self.add(model.OP_RESET_CORE, cycles)
+
+    def mark(self, identifier):
+        return self.add(model.OP_MARK, identifier)
+
+    def forecast(self, timing=None):
+        runner = model.Runner(self.carriers, timing or self.timing)
+        for index, command in enumerate(self.commands):
+            runner.execute(index, command)
+        bench = runner.bench
+        runner.execute(len(self.commands), model.Command(model.OP_END, 0))
+        return runner.result(), bench
+
+    def expect_first_use(self, write_index, carrier, stream_index):
+        self.first_use.append((write_index, carrier, stream_index))
+
+    def check(self, text, function):
+        self.checks.append((text, function))
+
+    def finish(self):
+        self.add(model.OP_END, 0)
+        return model.encode(self.commands)
+
+
+# Truth and descriptors
+
+def descriptor_position(case, hop):
+    """Absolute stream position and Doppler of the descriptor of a processed hop."""
+    info = case.hop_info[hop.command]
+    descriptor = hop.descriptor
+    return (model.HOP_LENGTH * (info.stream_index - 1) + descriptor.position(), descriptor.doppler())
+
+
+def match_bursts(case, result):
+    matches = {id(burst): [] for burst in case.bursts}
+    unmatched = []
+    for hop in result.hops:
+        if hop.descriptor is None:
+            continue
+        carrier = case.hop_info[hop.command].carrier
+        position, doppler = descriptor_position(case, hop)
+        best = None
+        for burst in case.bursts:
+            if burst.carrier != carrier or abs(position - burst.start) > 2.0:
+                continue
+            if best is None or abs(position - burst.start) < abs(position - best.start):
+                best = burst
+        if best is None:
+            unmatched.append(hop)
+        else:
+            matches[id(best)].append((hop, position - best.start, doppler - best.hypothesis))
+    return matches, unmatched
+
+
+# Corner comparison
+
+def hop_trace(result):
+    return [hop.summary() for hop in result.hops]
+
+
+def verify_corners(case, words, nominal_result):
+    reference_words = [word for _, word in nominal_result.descriptors]
+    reference_trace = hop_trace(nominal_result)
+    for timing in model.CORNERS:
+        if timing.name == case.timing.name:
+            continue
+        result = model.run(words, case.carriers, timing)
+        if result.notes:
+            raise RuntimeError(f"{case.name}: timing {timing.name}: " + "; ".join(result.notes))
+        words_here = [word for _, word in result.descriptors]
+        if words_here != reference_words:
+            raise RuntimeError(f"{case.name}: descriptors differ at timing {timing.name}")
+        trace = hop_trace(result)
+        for mine, theirs in zip(reference_trace, trace):
+            if mine != theirs:
+                raise RuntimeError(f"{case.name}: hop of command {mine[0]} differs at timing "
+                                   f"{timing.name}: {mine} against {theirs}")
+        if len(trace) != len(reference_trace):
+            raise RuntimeError(f"{case.name}: hop count differs at timing {timing.name}")
+
+
+# Case text
+
+REGISTER_NAMES = {model.CARRIER_EN: "CARRIER_EN", model.THRESHOLD: "THRESHOLD", model.PEAK_MEAN: "PEAK_MEAN",
+                  model.MIN_FLOOR: "MIN_FLOOR", model.SPAN: "SPAN", model.CONTROL: "CONTROL",
+                  model.STATUS: "STATUS"}
+
+
+def describe(case, words, result, settings_text):
+    lines = []
+    hops = [hop for hop in result.hops]
+    processed = [hop for hop in hops if hop.outcome == "processed"]
+    cycles = case_cycles(result)
+    lines.append(f"Generated by {GENERATOR} with the reference model model/bdet_model.py "
+                 f"({settings_text}). Do not edit. Regenerate with make cases.")
+    lines.append("")
+    lines.append(f"Case {case.name}: {case.title}")
+    lines.append("")
+    lines.extend(case.purpose)
+    lines.append("")
+    lines.append(f"CARRIERS = {case.carriers}. Stimulus {len(words)} words, {len(hops)} hop commands "
+                 f"({len(processed)} processed), {len(result.descriptors)} expected descriptors, "
+                 f"about {cycles} clk cycles at the nominal timing.")
+    timing = case.timing
+    lines.append(f"Nominal timing: start delay {timing.start_delay}, engine period {timing.engine_period}, "
+                 f"decision {timing.decision} cycles after the forward-frame start, ring packet "
+                 f"{timing.ring_command} cycles, write applied {timing.ring_apply} cycles after the packet "
+                 f"starts. The expected descriptors are the same at the timings "
+                 + ", ".join(corner.name for corner in model.CORNERS) + ".")
+    lines.append("")
+
+    if case.writes:
+        lines.append("Register writes:")
+        for index, address, value, note in case.writes:
+            name = REGISTER_NAMES.get(address, f"{address:#04x}")
+            text = f"  command {index:5d}  {name} = {value:#x}"
+            first = first_hop_after(result, index)
+            if first is not None:
+                info = case.hop_info[first.command]
+                text += f", first used by command {first.command} (carrier {info.carrier} hop {info.stream_index})"
+            if note:
+                text += f", {note}"
+            lines.append(text)
+        lines.append("")
+
+    lines.append("Hops (stream is the index in the carrier's sample stream; number is the hop number):")
+    lines.append("  command carrier stream beats  outcome, number, history, taint, decision")
+    for hop in hops:
+        info = case.hop_info[hop.command]
+        text = f"  {hop.command:7d} {info.tuser:7d} {info.stream_index:6d} {info.beats:5d}  {hop.outcome}"
+        if hop.outcome == "processed":
+            text += f", number {hop.number}, history {'valid' if hop.history_valid else 'none'}"
+            if hop.tainted:
+                text += f", tainted ({hop.taint_reason})"
+            text += f", span {hop.settings['span']} threshold {hop.settings['threshold']}"
+            text += f" peak_mean {hop.settings['peak_mean']} min_floor {hop.settings['min_floor']}"
+            if hop.level is not None:
+                text += f", m0 {hop.map.peak} at ({hop.map.peak_hypothesis:+d}, {hop.map.peak_delay})"
+                text += f" mean {hop.map.mean} level {hop.level} map_level {hop.map_level}"
+            text += f", {hop.action}"
+        if info.note:
+            text += f" [{info.note}]"
+        lines.append(text)
+    lines.append("")
+
+    matches, unmatched = match_bursts(case, result)
+    if case.bursts:
+        lines.append("Bursts (start in stream samples, Doppler in hypothesis steps):")
+        for burst in case.bursts:
+            found = matches[id(burst)]
+            text = (f"  {burst.label:24s} carrier {burst.carrier} start {burst.start:9.2f} "
+                    f"hyp {burst.hypothesis:+6.2f} gain {burst.gain:4.2f}")
+            if found:
+                for hop, delay_error, doppler_error in found:
+                    text += (f" -> descriptor of command {hop.command}, delay error {delay_error:+.3f}, "
+                             f"Doppler error {doppler_error:+.3f}")
+            else:
+                text += " -> no descriptor"
+            lines.append(text)
+        lines.append("")
+    if unmatched:
+        lines.append("Descriptors with no burst: " + ", ".join(f"command {hop.command}" for hop in unmatched))
+        lines.append("")
+
+    lines.append("Expected descriptors:")
+    for position, (time, word) in enumerate(result.descriptors):
+        lines.append(f"  {position:3d}  {word:016X}  {model.Descriptor.unpack(word).text()}")
+    if result.reads:
+        lines.append("")
+        lines.append("Register reads:")
+        for index, address, expected, _ in result.reads:
+            lines.append(f"  command {index:5d}  {REGISTER_NAMES.get(address, hex(address))} reads {expected:#x}")
+    if result.marks:
+        lines.append("")
+        lines.append("Marks: " + ", ".join(f"MARK {key} at cycle {value}" for key, value in
+                                         sorted(result.marks.items())))
+    return "\n".join(lines) + "\n"
+
+
+def first_hop_after(result, write_index):
+    hops = {hop.command: hop for hop in result.hops}
+    seen = False
+    for kind, command, _ in result.log:
+        if kind == "write" and command == write_index:
+            seen = True
+        elif kind == "start" and seen:
+            return hops[command]
+    return None
+
+
+# Cases
+
+PREAMBLE_A = 11
+PREAMBLE_B = 23
+ALL_ON = 0xFF
+LATENCY_QUIET = 13400
+
+
+def hops_by_stream(case, result):
+    return {(case.hop_info[hop.command].carrier, case.hop_info[hop.command].stream_index): hop
+            for hop in result.hops}
+
+
+def case_workload(carriers, timing):
+    rounds = 4
+    case = Case("workload", "sustained workload on every carrier", [
+        f"Every carrier is enabled and {rounds} rounds of hops are sent back to back between MARK 1 and",
+        f"MARK 2, {rounds * carriers} hops in all, so the hop buffer stays full and the engine never",
+        "waits. The third and fourth rounds carry bursts at random delays and Doppler offsets. Then",
+        f"three hops of carriers 0 to 2 each follow {LATENCY_QUIET} idle cycles, find the engine idle and",
+        "give a descriptor for the latency figure.",
+    ], carriers, timing)
+    rng = np.random.default_rng(101)
+    preamble = make_preamble(PREAMBLE_A)
+    for carrier in range(carriers):
+        case.stream(carrier, rounds + 1, seed=1000 + carrier)
+        first = rng.uniform(2, 50)
+        second = rng.uniform(first + 20, 90)
+        case.burst(carrier, 2, first, rng.uniform(-6, 6), 1, preamble, gain=rng.uniform(0.8, 1.0),
+                   phase=rng.uniform(0, 6.28))
+        case.burst(carrier, 3, second, rng.uniform(-6, 6), 1, preamble, gain=rng.uniform(0.8, 1.0),
+                   phase=rng.uniform(0, 6.28))
+        if carrier < 3:
+            case.burst(carrier, 4, rng.uniform(second + 20, 120), rng.uniform(-6, 6), 1, preamble,
+                       phase=rng.uniform(0, 6.28), label=f"c{carrier} w4 latency")
+
+    case.setup(conjugate_spectrum(preamble), ALL_ON)
+    case.reg_read(model.CARRIER_EN)
+    case.mark(1)
+    for index in range(rounds):
+        for carrier in range(carriers):
+            case.hop(carrier, index)
+    case.mark(2)
+    for carrier in range(3):
+        case.wait_desc()
+        case.wait(LATENCY_QUIET)
+        case.hop(carrier, rounds, note="engine idle, latency")
+    case.wait_desc()
+
+    def measured(result):
+        marked = [hop for hop in result.hops if result.marks[1] <= hop.first_beat <= result.marks[2]]
+        starts = sorted(hop.start for hop in marked)
+        return len(marked) >= 19 and all(later - earlier == timing.engine_period
+                                         for earlier, later in zip(starts[2:], starts[3:]))
+
+    def latency(result):
+        hops = hops_by_stream(case, result)
+        return all(hops[(carrier, rounds)].descriptor is not None for carrier in range(3))
+    case.check("at least 19 back-to-back hops between MARK 1 and MARK 2", measured)
+    case.check("each latency hop gives a descriptor", latency)
+    return case
+
+
+def case_frame_gaps(carriers, timing):
+    case = Case("frame_gaps", "idle gaps between frames", [
+        "Valid gaps are off. Hops of carrier 0 are timed so that the engine sees idle gaps of 0, 1, 9",
+        "and 285 cycles between the last inverse frame of one hop and the forward frame of the next,",
+        "and gap 0 (an inverse frame followed directly by a forward frame) twice more at the end. The",
+        "gaps hold for the nominal timing below (start delay, engine period and one testbench cycle",
+        "between commands). Other timings give other gaps and the same descriptors.",
+    ], carriers, timing)
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(202)
+    case.stream(0, 7, seed=2000)
+    for window in range(2, 7):
+        case.burst(0, window, rng.uniform(10, 100), rng.uniform(-5, 5), 1, preamble, phase=rng.uniform(0, 6.28))
+
+    case.add(model.OP_GAPS, 0)
+    case.setup(conjugate_spectrum(preamble), 0x01)
+    case.hop(0, 0)
+    case.gaps = {case.hop(0, 1, note="gap 0 after the previous hop"): 0}
+    for index, gap in ((2, 1), (3, 9), (4, 285)):
+        result, bench = case.forecast()
+        last = max(hop.start for hop in result.hops if hop.start is not None)
+        engine_free = last + timing.engine_period
+        wait = engine_free + gap - timing.start_delay - (model.HOP_LENGTH - 1) - bench - timing.command_overhead
+        if wait < 0:
+            raise RuntimeError("frame_gaps: the hop cannot arrive late enough")
+        case.wait(wait)
+        case.gaps[case.hop(0, index, note=f"gap {gap} after the previous hop")] = gap
+    case.gaps[case.hop(0, 5, note="gap 0 after the previous hop")] = 0
+    case.gaps[case.hop(0, 6, note="gap 0 after the previous hop")] = 0
+    case.wait_desc()
+
+    def gaps(result):
+        starts = sorted((hop.start, hop.command) for hop in result.hops if hop.start is not None)
+        seen = {}
+        for (previous, _), (start, command) in zip(starts, starts[1:]):
+            seen[command] = start - previous - timing.engine_period
+        return all(seen.get(command) == gap for command, gap in case.gaps.items())
+    case.check("the planned gaps occur at the nominal timing", gaps)
+    return case
+
+
+def case_first_hop(carriers, timing):
+    case = Case("first_hop", "first hop after reset and after re-enable, and a quiet carrier", [
+        "Carriers 0 to 3 are enabled and carrier 3 carries only zero samples. The first hop of each",
+        "carrier has no history and the second seeds the floor, so neither sends a descriptor even",
+        "when a burst lies in its window. Carrier 1 is then disabled, sent one hop (discarded) and",
+        "enabled again, and its next two hops again send nothing. After a core reset the registers",
+        "are written again but the preamble is not reloaded, and carrier 0 starts over at hop number 0.",
+        "The first hop after a dropped hop is in the case malformed.",
+    ], carriers, timing)
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(303)
+    case.stream(0, 7, seed=3000)
+    case.stream(1, 7, seed=3001)
+    case.stream(2, 3, seed=3002)
+    case.stream(3, 3, seed=3003, quiet=True)
+    for carrier in range(3):
+        case.burst(carrier, 2, rng.uniform(5, 60), rng.uniform(-5, 5), 1, preamble, label=f"c{carrier} w2")
+    case.burst(0, 3, 90.0, -3.0, 1, preamble, label="c0 w3")
+    case.burst(0, 4, 110.0, 1.0, 1, preamble, label="c0 w4 lost to reset")
+    case.burst(0, 5, 30.0, -1.0, 1, preamble, label="c0 w5 floor seeding")
+    case.burst(0, 6, 70.0, 4.0, 1, preamble, label="c0 w6 after reset")
+    case.burst(1, 4, 80.0, 3.0, 1, preamble, label="c1 w4 while disabled")
+    case.burst(1, 5, 100.0, -2.0, 1, preamble, label="c1 w5 floor seeding")
+    case.burst(1, 6, 120.0, 5.0, 1, preamble, label="c1 w6 after re-enable")
+
+    case.setup(conjugate_spectrum(preamble), 0x0F)
+    for index in range(3):
+        for carrier in range(4):
+            case.hop(carrier, index)
+    case.wait_desc()
+
+    case.reg_write(model.CARRIER_EN, 0x0D, "carrier 1 disabled")
+    case.hop(1, 3, note="carrier disabled")
+    case.hop(0, 3)
+    case.reg_write(model.CARRIER_EN, 0x0F, "carrier 1 enabled again")
+    case.hop(1, 4, note="first hop after enable")
+    case.hop(1, 5)
+    case.hop(1, 6)
+    case.wait_desc()
+    case.wait_idle()
+
+    case.reset_core(16)
+    case.reg_read(model.PEAK_MEAN)
+    case.setup(None, 0x0F)
+    case.hop(0, 4, note="first hop after core reset")
+    case.hop(0, 5)
+    case.hop(0, 6)
+    case.wait_desc()
+
+    def quiet(result):
+        return all(hop.descriptor is None for hop in result.hops if case.hop_info[hop.command].carrier == 3)
+
+    def numbers(result):
+        hops = hops_by_stream(case, result)
+        return hops[(1, 6)].number == 5 and hops[(0, 6)].number == 2
+    case.check("the quiet carrier sends nothing", quiet)
+    case.check("hop numbers count processed hops and restart after the reset", numbers)
+    return case
+
+
+def case_malformed(carriers, timing):
+    case = Case("malformed", "malformed, out-of-range and disabled hops", [
+        "Carriers 0 and 1 are enabled and carrier 2 is not. Between good hops the case sends a hop on",
+        "carrier index CARRIERS and one on 15 (discarded), a hop on disabled carrier 2 (discarded),",
+        "hops whose hop_tlast comes on transfer 127 and on transfer 1, and one with hop_tlast on",
+        "transfer 130. A dropped hop takes the carrier's history, so its next hop sends nothing,",
+        "while discarded hops change nothing. The floor survives the drop.",
+    ], carriers, timing)
+    preamble = make_preamble(PREAMBLE_A)
+    case.stream(0, 8, seed=4000)
+    case.stream(1, 7, seed=4001)
+    case.stream(2, 1, seed=4002)
+    case.stream(3, 2, seed=4003)
+    case.burst(0, 2, 20.0, 1.0, 1, preamble, label="c0 w2")
+    case.burst(0, 3, 60.0, -2.0, 1, preamble, label="c0 w3 across discards")
+    case.burst(0, 5, 100.0, 3.0, 1, preamble, label="c0 w5 lost to the drop")
+    case.burst(0, 6, 10.0, -4.0, 1, preamble, label="c0 w6 after the drop")
+    case.burst(0, 7, 50.0, 0.0, 1, preamble, label="c0 w7")
+    case.burst(1, 2, 40.0, 2.0, 1, preamble, label="c1 w2")
+    case.burst(1, 4, 70.0, -1.0, 1, preamble, label="c1 w4 lost to the drop")
+    case.burst(1, 5, 90.0, 5.0, 1, preamble, label="c1 w5 after the drop")
+    case.burst(3, 1, 64.0, 0.0, 1, preamble, label="out-of-range carrier")
+
+    case.setup(conjugate_spectrum(preamble), 0x03)
+    for index in range(3):
+        case.hop(0, index)
+        case.hop(1, index)
+    case.hop(3, 1, tuser=carriers, note="carrier out of range")
+    case.hop(2, 0, note="carrier disabled")
+    case.hop(0, 3)
+    case.hop(1, 3, beats=127, note="hop_tlast early")
+    case.hop(3, 0, beats=1, tuser=15, note="hop_tlast early, carrier out of range")
+    case.hop(1, 4, note="no history after the drop")
+    case.hop(0, 4, beats=130, note="hop_tlast late")
+    case.hop(0, 5, note="no history after the drop")
+    case.hop(1, 5)
+    case.hop(0, 6)
+    case.hop(1, 6, beats=1, note="hop_tlast on the first transfer")
+    case.hop(0, 7)
+    case.wait_desc()
+
+    def recovered(result):
+        hops = hops_by_stream(case, result)
+        return (hops[(0, 5)].descriptor is None and hops[(0, 6)].descriptor is not None
+                and hops[(1, 4)].descriptor is None and hops[(1, 5)].descriptor is not None
+                and hops[(0, 3)].descriptor is not None)
+    case.check("dropped hops take the history and discarded hops change nothing", recovered)
+    return case
+
+
+EDGE_PLAN = (
+    # carrier, (delay, hypothesis) in window 2, (delay, hypothesis) in window 3
+    (0, (0.0, -7.0), (126.0, 6.0)),
+    (1, (1.0, -6.0), (127.0, 7.0)),
+    (2, (0.0, 6.0), (126.0, -7.0)),
+    (3, (1.0, 7.0), (127.0, -6.0)),
+)
+
+
+def case_edges(carriers, timing):
+    case = Case("edges", "bursts at the edges of the map", [
+        "Four carriers each carry a burst in window 2 at delay 0 or 1 and one in window 3 at delay",
+        "126 or 127, at hypotheses -7, -6, +6 and +7, so that every pairing of an edge delay with an",
+        "edge hypothesis occurs twice. Every burst must give exactly one descriptor.",
+    ], carriers, timing)
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(505)
+    for carrier, early, late in EDGE_PLAN:
+        case.stream(carrier, 4, seed=5000 + carrier)
+        for window, (delay, hypothesis) in ((2, early), (3, late)):
+            case.burst(carrier, window, delay, hypothesis, 1, preamble, phase=rng.uniform(0, 6.28),
+                       label=f"c{carrier} delay {delay:g} hyp {hypothesis:+g}")
+
+    case.setup(conjugate_spectrum(preamble), 0x0F)
+    for index in range(4):
+        for carrier in range(4):
+            case.hop(carrier, index)
+    case.wait_desc()
+
+    def found(result):
+        matches, unmatched = match_bursts(case, result)
+        return all(len(hits) == 1 for hits in matches.values()) and not unmatched
+    case.check("every burst gives exactly one descriptor and nothing else is reported", found)
+    return case
+
+
+SEAM_PLAN = (
+    # carrier, (start within window 2, hypothesis, gain), (start within window 4, hypothesis, gain)
+    (0, (126.0, 2.0, 1.0), (127.5, 0.0, 1.0)),
+    (1, (126.5, -4.0, 1.0), (127.35, -3.0, 1.4)),
+    (2, (127.0, 3.0, 1.0), (128.5, 1.5, 1.0)),
+    (3, (128.0, -5.0, 1.0), (129.0, 4.0, 1.0)),
+)
+
+
+def case_seam(carriers, timing):
+    case = Case("seam", "bursts across the seam between windows", [
+        "Four carriers each carry two bursts that start between delay 126 and 129 of a window, that is",
+        "between -2 and +1 of the next window: 126, 126.5, 127, 127.35, 127.5, 128, 128.5 and 129. The",
+        "seam rule reports each of them exactly once, from whichever window it picks. Between them they",
+        "take every path of the rule: reported at 127 with nothing in the next window, reported at 127",
+        "and repeated at 0 of the next window, deferred and reported at 0 with the kept magnitude, and",
+        "found only at 0 with the delay edge flag.",
+    ], carriers, timing)
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(515)
+    case.seam = []
+    for carrier, first, second in SEAM_PLAN:
+        case.stream(carrier, 6, seed=5100 + carrier)
+        for window, (delay, hypothesis, gain) in ((2, first), (4, second)):
+            case.seam.append(case.burst(carrier, window, delay, hypothesis, 1, preamble, gain=gain,
+                                        phase=rng.uniform(0, 6.28), label=f"c{carrier} seam {delay:g}"))
+
+    case.setup(conjugate_spectrum(preamble), 0x0F)
+    for index in range(6):
+        for carrier in range(4):
+            case.hop(carrier, index)
+    case.wait_desc()
+
+    def once(result):
+        matches, unmatched = match_bursts(case, result)
+        return all(len(matches[id(burst)]) == 1 for burst in case.seam) and not unmatched
+
+    def paths(result):
+        actions = [hop.action for hop in result.hops]
+        edge = any(hop.descriptor is not None and hop.descriptor.delay_edge for hop in result.hops)
+        return "deferred to next window" in actions and "repeat of previous window" in actions and edge
+    case.check("every seam burst gives exactly one descriptor", once)
+    case.check("the seam rule defers, suppresses a repeat and flags an edge", paths)
+    return case
+
+
+def case_preamble_reload(carriers, timing):
+    case = Case("preamble_reload", "preamble writes and reloads during traffic", [
+        "Carriers 0 and 1 run with preamble A. One preamble write (the same value again) lands in the",
+        "inverse frames of a hop, which then sends no descriptor, and every floor is seeded again.",
+        "Next PRE_UPDATE is set while a hop runs and another waits, preamble B is written in full,",
+        "STATUS is read and PRE_UPDATE is cleared. Bursts of B are then found and bursts of A are not.",
+        "Last, preamble A is written back in two pieces without PRE_UPDATE. A hop runs between the",
+        "pieces with a mixed preamble and only seeds the floor, and the hop that the second piece",
+        "overlaps is tainted.",
+    ], carriers, timing)
+    preamble_a = make_preamble(PREAMBLE_A)
+    preamble_b = make_preamble(PREAMBLE_B)
+    spectrum_a = conjugate_spectrum(preamble_a)
+    spectrum_b = conjugate_spectrum(preamble_b)
+    rng = np.random.default_rng(606)
+    case.stream(0, 11, seed=6000)
+    case.stream(1, 11, seed=6001)
+    plan = {
+        (0, 2): preamble_a, (1, 2): preamble_a, (0, 3): preamble_a, (1, 4): preamble_a,
+        (0, 5): preamble_a, (0, 7): preamble_b, (1, 7): preamble_a, (0, 10): preamble_a, (1, 10): preamble_a,
+    }
+    for (carrier, window), preamble in plan.items():
+        name = "A" if preamble is preamble_a else "B"
+        case.burst(carrier, window, rng.uniform(5, 120), rng.uniform(-5, 5), 1, preamble,
+                   phase=rng.uniform(0, 6.28), label=f"c{carrier} w{window} preamble {name}")
+
+    case.setup(spectrum_a, 0x03)
+    for index in range(3):
+        case.hop(0, index)
+        case.hop(1, index)
+    case.wait_idle()
+
+    # single write inside the inverse frames of a hop
+    case.hop(0, 3, note="preamble write during its inverse frames")
+    case.wait(1500)
+    case.load_preamble(spectrum_a, [5])
+    case.hop(1, 3)
+    case.hop(0, 4)
+    case.hop(1, 4)
+    case.wait_idle()
+
+    # full reload under PRE_UPDATE
+    case.hop(0, 5, note="PRE_UPDATE set during the hop")
+    case.hop(1, 5, note="starts with PRE_UPDATE set")
+    case.reg_write(model.CONTROL, 1, "PRE_UPDATE set")
+    case.load_preamble(spectrum_b)
+    case.wait(200)
+    case.reg_read(model.STATUS)
+    case.reg_write(model.CONTROL, 0, "PRE_UPDATE cleared")
+    for index in (6, 7):
+        case.hop(0, index)
+        case.hop(1, index)
+    case.wait_idle()
+
+    # reload in two pieces with a pause
+    case.load_preamble(spectrum_a, range(0, 128))
+    case.hop(0, 8, note="between the pieces, mixed preamble")
+    case.wait_idle()
+    case.hop(1, 8, note="second piece during the hop")
+    case.wait(1200)
+    case.load_preamble(spectrum_a, range(128, 256))
+    for index in (9, 10):
+        case.hop(0, index)
+        case.hop(1, index)
+    case.wait_desc()
+
+    def marked(result):
+        hops = hops_by_stream(case, result)
+        tainted = {key for key, hop in hops.items() if hop.tainted}
+        return (tainted == {(0, 3), (0, 5), (1, 5), (1, 8)}
+                and hops[(0, 7)].descriptor is not None and hops[(1, 7)].descriptor is None
+                and hops[(0, 8)].action == "seeds floor")
+    case.check("the intended hops are tainted and preamble B replaces A", marked)
+    return case
+
+
+def case_settings(carriers, timing):
+    case = Case("settings", "settings changed during traffic", [
+        "Each setting is written while one hop runs and the next waits in the buffer, so the write",
+        "applies to the waiting hop: SPAN from 1 to 2, THRESHOLD to 255 and back, and MIN_FLOOR to",
+        "4000 and back. desc_tready is randomized throughout.",
+    ], carriers, timing)
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(707)
+    case.stream(0, 7, seed=7000)
+    case.stream(1, 7, seed=7001)
+    bursts = {
+        (0, 2): (1, 3.0), (1, 2): (1, -2.0),
+        (0, 3): (1, 3.0), (1, 3): (2, 3.0),
+        (0, 4): (2, -4.0), (1, 4): (2, 5.0),
+        (0, 5): (2, 1.0), (1, 5): (2, -1.0),
+        (0, 6): (2, 2.0), (1, 6): (2, 2.5),
+    }
+    for (carrier, window), (span, hypothesis) in bursts.items():
+        case.burst(carrier, window, rng.uniform(5, 110), hypothesis, span, preamble,
+                   phase=rng.uniform(0, 6.28), label=f"c{carrier} w{window} span {span}")
+
+    case.desc_ready(3)
+    case.setup(conjugate_spectrum(preamble), 0x03)
+    for index in range(3):
+        case.hop(0, index)
+        case.hop(1, index)
+
+    def change(running, waiting, writes):
+        case.wait_idle()
+        case.hop(*running)
+        case.hop(*waiting)
+        case.wait(1500)
+        for address, value, note in writes:
+            case.expect_first_use(case.reg_write(address, value, note), *waiting)
+
+    change((0, 3), (1, 3), [(model.SPAN, 2, "")])
+    change((0, 4), (1, 4), [(model.THRESHOLD, 255, "")])
+    change((0, 5), (1, 5), [(model.THRESHOLD, 64, "back to the reset value"), (model.MIN_FLOOR, 4000, "")])
+    change((0, 6), (1, 6), [(model.MIN_FLOOR, 16, "back")])
+    case.reg_read(model.SPAN)
+    case.reg_read(model.MIN_FLOOR)
+    case.wait_desc()
+
+    def effects(result):
+        hops = hops_by_stream(case, result)
+        return (hops[(0, 3)].descriptor.hypothesis == 3 and hops[(1, 3)].descriptor.hypothesis == 3
+                and hops[(0, 4)].descriptor is not None and hops[(1, 4)].descriptor is None
+                and hops[(0, 5)].descriptor is None and hops[(1, 5)].descriptor is None
+                and hops[(0, 6)].descriptor is None and hops[(1, 6)].descriptor is not None)
+    case.check("each setting changes the outcome of the hop that first uses it", effects)
+    return case
+
+
+def case_payload_mean(carriers, timing):
+    case = Case("payload_mean", "payload after a burst and the map-mean test", [
+        "Carriers 0 and 1 each carry a strong burst followed by payload at the same level. With",
+        "PEAK_MEAN 0 the first payload window of carrier 0 clears the threshold and is reported. With",
+        "PEAK_MEAN 40 the map-mean test rejects the same window of carrier 1, although its peak is",
+        "over the threshold.",
+    ], carriers, timing)
+    case.allow_unmatched = True
+    preamble = make_preamble(PREAMBLE_A)
+    case.stream(0, 5, seed=7002)
+    case.stream(1, 5, seed=7003)
+    case.payload_bursts = [
+        case.burst(carrier, 3, 100.0, hypothesis, 2, preamble, gain=1.6, payload=3 * model.HOP_LENGTH,
+                   label=f"c{carrier} w3 with payload")
+        for carrier, hypothesis in ((0, 2.0), (1, -3.0))]
+
+    case.setup(conjugate_spectrum(preamble), 0x03, span=2, peak_mean=0)
+    for index in range(3):
+        case.hop(0, index)
+        case.hop(1, index)
+    case.hop(0, 3, note="burst")
+    case.hop(0, 4, note="payload, map-mean test off")
+    case.wait_idle()
+    case.reg_write(model.PEAK_MEAN, 40, "map-mean test on")
+    case.hop(1, 3, note="burst")
+    case.hop(1, 4, note="payload, map-mean test on")
+    case.wait_desc()
+
+    def payload(result):
+        hops = hops_by_stream(case, result)
+        matches, _ = match_bursts(case, result)
+        off, on = hops[(0, 4)], hops[(1, 4)]
+        return (all(len(matches[id(burst)]) == 1 for burst in case.payload_bursts)
+                and off.descriptor is not None and off.map.peak <= (off.map.mean * 40) >> 3
+                and on.descriptor is None and on.map.peak > on.level)
+    case.check("payload reported with PEAK_MEAN 0 and rejected by the map-mean test with 40", payload)
+    return case
+
+
+def case_backpressure(carriers, timing):
+    case = Case("backpressure", "long desc_tready back-pressure", [
+        "After two descriptors, desc_tready is held low for 15,000 cycles (DESC_PAUSE) while six hops",
+        "with bursts are sent. Four hops are processed and their descriptors fill the FIFO, the other",
+        "two wait in the hop buffer and hop_tready falls. When desc_tready rises every descriptor",
+        "leaves in order. Two more hops follow.",
+    ], carriers, timing)
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(808)
+    case.stream(0, 7, seed=8000)
+    case.stream(1, 7, seed=8001)
+    for carrier in range(2):
+        for window in range(2, 7):
+            case.burst(carrier, window, 10.0 + 12 * (window - 2) + rng.uniform(0, 6), rng.uniform(-5, 5), 1,
+                       preamble, phase=rng.uniform(0, 6.28))
+
+    case.setup(conjugate_spectrum(preamble), 0x03)
+    for index in range(3):
+        case.hop(0, index)
+        case.hop(1, index)
+    case.wait_desc()
+    case.add(model.OP_DESC_PAUSE, 15000)
+    for index in range(3, 6):
+        case.hop(0, index)
+        case.hop(1, index)
+    case.hop(0, 6)
+    case.hop(1, 6)
+    case.wait_desc()
+
+    def stalled(result):
+        waiting = [hop for hop in result.hops if hop.start is not None and hop.start - hop.complete > 5000]
+        return len(waiting) >= 2
+    case.check("hops wait in the buffer during back-pressure", stalled)
+    return case
+
+
+def reset_base_case(carriers, timing, name, alternative):
+    case = Case(name, "short case that the reset runs replay", [
+        "Registers and all 256 preamble bins are written, then three hops of carrier 0 follow, and",
+        "only the last one gives a descriptor.",
+    ], carriers, timing)
+    if alternative:
+        case.purpose.append(f"The stimulus equals reset_base except the data of the PRE_WRITE to bin "
+                            f"{RESET_ALT_BIN}, and the descriptor differs.")
+    preamble = make_preamble(PREAMBLE_A)
+    spectrum = conjugate_spectrum(preamble)
+    if alternative:
+        spectrum = (spectrum[0].copy(), spectrum[1].copy())
+        spectrum[0][RESET_ALT_BIN], spectrum[1][RESET_ALT_BIN] = RESET_ALT_VALUE
+    case.stream(0, 3, seed=9000)
+    case.burst(0, 2, 40.0, 2.0, 1, preamble, phase=1.0)
+    case.setup(spectrum, 0x01)
+    for index in range(3):
+        case.hop(0, index)
+    case.wait_desc()
+    return case
+
+
+RESET_ALT_BIN = 37
+RESET_ALT_VALUE = (-32767, 32767)
+
+
+def case_reset_base(carriers, timing):
+    return reset_base_case(carriers, timing, "reset_base", False)
+
+
+def case_reset_base_alt(carriers, timing):
+    case = reset_base_case(carriers, timing, "reset_base_alt", True)
+
+    def differs(result):
+        base = reset_base_case(carriers, timing, "reset_base", False)
+        base_result = model.run(base.finish(), carriers, timing)
+        changed = [index for index, (mine, theirs) in enumerate(zip(case.commands, base.commands))
+                   if mine != theirs]
+        first_preamble = next(index for index, command in enumerate(base.commands)
+                              if command.opcode == model.OP_PRE_WRITE)
+        mine = [word for _, word in result.descriptors]
+        theirs = [word for _, word in base_result.descriptors]
+        return (len(case.commands) == len(base.commands) and len(changed) == 1
+                and case.commands[changed[0]].opcode == model.OP_PRE_WRITE and changed[0] != first_preamble
+                and len(mine) == len(theirs) == 1 and mine != theirs)
+    case.check("one PRE_WRITE data word differs from reset_base and so does the descriptor", differs)
+    return case
+
+
+CASES = (case_workload, case_frame_gaps, case_first_hop, case_edges, case_seam, case_preamble_reload,
+         case_settings, case_backpressure, case_malformed, case_payload_mean, case_reset_base,
+         case_reset_base_alt)
+
+
+# Output
+
+def write_case(case, directory, settings_text):
+    words = case.finish()
+    result = model.run(words, case.carriers, case.timing)
+    if result.notes:
+        raise RuntimeError(f"{case.name}: " + "; ".join(result.notes))
+    for text, function in case.checks:
+        if not function(result):
+            raise RuntimeError(f"{case.name}: check failed: {text}")
+    for write, carrier, stream_index in case.first_use:
+        hop = first_hop_after(result, write)
+        info = case.hop_info[hop.command] if hop is not None else None
+        if info is None or (info.carrier, info.stream_index) != (carrier, stream_index):
+            raise RuntimeError(f"{case.name}: write of command {write} is first used by the wrong hop")
+    matches, unmatched = match_bursts(case, result)
+    if unmatched and not case.allow_unmatched:
+        raise RuntimeError(f"{case.name}: descriptors with no burst: "
+                           + ", ".join(f"command {hop.command}" for hop in unmatched))
+    for stream in case.streams.values():
+        if stream.clipped:
+            raise RuntimeError(f"{case.name}: {stream.clipped} samples clipped")
+    verify_corners(case, words, result)
+
+    with open(os.path.join(directory, f"{case.name}.stim.hex"), "w") as handle:
+        handle.write("".join(f"{word:08X}\n" for word in words))
+    with open(os.path.join(directory, f"{case.name}.expect.hex"), "w") as handle:
+        handle.write("".join(f"{word:016X}\n" for _, word in result.descriptors))
+        handle.write(f"{model.END_OF_DESCRIPTORS:016X}\n")
+    with open(os.path.join(directory, f"{case.name}.txt"), "w") as handle:
+        handle.write(describe(case, words, result, settings_text))
+    return words, result
+
+
+def write_readme(directory, rows, carriers):
+    lines = [
+        "Testbench cases",
+        "===============",
+        "",
+        f".. Generated by {GENERATOR}. Do not edit. Regenerate with make cases.",
+        "",
+        f"Every file in this folder is generated by {GENERATOR} from the reference model in",
+        "model/bdet_model.py, and is committed with them. Do not edit the files by hand. After a change to",
+        "the model, the generator or the specification, run ``make cases`` and commit the result. The",
+        "model test (``make model-test``) fails while the files here differ from a fresh generation.",
+        "",
+        "Each case NAME has three files:",
+        "",
+        "=================  ============================================================================",
+        "file               contents",
+        "=================  ============================================================================",
+        "NAME.stim.hex      stimulus for the testbench, one 32-bit word a line",
+        "NAME.expect.hex    expected descriptors in order, one 64-bit word a line, then FFFFFFFFFFFFFFFF",
+        "NAME.txt           what the case covers, every hop as the model sees it, the injected bursts with",
+        "                   their delay and Doppler errors, and the decoded descriptors",
+        "=================  ============================================================================",
+        "",
+        "Cases",
+        "-----",
+        "",
+        f"The counts are for CARRIERS = {carriers}. Cycles are clk cycles at the model's nominal timing,",
+        "without the testbench's drain at the end of a case.",
+        "",
+        "===============  ====  ===========  =======  ==================================================",
+        "case             hops  descriptors  cycles   covers",
+        "===============  ====  ===========  =======  ==================================================",
+    ]
+    for name, hops, descriptors, cycles, title in rows:
+        lines.append(f"{name:15s}  {hops:4d}  {descriptors:11d}  {cycles:7d}  {title}")
+    lines += [
+        "===============  ====  ===========  =======  ==================================================",
+        "",
+        "Stimulus",
+        "--------",
+        "",
+        "A command word holds the opcode in bits [31:24] and the argument in [23:0]. Payload words follow",
+        "it. The testbench runs the commands in order.",
+        "",
+        "====  ==============  ==========================================  ===============================",
+        "op    name            argument                                    payload",
+        "====  ==============  ==========================================  ===============================",
+        "0x01  HOP             [3:0] hop_tuser, [19:8] transfers N         N hop_tdata words",
+        "0x02  REG_WRITE       [7:0] register address                      value",
+        "0x03  PRE_WRITE       [7:0] bin k                                 C[k], I in [15:0], Q in [31:16]",
+        "0x04  REG_READ        [7:0] register address                      expected value",
+        "0x05  WAIT            [23:0] clk cycles",
+        "0x06  WAIT_DESC       [23:0] descriptors received in the case",
+        "0x07  DESC_READY      [0] desc_tready level, [1] randomize",
+        "0x08  RESET_CORE      [23:0] clk cycles of rst_n low",
+        "0x09  RESET_RING      [23:0] ring_clk cycles of ring_rst_n low",
+        "0x0A  MARK            [23:0] 1 opens, 2 closes the window",
+        "0x0B  WAIT_HOPS_IDLE  [23:0] clk cycles of hop_tready high",
+        "0x0C  GAPS            [0] random hop_tvalid gaps on",
+        "0x0D  RESET_BOTH      [23:0] ring_clk cycles of both resets low",
+        "0x0E  DESC_PAUSE      [23:0] clk cycles of desc_tready low",
+        "0xFF  END",
+        "====  ==============  ==========================================  ===============================",
+        "",
+        "Injected bursts",
+        "---------------",
+        "",
+        f"A burst is a preamble of 128 QPSK symbols of amplitude {PREAMBLE_AMPLITUDE} in I and Q, in complex",
+        f"Gaussian noise of {NOISE_SIGMA:g} in I and Q on the whole carrier (+6 dB per sample at gain 1). It",
+        "is placed at a fractional delay by band-limited interpolation and turned by a Doppler offset of",
+        "(hypothesis x SPAN) bins of the 256-point window. The conjugate preamble spectrum that the cases",
+        "load is the conjugate of the FFT of the zero-padded preamble, scaled so that its largest part is",
+        "32767. No sample clips. Unless a case says otherwise it runs with SPAN 1, THRESHOLD 64, PEAK_MEAN 40",
+        "and MIN_FLOOR 16. With these settings no window of noise alone is reported, in the cases or in the",
+        "model test.",
+        "",
+        "Timing",
+        "------",
+        "",
+        "The model orders ring writes, hop starts and decisions with a nominal timing. The generator",
+        "builds every case again at four more timings, with faster and slower engine, ring packets,",
+        "testbench and descriptor handshake, and rejects a case whose descriptors or hop outcomes differ",
+        "between them. So the expected descriptors do not depend on the exact cycle counts of the RTL or",
+        "the testbench. Only the idle gaps of frame_gaps depend on the nominal start delay and hop",
+        "period, which NAME.txt states.",
+    ]
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases and their expected descriptors.")
+    parser.add_argument("--out", default=os.path.normpath(os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
+    parser.add_argument("--carriers", type=int, default=8, choices=range(6, 9))
+    parser.add_argument("--start-delay", type=int, default=model.NOMINAL.start_delay)
+    parser.add_argument("--engine-period", type=int, default=model.NOMINAL.engine_period)
+    parser.add_argument("--only", nargs="*", default=None)
+    args = parser.parse_args()
+
+    timing = model.Timing("nominal", start_delay=args.start_delay, engine_period=args.engine_period)
+    os.makedirs(args.out, exist_ok=True)
+    settings_text = f"CARRIERS {args.carriers}, start delay {args.start_delay}, engine period {args.engine_period}"
+    rows = []
+    for builder in CASES:
+        name = builder.__name__[len("case_"):]
+        if args.only and name not in args.only:
+            continue
+        print(f"case {name}: building", flush=True)
+        case = builder(args.carriers, timing)
+        words, result = write_case(case, args.out, settings_text)
+        hops = sum(1 for command in case.commands if command.opcode == model.OP_HOP)
+        cycles = case_cycles(result)
+        rows.append((name, hops, len(result.descriptors), cycles, case.title))
+        print(f"case {name}: {len(words)} words, {hops} hops, {len(result.descriptors)} expected "
+              f"descriptors, about {cycles} cycles", flush=True)
+    if not args.only:
+        write_readme(args.out, rows, args.carriers)
+        print(f"wrote {len(rows)} cases and README.rst to {args.out}")
+
+
+def case_cycles(result):
+    return max([result.end_time] + [time for time, _ in result.descriptors])
+
+
+if __name__ == "__main__":
+    main()
