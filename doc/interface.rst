@@ -144,14 +144,23 @@ and passes every other packet unchanged. So the host reaches the n-th node of
 the chain (counting from 0) with hop count n, and a packet that comes back open
 reached no node.
 
-A node that acts sets the status in byte 0 to 01 (done) or 10 (failed). It
-fails a packet while the core is in reset (the link reset is asserted in the
-ring domain), and fails a write or preamble write when its crossing FIFO is
-full. A done write takes effect in the ring node's copy when byte 5 arrives and
-is queued for the core in one FIFO entry. Writes reach the core in the order
-sent. For a done read, bytes 2 to 5 carry the register's value in the ring
-node's copy. Writes to an unknown or read-only address are done and change
-nothing, and reads of an unknown address return 0.
+A node that acts sets the status in byte 0 to 01 (done) or 10 (failed), and
+decides it when the header arrives. It fails a packet while the core is in reset
+(the link reset is asserted in the ring domain), and fails a write or preamble
+write when its crossing FIFO is full at that edge. Otherwise the write's FIFO
+entry is reserved. A done write takes effect in the ring node's copy when byte 5
+arrives and is queued for the core in one FIFO entry. Writes reach the core in
+the order sent. For a done read, bytes 2 to 5 carry the register's value in the
+ring node's copy. Writes to an unknown or read-only address (STATUS included)
+take a FIFO entry like any write, and are applied as no-ops. Reads of an unknown
+address return 0. The hop count of an open packet is decremented whatever its
+command, 00 included.
+
+If the link reset is asserted while a done packet is still passing, a write
+that has not reached byte 5 is dropped, and a read passes its remaining bytes
+unchanged. Writes that were queued and not yet applied are lost. STATUS[1]
+reads 1 when the crossing FIFO is empty as seen in the ring domain, which is
+about 2 to 3 ``ring_clk`` cycles after the core has applied the last write.
 
 Registers
 ~~~~~~~~~
@@ -206,9 +215,12 @@ both                    both of the above
 
 Each reset must be held for at least 3 ``ring_clk`` cycles (120 ns, about 10
 ``clk`` cycles) with both clocks running. After release, ``hop_tready`` can rise
-2 ``clk`` cycles after the release edge is sampled, and a packet can be sent in
-the first ``ring_clk`` cycle after ``ring_rst_n`` rises, although the node fails
-it until the link reset has been released (about 3 ``ring_clk`` cycles).
+2 ``clk`` cycles after the first edge that samples ``rst_n`` high. The ring node
+takes its first byte at the second ``ring_clk`` edge after the first edge that
+samples ``ring_rst_n`` high. Bytes before that are ignored and packet framing
+starts at the next byte, so a ring reset must reach every node of the chain
+together. A header at those first two edges fails, because the link reset is
+still asserted, and from the third edge on packets are done.
 
 Orders and collisions
 ---------------------
