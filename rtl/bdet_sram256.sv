@@ -1,0 +1,93 @@
+// SRAM 256 x 32 wrapper
+
+module bdet_sram256 #(
+  parameter DUAL = 1
+) (
+  input  logic        clk,
+  input  logic        p0_en,
+  input  logic        p0_we,
+  input  logic [3:0]  p0_wmask,
+  input  logic [7:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        p1_en,
+  input  logic [7:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  logic        port0_select_n;
+  logic        port0_write_n;
+  logic [3:0]  port0_mask;
+  logic [7:0]  port0_address;
+  logic [31:0] port0_data;
+  logic [31:0] port0_dout;
+  logic [31:0] port0_capture;
+
+  logic        port1_clock;
+  logic        port1_select_n;
+  logic [7:0]  port1_address;
+  logic [31:0] port1_dout;
+
+  // Register port 0 beside the macro pins
+  always_ff @(posedge clk) begin
+    port0_select_n <= !p0_en;
+    port0_write_n <= !p0_we;
+    port0_mask <= p0_wmask;
+    port0_address <= p0_addr;
+    port0_data <= p0_wdata;
+  end
+
+  // Capture port 0 read data
+  // dout changes after the falling edge, so this flop sees it half a cycle later.
+  always_ff @(posedge clk) begin
+    port0_capture <= port0_dout;
+  end
+
+  assign p0_rdata = port0_capture;
+
+  // Connect or tie off port 1
+  generate
+    if (DUAL != 0) begin : g_port1
+      logic [31:0] port1_capture;
+
+      always_ff @(posedge clk) begin
+        port1_select_n <= !p1_en;
+        port1_address <= p1_addr;
+      end
+
+      always_ff @(posedge clk) begin
+        port1_capture <= port1_dout;
+      end
+
+      assign port1_clock = clk;
+      assign p1_rdata = port1_capture;
+
+      // Check for a write and a read of one address
+      // The macro gives undefined read data in that case.
+      always_ff @(posedge clk) begin
+        assert (!(p0_en && p0_we && p1_en && (p0_addr == p1_addr)))
+          else $error("bdet_sram256: port 0 write and port 1 read of address %0d in one cycle", p0_addr);
+      end
+    end else begin : g_port1_tied
+      assign port1_clock = 1'b0;
+      assign port1_select_n = 1'b1;
+      assign port1_address = '0;
+      assign p1_rdata = '0;
+    end
+  endgenerate
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+    .clk0   (clk),
+    .csb0   (port0_select_n),
+    .web0   (port0_write_n),
+    .wmask0 (port0_mask),
+    .addr0  (port0_address),
+    .din0   (port0_data),
+    .dout0  (port0_dout),
+    .clk1   (port1_clock),
+    .csb1   (port1_select_n),
+    .addr1  (port1_address),
+    .dout1  (port1_dout)
+  );
+
+endmodule
