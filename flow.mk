@@ -1,0 +1,122 @@
+# Layout flow through placement
+
+include tools/tools.mk
+
+FLOW_BUILD := build/flow
+SYNTH_BUILD := build/synth
+MACRO_VIEWS := $(FLOW_BUILD)/kit
+export MACRO_VIEWS
+DESIGN_JSON ?= design.json
+OPENROAD ?= openroad -exit -no_init
+PICTURE ?= runs/placement.png
+SIGNOFF_CONFIG ?= signoff/bdet.toml
+
+# Read the RTL from the design description
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_TOP ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDE ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+endif
+export RTL_INCLUDE
+
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT_FILES := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
+MACRO_VIEW_FILES := $(foreach sram,$(SRAMS),$(MACRO_VIEWS)/$(sram).lib $(MACRO_VIEWS)/$(sram).lef)
+CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
+LAYOUT_COMMON := flow/settings/common.tcl flow/kit.tcl flow/checks.tcl flow/scan.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
+
+# Show a stage's own progress lines, and the end of its log if it fails
+STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place): |^worst slack|^tns|^Design area'
+define run_stage
+	@echo "flow: $(1)"
+	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
+	@$(STAGE_LINES) $(FLOW_BUILD)/$(1).log || true
+endef
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and the command that runs it. It is rewritten only when that
+# changes, so make restarts from the first stage whose inputs changed in content, not merely in time.
+define stamp
+$(FLOW_BUILD)/$(1).stamp: $(2) FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+.PHONY: grade grade-check synth floorplan place check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
+FORCE:
+
+# Regenerate the grade from the kit's Liberty
+grade:
+	tclsh scripts/grade.tcl constraints/grade.sdc
+
+# Check that the committed grade matches the kit
+grade-check:
+	@mkdir -p $(FLOW_BUILD)
+	@tclsh scripts/grade.tcl $(FLOW_BUILD)/grade.sdc > /dev/null
+	@cmp constraints/grade.sdc $(FLOW_BUILD)/grade.sdc && echo "flow: constraints/grade.sdc matches the kit"
+
+# Write the run-time SRAM views
+$(eval $(call stamp,kit,flow/macro_views.tcl $(SRAM_KIT_FILES),kit))
+$(MACRO_VIEW_FILES) &: $(FLOW_BUILD)/kit.stamp
+	tclsh flow/macro_views.tcl $(MACRO_VIEWS)
+
+# Synthesize
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTHESIZE) $(RTL_TOP) $(RTL_INCLUDE) $(SYNTHESIS_VERSION)))
+$(SYNTH_BUILD)/bdet.v: $(FLOW_BUILD)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files; give $(DESIGN_JSON) or RTL_FILES"; exit 1; }
+	@mkdir -p $(SYNTH_BUILD)
+	@echo "flow: synth"
+	@$(SYNTHESIZE) $(SYNTH_BUILD) $(RTL_TOP) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 || { tail -30 $(SYNTH_BUILD)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-046' $(SYNTH_BUILD)/synth.log || true
+synth: $(SYNTH_BUILD)/bdet.v
+
+# Floorplan, scan flip-flops, macros, pins, taps and power grid
+FLOORPLAN_INPUTS := $(SYNTH_BUILD)/bdet.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pins.csv $(LAYOUT_COMMON)
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def &: $(FLOW_BUILD)/floorplan.stamp
+	$(call run_stage,floorplan,$(RUN_LAYOUT) flow/floorplan.tcl)
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+# Global placement, scan chains, repair and detailed placement
+PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_BUILD)/place.stamp
+	$(call run_stage,place,$(RUN_LAYOUT) flow/place.tcl)
+place: $(FLOW_BUILD)/place.odb
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/place.def
+	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
+	grep '^check_floorplan:' $(FLOW_BUILD)/check_floorplan.log; \
+	test $$status -eq 0 && grep -q 'check_floorplan: all checks passed' $(FLOW_BUILD)/check_floorplan.log
+
+# Show that the check rejects a macro turned away from the plan
+check-floorplan-bad: $(FLOW_BUILD)/place.def
+	@mkdir -p $(FLOW_BUILD)/bad
+	@sed -E '/^ *- [^ ]*hopbuf[^ ]* sky130_sram/ s/\) N ;/) S ;/' $(FLOW_BUILD)/place.def > $(FLOW_BUILD)/bad/place.def
+	@! cmp -s $(FLOW_BUILD)/place.def $(FLOW_BUILD)/bad/place.def || { echo "flow: could not turn the hop buffer macro"; exit 1; }
+	@if CHECK_PLACED_DEF=$(FLOW_BUILD)/bad/place.def $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad/check_floorplan.log 2>&1; then \
+		echo "flow: check_floorplan passed a turned macro"; exit 1; fi
+	@grep 'FAIL macro .*hopbuf.*turned' $(FLOW_BUILD)/bad/check_floorplan.log
+	@echo "flow: check_floorplan rejects the turned macro, as it must"
+
+# Prove the placed netlist equal to the RTL
+equivalence: $(FLOW_BUILD)/place.v
+	$(CHECK_EQUIVALENCE) $(FLOW_BUILD)/eqcheck $(FLOW_BUILD)/place.v $(SYNTH_BUILD)/stages $(RTL_TOP) $(RTL_FILES)
+
+# Hold the placed design's constraints and taps to the limits
+early: $(FLOW_BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def
+
+# Draw the placed layout
+picture: $(FLOW_BUILD)/place.def
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
+
+# Run what CI runs of the flow
+flow-ci: grade-check synth floorplan place check-floorplan check-floorplan-bad equivalence early
+
+flow-clean:
+	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/kit $(FLOW_BUILD)/bad $(FLOW_BUILD)/eqcheck

@@ -1,0 +1,40 @@
+# Placement stage
+
+source flow/settings/common.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/checks.tcl
+source flow/scan.tcl
+source flow/kit.tcl
+
+read_db $build_dir/floorplan.odb
+read_constraints $constraints $build_dir/place_constraints.log
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# Place the cells
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+check_constrained
+
+# Repair slew, load and the scan enable tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+check_macros $macro_spacing
+check_supplies $power_net $ground_net
+foreach net [list $power_net $ground_net] {
+    check_power_grid -net $net
+}
+
+# Report the result
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v

@@ -1,0 +1,22 @@
+# Common layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set macro_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Design and folders
+set top bdet
+set build_dir build/flow
+set macro_view_dir $build_dir/kit
+set netlist build/synth/bdet.v
+set constraints constraints/func.sdc
+set thread_count 8
+
+# Supplies
+set power_net VDD
+set ground_net VSS
