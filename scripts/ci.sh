@@ -1,0 +1,39 @@
+#!/bin/bash
+# Continuous-integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failed_steps=()
+
+# Run one step and count its outcome
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+step model-test make --no-print-directory model-test
+step bench make --no-print-directory bench
+step grade-check make --no-print-directory grade-check
+step place make --no-print-directory place
+step check-floorplan make --no-print-directory check-floorplan
+step check-floorplan-bad make --no-print-directory check-floorplan-bad
+step equivalence make --no-print-directory equivalence
+step early make --no-print-directory early
+
+if [ $failed -ne 0 ]; then
+    echo "ci: failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+test $failed -eq 0
