@@ -212,7 +212,7 @@ Seam rule
 Lag 128 of one window is lag 0 of the carrier's next window, because both
 correlate the same hop. A burst near that seam would clear the threshold in
 both windows, so each carrier keeps a seam state (NONE, REPORTED or DEFERRED),
-a hypothesis and one magnitude (21 bits in all). For a detection:
+a hypothesis and one magnitude (22 bits in all). For a detection:
 
 1. When t* = 127 and m(h*, 128) > m0, the peak lies beyond the window. No
    descriptor is sent, the state becomes DEFERRED, and the carrier keeps h* and
@@ -269,6 +269,12 @@ buffer then starts without history. A hop whose carrier is disabled (by a
 register write or by the link reset) after its start and before its decision
 sends no descriptor and changes no state of the carrier, because the floor of a
 disabled carrier is invalid.
+
+The decision samples the carrier's floor and seam state once, 3 cycles after
+the map is complete, and writes them back when it ends, within 40 cycles. A
+floor clear that comes between those two points does not change that decision,
+but the floor is invalid afterwards. The generated cases keep register writes
+and preamble writes away from decisions, so none of them depends on this order.
 
 Processed, eligible and tainted hops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
