@@ -9,6 +9,8 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # Layout stages run in laypnr, which takes OpenROAD's commands
 RUN_LAYOUT = laypnr -exit
+LAYOUT_HOOKS := tools/hooks
+export LAYOUT_HOOKS
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
 # Equivalence runs eqcheck through tools/eqcheck.tcl
