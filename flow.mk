@@ -26,7 +26,7 @@ CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings/common.tcl flow/kit.tcl flow/checks.tcl flow/scan.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
 
 # Show a stage's own progress lines, and the end of its log if it fails
-STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place): |^worst slack|^tns|^Design area'
+STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place|cts|route|timing|finish): |^worst slack|^tns|^Design area'
 define run_stage
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: grade grade-check synth floorplan place check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: grade grade-check synth floorplan place cts groute droute finish gds power-sources power-sources-check trunk-report trunk-report-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -80,11 +80,106 @@ $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def &: $(FLOW_BUILD)/floorpl
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/ring_region.tcl flow/macro_flops.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_BUILD)/place.stamp
 	$(call run_stage,place,$(RUN_LAYOUT) flow/place.tcl)
 place: $(FLOW_BUILD)/place.odb
+
+# Clock trees, timing repair and the SRAM pin buffers
+SCENE_INPUTS := flow/scenes.tcl flow/settings/cts.tcl
+CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/cts.stamp
+	$(call run_stage,cts,$(RUN_LAYOUT) flow/cts.tcl)
+cts: $(FLOW_BUILD)/cts.odb
+
+# Trunk rules, global routes, antenna repair and decap
+ROUTE_SETTINGS := flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl
+GROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/groute.tcl $(wildcard $(LAYOUT_HOOKS)/groute.tcl) flow/trunks.tcl flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+$(eval $(call stamp,groute,$(GROUTE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute.def &: $(FLOW_BUILD)/groute.stamp
+	$(call run_stage,groute,$(RUN_LAYOUT) flow/groute.tcl)
+groute: $(FLOW_BUILD)/groute.odb
+
+# Detailed routes
+DROUTE_INPUTS := $(FLOW_BUILD)/groute.odb flow/droute.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+$(eval $(call stamp,droute,$(DROUTE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute.def &: $(FLOW_BUILD)/droute.stamp
+	$(call run_stage,droute,$(RUN_LAYOUT) flow/droute.tcl)
+droute: $(FLOW_BUILD)/droute.odb
+
+# Final checks, extracted timing and the final database
+FINISH_INPUTS := $(FLOW_BUILD)/droute.odb flow/finish.tcl flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+$(eval $(call stamp,finish,$(FINISH_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/finish.stamp
+	$(call run_stage,finish,$(RUN_LAYOUT) flow/finish.tcl)
+finish: $(FLOW_BUILD)/final.odb
+
+# Merge the drawn cells and macros into the final GDS
+PYTHON ?= python3
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py $(MACRO_VIEW_FILES)
+	@echo "flow: gds"
+	@$(PYTHON) flow/gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.part.gds > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $(FLOW_BUILD)/final.part.gds; exit 1; }
+	@mv -f $(FLOW_BUILD)/final.part.gds $@
+	@grep '^gds:' $(FLOW_BUILD)/gds.log
+gds: $(FLOW_BUILD)/final.gds
+
+# Commit the floorplan's supply feed points for the drop analysis
+POWER_SOURCES := signoff/bdet.power.toml
+power-sources: $(FLOW_BUILD)/floorplan.odb
+	cp $(FLOW_BUILD)/power_sources.toml $(POWER_SOURCES)
+
+# Check that the committed feed points are the floorplan's
+power-sources-check: $(FLOW_BUILD)/floorplan.odb
+	@cmp $(POWER_SOURCES) $(FLOW_BUILD)/power_sources.toml && echo "flow: $(POWER_SOURCES) matches the floorplan"
+
+# Report every clock trunk wire by layer and width
+trunk-report: $(FLOW_BUILD)/final.def
+	@$(OPENROAD) scripts/trunk_report.tcl > $(FLOW_BUILD)/trunk_report.log 2>&1; status=$$?; \
+	grep '^trunk_report:' $(FLOW_BUILD)/trunk_report.log; test $$status -eq 0
+
+# Show that the report rejects trunks without their double-width rule
+trunk-report-bad: $(FLOW_BUILD)/final.def
+	@mkdir -p $(FLOW_BUILD)/bad
+	@sed -E '/\+ NONDEFAULTRULE clock_trunk/d' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
+	@if TRUNK_DEF=$(FLOW_BUILD)/bad/final.def $(OPENROAD) scripts/trunk_report.tcl > $(FLOW_BUILD)/bad/trunk_report.log 2>&1; then \
+		echo "flow: the trunk report passed trunks without their rule"; exit 1; fi
+	@grep -q 'FAIL .* does not carry rule' $(FLOW_BUILD)/bad/trunk_report.log
+	@echo "flow: the trunk report rejects trunks without their rule, as it must"
+
+# Measure skew, insertion, clock pin slew and buffer levels at every corner
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+clock-report: $(FLOW_BUILD)/final.def
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
+		grep '^clock_report:' $(FLOW_BUILD)/clock_report_$$corner.log; \
+	done; test $$status -eq 0
+
+# Show that the report rejects a clk root too weak for its trunk
+clock-report-bad: $(FLOW_BUILD)/final.def
+	@mkdir -p $(FLOW_BUILD)/bad
+	@sed -E '/^ *- clk_root[0-9]* / s/clkbuf_16/clkbuf_1/' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
+	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/final.def || { echo "flow: could not weaken the clk root"; exit 1; }
+	@if CLOCK_DEF=$(FLOW_BUILD)/bad/final.def CLOCK_CORNER=tt_025C_1v80 $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/bad/clock_report.log 2>&1; then \
+		echo "flow: the clock report passed a weak clk root"; exit 1; fi
+	@grep 'FAIL clk' $(FLOW_BUILD)/bad/clock_report.log
+	@echo "flow: the clock report rejects a weak clk root, as it must"
+
+# Hold every routed signal wire to met1 to met4
+check-routing: $(FLOW_BUILD)/final.def
+	@$(OPENROAD) scripts/check_routing.tcl > $(FLOW_BUILD)/check_routing.log 2>&1; status=$$?; \
+	grep '^check_routing:' $(FLOW_BUILD)/check_routing.log; test $$status -eq 0
+
+# Show that the check rejects a signal wire moved to met5
+check-routing-bad: $(FLOW_BUILD)/final.def
+	@mkdir -p $(FLOW_BUILD)/bad
+	@awk '/^NETS/ { nets = 1 } nets && !done && /^ *\+ ROUTED met2 / { sub(/ROUTED met2/, "ROUTED met5"); done = 1 } { print }' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
+	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/final.def || { echo "flow: could not move a wire"; exit 1; }
+	@if CHECK_ROUTED_DEF=$(FLOW_BUILD)/bad/final.def $(OPENROAD) scripts/check_routing.tcl > $(FLOW_BUILD)/bad/check_routing.log 2>&1; then \
+		echo "flow: check_routing passed a signal wire on met5"; exit 1; fi
+	@grep -m1 'FAIL .* runs on met5' $(FLOW_BUILD)/bad/check_routing.log
+	@echo "flow: check_routing rejects a signal wire on met5, as it must"
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place.def

@@ -12,8 +12,18 @@ read_constraints $constraints $build_dir/place_constraints.log
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+source flow/ring_region.tcl
+source flow/macro_flops.tcl
+
 # Place the cells
 global_placement -timing_driven -density $place_density
+
+# Release the port flip-flops and the ring region to legalization
+foreach flop [dict keys $held] {
+    $flop setPlacementStatus PLACED
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 source flow/scan_stitch.tcl
 check_constrained

@@ -1,5 +1,5 @@
 # bdet sign-off configuration
-include = "signoff/bdet.limits.toml"
+include = ["signoff/bdet.limits.toml", "signoff/bdet.power.toml"]
 design = "design.json"
 
 [files]
@@ -38,3 +38,8 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through reset synchronizers in each domain"
+
+# SRAM pins with the kit's slew limit
+[[timing.macro_pin]]
+name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
+reason = "the kit's Liberty sets 0.04 ns on addr0, addr1 and wmask0, which no sky130_fd_sc_hd cell meets at the slow corner; each switching pin is driven by a buffer placed at the pin after hold repair and is held to the constraints' 0.75 ns"

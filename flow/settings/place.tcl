@@ -12,3 +12,12 @@ set scan_ring_chain 8
 set scan_column_width 40.0
 # First stages of the two synchronizer wrappers, which must not end a chain
 set sync_first_stage_patterns {*.first_stage*}
+
+# Ring node region
+set ring_region_height 300.0
+set ring_region_gap 10.0
+set ring_region_least_width 60.0
+
+# SRAM port flip-flops
+set port_flop_gap 4.0
+set port_flop_rows 3

@@ -1,0 +1,35 @@
+# Detailed route stage
+
+source flow/settings/common.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/checks.tcl
+source flow/scenes.tcl
+
+read_db $build_dir/groute.odb
+set ::clock_tree_built 1
+read_scenes $constraints $build_dir/droute_constraints.log
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# Route in detail
+# met5 is open to the router for the clock trunks, whose rule keeps them to met4 and met5; signal guides stay on
+# met1 to met4.
+detailed_route -output_drc $build_dir/droute_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -verbose 1
+
+# Count what the router left
+detailed_route -check_only -output_drc $build_dir/droute_check.rpt -verbose 0
+set channel [open $build_dir/droute_check.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $markers router violations left"
+set antennas [check_antennas -report_file $build_dir/droute_antennas.rpt]
+puts "route: $antennas antenna violations"
+
+global_connect
+check_supplies $power_net $ground_net
+write_db $build_dir/droute.odb
+write_def $build_dir/droute.def

@@ -1,0 +1,24 @@
+# Routing settings
+
+# Global-route capacity cut on each layer
+# Signals use met1 to met4; met5 carries the grid and the clock trunks alone.
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.15 met5 0.0}
+
+# SRAM leaf nets, where the layout tool can hold nets to layers
+set sram_leaf_layers met3-met4
+
+# Antennas
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Decap in the rows before detailed routing, and fill cells in gaps under three sites
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set narrow_fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Detailed routing
+set bottom_layer met1
+set top_layer met5
+set route_time_limit 5400
+
+# Global routes must meet setup and hold within this before detailed routing starts
+set route_slack_floor -0.10

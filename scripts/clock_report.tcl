@@ -1,0 +1,118 @@
+# Clock skew and insertion report
+
+source flow/settings/common.tcl
+source flow/settings/cts.tcl
+source flow/clock_tree.tcl
+set routed_def $build_dir/final.def
+if {[info exists ::env(CLOCK_DEF)]} {
+    set routed_def $::env(CLOCK_DEF)
+}
+if {![info exists ::env(CLOCK_CORNER)]} {
+    error "clock_report: set CLOCK_CORNER to one of the grade's corners"
+}
+set corner $::env(CLOCK_CORNER)
+set library ""
+foreach {scene name corner_library} $scene_corners {
+    if {$name eq $corner} {
+        set library $corner_library
+    }
+}
+if {$library eq "" || ![file readable $routed_def]} {
+    error "clock_report: no corner $corner or no file $routed_def"
+}
+
+# Limits of the specification
+set skew_limit 0.6
+set insertion_limit 3.5
+set slew_limit 0.40
+set typical_slew_limit 0.15
+
+# Read the layout and time it at this corner alone, with the grade's derates
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+    read_lef $macro_view_dir/$master.lef
+}
+read_liberty $cell_lib_dir/$library.lib
+foreach master $macro_masters {
+    read_liberty $macro_view_dir/$master.lib
+}
+read_def $routed_def
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "clock_report: $routed_def at $corner, extracted with the platform's rules"
+
+set failures 0
+proc check {ok text} {
+    if {$ok} {
+        puts "clock_report: pass $text"
+    } else {
+        puts "clock_report: FAIL $text"
+        incr ::failures
+    }
+}
+
+# Measure each clock at the clock pins of its registers and SRAMs
+# Skew is the spread of the late arrivals, or of the early ones if wider; insertion is the latest arrival.
+foreach clock {clk ring_clk} {
+    set late {}
+    set early {}
+    set slews {}
+    set untimed 0
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach macro [get_cells -filter "ref_name =~ sky130_sram*"] {
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[string match clk* [get_property $pin lib_pin_name]] && [lsearch -exact [get_property $pin clocks] [get_clocks $clock]] >= 0} {
+                lappend pins $pin
+            }
+        }
+    }
+    foreach pin [lsort -unique $pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match *dlclkp* [get_property $cell ref_name]]} continue
+        # Skip the tied clock pins of unused SRAM ports
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] == 1 && [string match *conb* [get_property [get_cells -of_objects $drivers] ref_name]]} continue
+        if {abs([get_property $pin arrival_max_rise]) > 1e6 || abs([get_property $pin arrival_min_rise]) > 1e6} {
+            puts "clock_report: no clock arrival at [get_full_name $pin]"
+            incr untimed
+            continue
+        }
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+        lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+    }
+    check [expr {$untimed == 0}] "$clock reaches every clock pin it clocks ($untimed without an arrival)"
+    if {![llength $late]} {
+        check 0 "$clock reaches no register"
+        continue
+    }
+    set late_skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+    set early_skew [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
+    set skew [expr {max($late_skew, $early_skew)}]
+    set insertion [tcl::mathfunc::max {*}$late]
+    lassign [lindex [lsort -real -index 0 -decreasing $slews] 0] slew slew_pin
+    set limit [expr {$corner eq "tt_025C_1v80" ? $typical_slew_limit : $slew_limit}]
+    set over [llength [lmap entry $slews { if {[lindex $entry 0] > $limit} { set entry } else continue }]]
+    puts [format "clock_report: %-8s %5d pins, latency %.3f to %.3f ns, skew late %.3f early %.3f ns" $clock [llength $late] \
+        [tcl::mathfunc::min {*}$early] $insertion $late_skew $early_skew]
+    check [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns, at most %.2f" $clock $skew $skew_limit]
+    check [expr {$insertion <= $insertion_limit}] [format "%s insertion %.3f ns, at most %.2f" $clock $insertion $insertion_limit]
+    check [expr {$over == 0}] [format "%s clock pin slew %.3f ns at %s, at most %.2f; %d pins over" $clock $slew $slew_pin $limit $over]
+}
+
+# Count the buffer levels of each tree
+foreach port {clk ring_clk} {
+    lassign [clock_depth [[[ord::get_db_block] findBTerm $port] getNet]] buffers gates
+    check [expr {$buffers <= $max_buffer_levels}] "$port passes at most $buffers buffer levels and $gates clock gates, at most $max_buffer_levels buffer levels"
+}
+
+if {$failures} {
+    puts "clock_report: $failures failures at $corner"
+    exit 1
+}
+puts "clock_report: all clock checks passed at $corner"
