@@ -60,7 +60,20 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +cases=workload",
+      "+test=cases +cases=frame_gaps:first_hop +seed=2",
+      "+test=cases +cases=edges:seam +seed=3",
+      "+test=cases +cases=preamble_reload:settings +seed=4",
+      "+test=cases +cases=backpressure:malformed:payload_mean +seed=5",
+      "+test=reset_traffic +seed=6",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_crossing +reset=ring +kind=register +seed=8",
+      "+test=reset_crossing +reset=ring +kind=preamble +seed=9",
+      "+test=reset_crossing +reset=core +kind=register +seed=10",
+      "+test=reset_crossing +reset=both +kind=preamble +seed=11",
+      "+test=reset_crossing +reset=core +kind=preamble +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bdet_model.py",
@@ -76,5 +89,8 @@
     ]
   },
   "goal": null,
-  "lineage": null
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

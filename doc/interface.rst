@@ -219,8 +219,11 @@ Each reset must be held for at least 3 ``ring_clk`` cycles (120 ns, about 10
 takes its first byte at the second ``ring_clk`` edge after the first edge that
 samples ``ring_rst_n`` high. Bytes before that are ignored and packet framing
 starts at the next byte, so a ring reset must reach every node of the chain
-together. A header at those first two edges fails, because the link reset is
-still asserted, and from the third edge on packets are done.
+together. Because the link reset is released at the same edge as the node's
+own reset, the first packet after a ring reset is done. After a core reset
+alone the ring keeps passing packets, and a packet whose header arrives at one
+of the first two ``ring_clk`` edges that sample ``rst_n`` high fails, because the
+link reset is still asserted in the ring domain.
 
 Orders and collisions
 ---------------------
