@@ -16,16 +16,19 @@ cases:
 model-test:
 	python3 model/test_model.py
 
-# Run the testbench through sign-off's lock, design and bench checks
+# Run the testbench and its mutants through sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # Everything that CI runs, with one summary line at the end
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of the placed design (later stages are not built yet)
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+# Build the layout to GDS, then run the whole sign-off and the project's own layout checks
+signoff:
+	$(MAKE) --no-print-directory gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	test $$status -eq 0
 
 clean: flow-clean

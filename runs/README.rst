@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run that decided something. Its record, in the file named in the
+first column, gives the failing paths or report lines, the diagnosis and the fix
+that followed. Timing is at ss_100C_1v60 with the grade's derates unless a record
+says otherwise. Every SRAM timing figure rests on the derated typical SRAM view
+and is an estimate. WNS and TNS are setup, hold is the worst hold slack, and
+area is the placed design area with macros (for r04, the cell area of
+423,200 um2 from sign-off plus the macros).
+
+==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
+run                         commit       stage reached    WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC (count)  area (um2)
+==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
+r01_flow_bring_up           (stub)       early sign-off   n/a        n/a       n/a        n/a       n/a          n/a
+r02_first_synthesis         2a8b712*     placement        +0.51      0.00      not run    n/a       n/a          2,537,508
+r03_sram_flops_ring_region  d5b4ed3*     placement        +0.95      0.00      not run    n/a       n/a          not recorded
+r04_first_route             d5b4ed3*     routed, GDS      +1.120     0.00      +0.073     0         0            2,514,917
+r05_bench_bring_up          f220640      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
+r06_ci_clean_clone          f220640      early sign-off   +0.34      0.00      not run    n/a       n/a          2,535,018
+==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
+
+A commit marked * is the flow's commit, run on a draft of the RTL from
+before the RTL's own commit (27,918 to 28,384 synthesized cells, against
+27,999 at f220640). The placement rows use ideal clocks and estimated wires. Row r04 gives sign-off's
+own extraction in a partial run (slack, electrical, clocks and the layout group);
+it is not a whole sign-off run.
