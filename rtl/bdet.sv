@@ -36,7 +36,7 @@ module bdet #(
   // multiply read to its product at the engine
   localparam CMUL_LATENCY = 2;
   localparam FEED_LATENCY = 5;
-  localparam MUL_LATENCY = 4 + CMUL_LATENCY;
+  localparam MUL_LATENCY = 5 + CMUL_LATENCY;
 
   localparam FIFO_WIDTH = 41;
 

@@ -18,21 +18,20 @@ module bdet_desc_out (
 
   logic [1:0]       write_ptr;
   logic [1:0]       read_ptr;
-  logic [1:0]       read_ptr_next;
   logic [2:0]       count_next;
   logic             pop;
   logic             valid;
   logic [DEPTH-1:0] entry_clk;
   logic [63:0]      entry [DEPTH];
 
+  logic [1:0]       second;
+  logic [63:0]      second_word;
   logic             head_load;
-  logic             head_bypass;
   logic             head_clk;
   logic [63:0]      head;
 
   assign pop = valid && desc_tready;
   assign count_next = count + {2'b00, push} - {2'b00, pop};
-  assign read_ptr_next = pop ? read_ptr + 2'd1 : read_ptr;
 
   // Pointers and count
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,7 +44,9 @@ module bdet_desc_out (
       if (push) begin
         write_ptr <= write_ptr + 2'd1;
       end
-      read_ptr <= read_ptr_next;
+      if (pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
       count <= count_next;
       valid <= count_next != 3'd0;
     end
@@ -70,9 +71,12 @@ module bdet_desc_out (
   end
 
   // Copy the oldest entry into the output register
-  // A word pushed into an empty or emptying FIFO goes straight to the register.
-  assign head_load = (count_next != 3'd0) && ((count == 3'd0) || pop);
-  assign head_bypass = push && (read_ptr_next == write_ptr);
+  // The entry after the head is chosen ahead of the handshake, so desc_tready
+  // only selects between it and a word pushed into an empty FIFO. A word pushed
+  // as the last entry leaves goes straight to the register.
+  assign second = read_ptr + 2'd1;
+  assign second_word = (push && (second == write_ptr)) ? push_data : entry[second];
+  assign head_load = push ? ((count == 3'd0) || pop) : (pop && (count > 3'd1));
 
   bdet_clock_gate u_head_gate (
     .clk       (clk),
@@ -82,7 +86,7 @@ module bdet_desc_out (
   );
 
   always_ff @(posedge head_clk) begin
-    head <= head_bypass ? push_data : entry[read_ptr_next];
+    head <= pop ? second_word : push_data;
   end
 
   assign desc_tdata = head;

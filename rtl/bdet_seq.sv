@@ -3,7 +3,7 @@
 module bdet_seq #(
   parameter CARRIERS = 8,
   parameter FEED_LATENCY = 5,
-  parameter MUL_LATENCY = 6,
+  parameter MUL_LATENCY = 7,
   parameter FIFO_DEPTH = 4
 ) (
   input  logic                clk,
@@ -75,10 +75,7 @@ module bdet_seq #(
   logic [3:0]          drain;
 
   logic [CARRIERS-1:0] history_valid;
-  logic [CARRIERS-1:0] pending_clear;
   logic [CARRIERS-1:0] drop_mask;
-  logic [CARRIERS-1:0] clear_mask;
-  logic                apply_drops;
   logic                start_history_valid;
   logic [8:0]          hop_number [CARRIERS];
   logic [8:0]          start_hop_number;
@@ -105,7 +102,7 @@ module bdet_seq #(
     for (int c = 0; c < CARRIERS; c++) begin
       if (head_carrier == 4'(c)) begin
         carrier_enabled = cfg_carrier_en[c];
-        start_history_valid = history_valid[c];
+        start_history_valid = history_valid[c] && !drop_mask[c];
         start_hop_number = hop_number[c];
       end
     end
@@ -199,8 +196,10 @@ module bdet_seq #(
   assign mul_user = {frame_ctx, read_hyp};
 
   // Per-carrier history valid
-  // A malformed hop that arrives behind a waiting hop clears its carrier only
-  // once the waiting hop has started, so the clear keeps arrival order.
+  // A malformed hop clears its carrier even with a hop of that carrier still
+  // waiting, which then starts without history. The drop arrives a cycle after
+  // hop_tlast, so a start in that cycle takes it into account and then sets the
+  // bit again, as if the clear had come with hop_tlast.
   always_comb begin
     drop_mask = '0;
     for (int c = 0; c < CARRIERS; c++) begin
@@ -210,28 +209,26 @@ module bdet_seq #(
     end
   end
 
-  assign apply_drops = !head_waiting || head_start || head_discard;
-  assign clear_mask = apply_drops ? (pending_clear | drop_mask) : '0;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_valid <= '0;
-      pending_clear <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (!cfg_carrier_en[c] || clear_mask[c]) begin
+        if (!cfg_carrier_en[c]) begin
           history_valid[c] <= 1'b0;
         end else if (head_start && (head_carrier == 4'(c))) begin
           history_valid[c] <= 1'b1;
+        end else if (drop_mask[c]) begin
+          history_valid[c] <= 1'b0;
         end
       end
-      pending_clear <= apply_drops ? '0 : (pending_clear | drop_mask);
     end
   end
 
   // Per-carrier hop numbers
   // The gate stays open while the core is in reset, so that the bank sees clock
   // edges under reset and a simulation that starts inside the reset clears it too.
+  // Once running, the bank is clocked only by a start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -254,7 +251,7 @@ module bdet_seq #(
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (head_start && (head_carrier == 4'(c))) begin
+        if (running && (head_carrier == 4'(c))) begin
           hop_number[c] <= hop_number[c] + 9'd1;
         end
       end

@@ -27,12 +27,14 @@ module bdet_specmul #(
   output logic signed [15:0] out_im
 );
 
-  // Memory read, product, output register
-  localparam DEPTH = 3 + CMUL_LATENCY;
+  // Memory read, operand register, product
+  localparam DEPTH = 4 + CMUL_LATENCY;
 
   logic                pre_write;
   logic                write_enable;
   logic [31:0]         preamble_data;
+  logic [31:0]         spectrum_word;
+  logic [31:0]         preamble_word;
   logic signed [15:0]  product_re;
   logic signed [15:0]  product_im;
 
@@ -72,15 +74,23 @@ module bdet_specmul #(
     .p1_rdata (preamble_data)
   );
 
+  // Register both operands beside the multiplier
+  // The two capture flops sit at macros some distance apart, and the first
+  // multiplier stage needs most of a cycle.
+  always_ff @(posedge clk) begin
+    spectrum_word <= spectrum_read_data;
+    preamble_word <= preamble_data;
+  end
+
   // Multiply X[(k + h SPAN) mod 256] by C[k]
   bdet_cmul #(
     .SHIFT (15)
   ) u_cmul (
     .clk  (clk),
-    .a_re (spectrum_read_data[15:0]),
-    .a_im (spectrum_read_data[31:16]),
-    .b_re (preamble_data[15:0]),
-    .b_im (preamble_data[31:16]),
+    .a_re (spectrum_word[15:0]),
+    .a_im (spectrum_word[31:16]),
+    .b_re (preamble_word[15:0]),
+    .b_im (preamble_word[31:16]),
     .z_re (product_re),
     .z_im (product_im)
   );
