@@ -23,5 +23,8 @@ ring_clk. One chain would have ended on a synchronizer's first stage, so
 ``u_link_reset_core.second_stage`` ends it instead.
 
 The equivalence check lets the RTL's x take any value, because the reference
-writer reports one x constant in ``bdet``. Its source was not found yet, and it
-is listed as open.
+writer reports x constants in ``bdet``. There are three, the unused default
+inputs of the parallel multiplexers that it builds for if and case chains. Two
+were read (``entry_valid`` in ``bdet_core_regs`` and the neighbour read index in
+``bdet_refine``): in both an enclosing multiplexer holds the register whenever no
+arm is taken, so the x cannot reach the register. The third was not read.
