@@ -120,13 +120,13 @@ passes every byte to ``ring_out_data`` one ``ring_clk`` cycle later, with
 ``ring_out_valid`` following ``ring_in_valid``, and changes only the bytes
 described below.
 
-=====  =========================================================================
-byte   content
-=====  =========================================================================
-0      header: [7:6] command, [5:4] status, [3:0] hop count
-1      address: register index, or preamble bin k for a preamble write
-2 to 5 data, least significant byte first
-=====  =========================================================================
+======  =========================================================================
+byte    content
+======  =========================================================================
+0       header: [7:6] command, [5:4] status, [3:0] hop count
+1       address: register index, or preamble bin k for a preamble write
+2 to 5  data, least significant byte first
+======  =========================================================================
 
 ========  ==================  ===============================================
 command   meaning             data

@@ -104,7 +104,7 @@ scaled stages   forward frames: stages 4 to 8; inverse frames: stages 5 to 8
 twiddle         W(e) = (C(e), -S(e)) forward and (C(e), S(e)) inverse, where
                 C(e) = round(16384 cos(2 pi e / 256)) and S(e) = round(16384 sin(2 pi e / 256)),
                 rounded half away from zero
-complex product for z = a W: re = a.I W.I - a.Q W.Q, im = a.I W.Q + a.Q W.I (exact),
+product         for z = a W: re = a.I W.I - a.Q W.Q, im = a.I W.Q + a.Q W.I (exact),
                 then z = sat16((re + 8192) >>> 14), sat16((im + 8192) >>> 14)
 ==============  ===========================================================================
 

@@ -13,15 +13,15 @@ to move the count. The planned size is therefore corrected to about 28,000
 synthesized cells, which is about 36,000 after placement, clock tree and repair
 (run r04). The locked ceiling of 78,000 cells is far above either figure.
 
-============================  ==========  ==========
-figure                        r02         r06
-============================  ==========  ==========
-synthesized cells             28,384      27,999
-registers                     7,226       7,233
-core (um)                     3264 x 1629 3260 x 1629
-utilization at floorplan      45.96%      47.0% with taps
-placed WNS, ideal clocks (ns) +0.51       +0.34
-============================  ==========  ==========
+=============================  ============  ================
+figure                         r02           r06
+=============================  ============  ================
+synthesized cells              28,384        27,999
+registers                      7,226         7,233
+core (um)                      3264 x 1629   3260 x 1629
+utilization at floorplan       45.96%        47.0% with taps
+placed WNS, ideal clocks (ns)  +0.51         +0.34
+=============================  ============  ================
 
 The north macro row first landed 60 um below the north edge. With rows on a
 2.72 um grid, a top edge 0.8 um above a multiple of 6.9 um (the spacing that
