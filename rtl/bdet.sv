@@ -83,10 +83,8 @@ module bdet #(
   // Forward frames
   logic                  feed_start;
   logic                  feed_history_valid;
-  logic                  feed_ctx;
   logic                  feed_valid;
   logic [7:0]            feed_index;
-  logic                  feed_out_ctx;
   logic signed [15:0]    feed_re;
   logic signed [15:0]    feed_im;
 
@@ -283,7 +281,6 @@ module bdet #(
     .drop_carrier       (drop_carrier),
     .feed_start         (feed_start),
     .feed_history_valid (feed_history_valid),
-    .feed_ctx           (feed_ctx),
     .fft_out_valid      (fft_out_valid),
     .fft_out_inverse    (fft_out_inverse),
     .fft_out_index      (fft_out_index),
@@ -311,14 +308,12 @@ module bdet #(
     .start_slot          (head_slot),
     .start_carrier       (head_carrier[2:0]),
     .start_history_valid (feed_history_valid),
-    .start_ctx           (feed_ctx),
     .hop_read_en         (hop_read_en),
     .hop_read_addr       (hop_read_addr),
     .hop_read_data       (hop_read_data),
     .hop_read_done       (hop_read_done),
     .out_valid           (feed_valid),
     .out_index           (feed_index),
-    .out_ctx             (feed_out_ctx),
     .out_re              (feed_re),
     .out_im              (feed_im)
   );
@@ -364,7 +359,7 @@ module bdet #(
   assign fft_in_valid = feed_valid || product_valid;
   assign fft_in_inverse = !feed_valid;
   assign fft_in_index = feed_valid ? feed_index : product_index;
-  assign fft_in_user = feed_valid ? {feed_out_ctx, 4'b0000} : product_user;
+  assign fft_in_user = feed_valid ? 5'b00000 : product_user;
   assign fft_in_re = feed_valid ? feed_re : product_re;
   assign fft_in_im = feed_valid ? feed_im : product_im;
 

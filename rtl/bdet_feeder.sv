@@ -8,7 +8,6 @@ module bdet_feeder (
   input  logic               start_slot,
   input  logic [2:0]         start_carrier,
   input  logic               start_history_valid,
-  input  logic               start_ctx,
 
   output logic               hop_read_en,
   output logic [7:0]         hop_read_addr,
@@ -17,7 +16,6 @@ module bdet_feeder (
 
   output logic               out_valid,
   output logic [7:0]         out_index,
-  output logic               out_ctx,
   output logic signed [15:0] out_re,
   output logic signed [15:0] out_im
 );
@@ -30,7 +28,6 @@ module bdet_feeder (
   logic [1:0]  row;
   logic        bank;
   logic        history_valid;
-  logic        ctx;
 
   logic        history_read;
   logic        new_half;
@@ -71,7 +68,6 @@ module bdet_feeder (
       row <= start_carrier[1:0];
       bank <= start_carrier[2];
       history_valid <= start_history_valid;
-      ctx <= start_ctx;
     end
   end
 
@@ -126,8 +122,6 @@ module bdet_feeder (
     out_re <= sample_word[15:0];
     out_im <= sample_word[31:16];
   end
-
-  assign out_ctx = ctx;
 
   // Write the new half over the carrier's history as it leaves
   // The last history read goes out five cycles before the first write, so the single port is never shared.

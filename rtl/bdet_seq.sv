@@ -27,7 +27,6 @@ module bdet_seq #(
 
   output logic                feed_start,
   output logic                feed_history_valid,
-  output logic                feed_ctx,
 
   input  logic                fft_out_valid,
   input  logic                fft_out_inverse,
@@ -119,7 +118,6 @@ module bdet_seq #(
 
   assign feed_start = head_start;
   assign feed_history_valid = start_history_valid;
-  assign feed_ctx = next_ctx;
 
   // Hand out contexts in turn and hold each until its hop is decided
   always_ff @(posedge clk or negedge rst_n) begin
