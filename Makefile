@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/bdet.toml
 all: place picture
 
 include flow.mk
+include verify.mk
 
 # Regenerate the testbench cases from the reference model
 cases:

@@ -140,11 +140,13 @@ class Case:
         self.commands = []
         self.hop_info = {}
         self.streams = {}
+        self.stream_carriers = {}
         self.bursts = []
         self.writes = []
         self.first_use = []
         self.checks = []
         self.allow_unmatched = False
+        self.allowed_notes = ()
         self.runner = model.Runner(carriers, timing)
 
     # stimulus
@@ -154,8 +156,11 @@ class Case:
         self.runner.execute(len(self.commands) - 1, command)
         return len(self.commands) - 1
 
-    def stream(self, carrier, hops, seed, quiet=False):
+    def stream(self, carrier, hops, seed, quiet=False, source_of=None):
+        """A sample stream, keyed by its carrier, or by another number when it is a second stream of source_of."""
         self.streams[carrier] = CarrierStream(hops, seed, quiet=quiet)
+        if source_of is not None:
+            self.stream_carriers[carrier] = source_of
         return self.streams[carrier]
 
     def burst(self, carrier, window, delay, hypothesis, span, preamble, gain=1.0, payload=0, phase=0.0,
@@ -250,6 +255,16 @@ class Case:
     def check(self, text, function):
         self.checks.append((text, function))
 
+    def notes(self, result):
+        """Model notes that the case does not expect."""
+        return [note for note in result.notes if not any(allowed in note for allowed in self.allowed_notes)]
+
+    def without(self, removed, timing=None):
+        """Run the case without one command, and find each remaining hop under its own command index."""
+        kept = [command for index, command in enumerate(self.commands) if index != removed]
+        result = model.run(kept, self.carriers, timing or self.timing)
+        return {hop.command + (hop.command >= removed): hop for hop in result.hops}
+
     def finish(self):
         self.add(model.OP_END, 0)
         return model.encode(self.commands)
@@ -298,8 +313,8 @@ def verify_corners(case, words, nominal_result):
         if timing.name == case.timing.name:
             continue
         result = model.run(words, case.carriers, timing)
-        if result.notes:
-            raise RuntimeError(f"{case.name}: timing {timing.name}: " + "; ".join(result.notes))
+        if case.notes(result):
+            raise RuntimeError(f"{case.name}: timing {timing.name}: " + "; ".join(case.notes(result)))
         words_here = [word for _, word in result.descriptors]
         if words_here != reference_words:
             raise RuntimeError(f"{case.name}: descriptors differ at timing {timing.name}")
@@ -356,11 +371,14 @@ def describe(case, words, result, settings_text):
             lines.append(text)
         lines.append("")
 
-    lines.append("Hops (stream is the index in the carrier's sample stream; number is the hop number):")
+    lines.append("Hops (stream is the index in the carrier's sample stream, or source/index for samples taken")
+    lines.append("from another stream; number is the hop number):")
     lines.append("  command carrier stream beats  outcome, number, history, taint, decision")
     for hop in hops:
         info = case.hop_info[hop.command]
-        text = f"  {hop.command:7d} {info.tuser:7d} {info.stream_index:6d} {info.beats:5d}  {hop.outcome}"
+        stream = (f"{info.stream_index}" if info.carrier == info.tuser
+                  else f"{info.carrier}/{info.stream_index}")
+        text = f"  {hop.command:7d} {info.tuser:7d} {stream:>6s} {info.beats:5d}  {hop.outcome}"
         if hop.outcome == "processed":
             text += f", number {hop.number}, history {'valid' if hop.history_valid else 'none'}"
             if hop.tainted:
@@ -381,7 +399,8 @@ def describe(case, words, result, settings_text):
         lines.append("Bursts (start in stream samples, Doppler in hypothesis steps):")
         for burst in case.bursts:
             found = matches[id(burst)]
-            text = (f"  {burst.label:24s} carrier {burst.carrier} start {burst.start:9.2f} "
+            carrier = case.stream_carriers.get(burst.carrier, burst.carrier)
+            text = (f"  {burst.label:24s} carrier {carrier} start {burst.start:9.2f} "
                     f"hyp {burst.hypothesis:+6.2f} gain {burst.gain:4.2f}")
             if found:
                 for hop, delay_error, doppler_error in found:
@@ -530,16 +549,18 @@ def case_first_hop(carriers, timing):
         "Carriers 0 to 3 are enabled and carrier 3 carries only zero samples. The first hop of each",
         "carrier has no history and the second seeds the floor, so neither sends a descriptor even",
         "when a burst lies in its window. Carrier 1 is then disabled, sent one hop (discarded) and",
-        "enabled again, and its next two hops again send nothing. After a core reset the registers",
-        "are written again but the preamble is not reloaded, and carrier 0 starts over at hop number 0.",
-        "The first hop after a dropped hop is in the case malformed.",
+        "enabled again, and its next two hops again send nothing. Carrier 3 stays at zero for one more",
+        "hop, so its floor is seeded at 0 and updated at 0 twice, and MIN_FLOOR sets its level. A burst",
+        "without noise then starts in its fifth hop and is reported from the window of its sixth. After",
+        "a core reset the registers are written again but the preamble is not reloaded, and carrier 0",
+        "starts over at hop number 0. The first hop after a dropped hop is in the case malformed.",
     ], carriers, timing)
     preamble = make_preamble(PREAMBLE_A)
     rng = np.random.default_rng(303)
     case.stream(0, 7, seed=3000)
     case.stream(1, 7, seed=3001)
     case.stream(2, 3, seed=3002)
-    case.stream(3, 3, seed=3003, quiet=True)
+    case.stream(3, 6, seed=3003, quiet=True)
     for carrier in range(3):
         case.burst(carrier, 2, rng.uniform(5, 60), rng.uniform(-5, 5), 1, preamble, label=f"c{carrier} w2")
     case.burst(0, 3, 90.0, -3.0, 1, preamble, label="c0 w3")
@@ -549,6 +570,7 @@ def case_first_hop(carriers, timing):
     case.burst(1, 4, 80.0, 3.0, 1, preamble, label="c1 w4 while disabled")
     case.burst(1, 5, 100.0, -2.0, 1, preamble, label="c1 w5 floor seeding")
     case.burst(1, 6, 120.0, 5.0, 1, preamble, label="c1 w6 after re-enable")
+    case.burst(3, 5, 110.0, 2.0, 1, preamble, label="c3 w5 on a zero floor")
 
     case.setup(conjugate_spectrum(preamble), 0x0F)
     for index in range(3):
@@ -561,8 +583,11 @@ def case_first_hop(carriers, timing):
     case.hop(0, 3)
     case.reg_write(model.CARRIER_EN, 0x0F, "carrier 1 enabled again")
     case.hop(1, 4, note="first hop after enable")
+    case.hop(3, 3, note="zero samples, floor updated at 0")
     case.hop(1, 5)
+    case.hop(3, 4, note="burst begins after the window")
     case.hop(1, 6)
+    case.hop(3, 5, note="burst on a floor of 0")
     case.wait_desc()
     case.wait_idle()
 
@@ -575,12 +600,16 @@ def case_first_hop(carriers, timing):
     case.wait_desc()
 
     def quiet(result):
-        return all(hop.descriptor is None for hop in result.hops if case.hop_info[hop.command].carrier == 3)
+        hops = hops_by_stream(case, result)
+        silent = [hop for key, hop in hops.items() if key[0] == 3 and key[1] < 5]
+        return (all(hop.descriptor is None for hop in silent)
+                and all(hops[(3, index)].map.mean == 0 for index in (1, 2, 3))
+                and hops[(3, 5)].descriptor is not None)
 
     def numbers(result):
         hops = hops_by_stream(case, result)
         return hops[(1, 6)].number == 5 and hops[(0, 6)].number == 2
-    case.check("the quiet carrier sends nothing", quiet)
+    case.check("the quiet carrier sends nothing until the burst on its zero floor", quiet)
     case.check("hop numbers count processed hops and restart after the reset", numbers)
     return case
 
@@ -592,7 +621,13 @@ def case_malformed(carriers, timing):
         "hops whose hop_tlast comes on transfer 127 and on transfer 1, and one with hop_tlast on",
         "transfer 130. A dropped hop takes the carrier's history, so its next hop sends nothing,",
         "while discarded hops change nothing. The floor survives the drop.",
+        "Then each carrier continues on a second sample stream. A hop of carrier 1 with hop_tlast on",
+        "transfer 200 is dropped, so the next hop of carrier 1 sends nothing although its window holds",
+        "a burst. A hop of carrier 0 with hop_tlast on transfer 5 arrives while a complete hop of",
+        "carrier 0 waits in the hop buffer, so the waiting hop starts without history and sends nothing",
+        "either, although its window holds a burst. The hop after each sends its descriptor.",
     ], carriers, timing)
+    case.allowed_notes = ("is dropped while a hop of its carrier waits",)
     preamble = make_preamble(PREAMBLE_A)
     case.stream(0, 8, seed=4000)
     case.stream(1, 7, seed=4001)
@@ -626,12 +661,51 @@ def case_malformed(carriers, timing):
     case.hop(0, 7)
     case.wait_desc()
 
+    # Continue on second streams (10 for carrier 0, 11 for carrier 1, 12 for the dropped hops)
+    case.stream(10, 3, seed=4010, source_of=0)
+    case.stream(11, 3, seed=4011, source_of=1)
+    case.stream(12, 2, seed=4012)
+    case.burst(11, 1, 40.0, -2.0, 1, preamble, label="c1 lost to late drop")
+    case.burst(11, 2, 75.0, 3.0, 1, preamble, label="c1 after late drop")
+    case.burst(10, 1, 30.0, 1.0, 1, preamble, label="c0 lost to waiting drop")
+    case.burst(10, 2, 95.0, -3.0, 1, preamble, label="c0 after waiting drop")
+
+    # Drop a late hop of carrier 1 right after the hop that starts its history
+    case.hop(11, 0, tuser=1, note="starts the history of carrier 1")
+    late = case.hop(12, 1, beats=200, tuser=1, note="hop_tlast late, after the history starts")
+    case.hop(10, 0, tuser=0)
+    case.hop(11, 1, tuser=1, note="no history after the late drop")
+
+    # Drop a short hop of carrier 0 while a complete hop of carrier 0 waits
+    case.hop(10, 1, tuser=0, note="waits while a hop of its carrier is dropped")
+    short = case.hop(12, 0, beats=5, tuser=0, note="hop_tlast early, a hop of carrier 0 waiting")
+    case.hop(10, 2, tuser=0)
+    case.hop(11, 2, tuser=1)
+    case.wait_desc()
+
     def recovered(result):
         hops = hops_by_stream(case, result)
         return (hops[(0, 5)].descriptor is None and hops[(0, 6)].descriptor is not None
                 and hops[(1, 4)].descriptor is None and hops[(1, 5)].descriptor is not None
                 and hops[(0, 3)].descriptor is not None)
+
+    def later_drops(result):
+        hops = hops_by_stream(case, result)
+        waiting = hops[(10, 1)]
+        return (hops[(11, 1)].history_valid is False and hops[(11, 1)].descriptor is None
+                and waiting.history_valid is False and waiting.descriptor is None
+                and waiting.complete < hops[(12, 0)].complete < waiting.start
+                and hops[(10, 2)].descriptor is not None and hops[(11, 2)].descriptor is not None)
+
+    # Each of the two drops alone decides that its burst goes unreported
+    def drops_decide(result):
+        without_late = case.without(late)
+        without_short = case.without(short)
+        return (without_late[hops_by_stream(case, result)[(11, 1)].command].descriptor is not None
+                and without_short[hops_by_stream(case, result)[(10, 1)].command].descriptor is not None)
     case.check("dropped hops take the history and discarded hops change nothing", recovered)
+    case.check("a late drop and a drop behind a waiting hop take the history", later_drops)
+    case.check("without the drop, the hop after it would report its burst", drops_decide)
     return case
 
 
@@ -980,8 +1054,8 @@ CASES = (case_workload, case_frame_gaps, case_first_hop, case_edges, case_seam, 
 def write_case(case, directory, settings_text):
     words = case.finish()
     result = model.run(words, case.carriers, case.timing)
-    if result.notes:
-        raise RuntimeError(f"{case.name}: " + "; ".join(result.notes))
+    if case.notes(result):
+        raise RuntimeError(f"{case.name}: " + "; ".join(case.notes(result)))
     for text, function in case.checks:
         if not function(result):
             raise RuntimeError(f"{case.name}: check failed: {text}")

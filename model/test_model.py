@@ -338,7 +338,7 @@ def test_expected_descriptors_follow_from_stimulus():
             expected = [int(line, 16) for line in handle if line.strip()]
         result = model.run(words)
         assert [word for _, word in result.descriptors] + [model.END_OF_DESCRIPTORS] == expected, name
-        assert not result.notes, name
+        assert not builder(8, model.NOMINAL).notes(result), name
 
 
 def main():

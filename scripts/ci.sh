@@ -31,6 +31,10 @@ step check-floorplan make --no-print-directory check-floorplan
 step check-floorplan-bad make --no-print-directory check-floorplan-bad
 step equivalence make --no-print-directory equivalence
 step early make --no-print-directory early
+step xcheck make --no-print-directory xcheck
+step xcheck-bad make --no-print-directory xcheck-bad
+step scan-check make --no-print-directory scan-check
+step scan-check-bad make --no-print-directory scan-check-bad
 
 if [ $failed -ne 0 ]; then
     echo "ci: failed steps: ${failed_steps[*]}"

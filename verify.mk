@@ -1,0 +1,42 @@
+# Four-state reset check and scan shift check
+
+VERIFY_BUILD := build/verify
+SCAN_NETLIST ?= build/flow/place.v
+SIMULATE ?= tools/simulate.sh
+export SIMULATE
+
+.PHONY: xcheck xcheck-bad scan-check scan-check-bad
+
+# Check that no control output is unknown after either reset
+xcheck:
+	@bash scripts/xcheck.sh rtl $(VERIFY_BUILD)/xcheck
+
+# Leave the descriptor count without reset in a copy of the RTL, which must fail the check
+xcheck-bad:
+	@rm -rf $(VERIFY_BUILD)/xcheck_bad
+	@mkdir -p $(VERIFY_BUILD)/xcheck_bad/rtl
+	@cp rtl/*.sv $(VERIFY_BUILD)/xcheck_bad/rtl/
+	@sed -i -E "/if \(!rst_n\) begin/,/end else begin/ { /^ *count <= '0;$$/d }" $(VERIFY_BUILD)/xcheck_bad/rtl/bdet_desc_out.sv
+	@! cmp -s rtl/bdet_desc_out.sv $(VERIFY_BUILD)/xcheck_bad/rtl/bdet_desc_out.sv || { echo "verify: could not remove the count reset"; exit 1; }
+	@if bash scripts/xcheck.sh $(VERIFY_BUILD)/xcheck_bad/rtl $(VERIFY_BUILD)/xcheck_bad > $(VERIFY_BUILD)/xcheck_bad/xcheck.out 2>&1; then \
+		echo "verify: xcheck passed an RTL copy whose desc_tvalid is unknown after reset"; exit 1; fi
+	@grep -m 3 'xcheck: desc_tvalid is x' $(VERIFY_BUILD)/xcheck_bad/xcheck.out
+	@grep '^xcheck: FAIL' $(VERIFY_BUILD)/xcheck_bad/xcheck.out
+	@echo "verify: xcheck rejects the RTL copy without the count reset, as it must"
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-check:
+	@bash scripts/scan_check.sh $(SCAN_NETLIST) $(VERIFY_BUILD)/scan
+
+# Swap the scan inputs of chains 0 and 1 in a copy of the netlist, which must fail the check
+scan-check-bad:
+	@mkdir -p $(VERIFY_BUILD)/scan_bad
+	@test -s $(SCAN_NETLIST) || { echo "verify: missing $(SCAN_NETLIST) (make place writes it)"; exit 1; }
+	@sed -E 's/\.A\(scan_in\[0\]\)/.A(scan_in[SWAP])/; s/\.A\(scan_in\[1\]\)/.A(scan_in[0])/; s/\.A\(scan_in\[SWAP\]\)/.A(scan_in[1])/' \
+		$(SCAN_NETLIST) > $(VERIFY_BUILD)/scan_bad/place.v
+	@test "$$(diff $(SCAN_NETLIST) $(VERIFY_BUILD)/scan_bad/place.v | grep -c '^>')" -eq 2 || { echo "verify: could not swap scan_in[0] and scan_in[1]"; exit 1; }
+	@if bash scripts/scan_check.sh $(VERIFY_BUILD)/scan_bad/place.v $(VERIFY_BUILD)/scan_bad > $(VERIFY_BUILD)/scan_bad/scan.out 2>&1; then \
+		echo "verify: the scan check passed swapped chains"; exit 1; fi
+	@grep -E 'chain [01] returns the pattern of scan_in|starts at scan_in' $(VERIFY_BUILD)/scan_bad/scan.out
+	@grep '^scan: FAIL' $(VERIFY_BUILD)/scan_bad/scan.out | tail -1
+	@echo "verify: the scan check rejects the swapped chains, as it must"
