@@ -19,7 +19,7 @@ model-test:
 
 # Run the testbench and its mutants through sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Everything that CI runs, with one summary line at the end
 ci:

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, and a second
 set of cases was worked through later. Each row gives the failing case that was
 shown, its severity, what changed in the specification, and the test or run that
 covers it. A covering entry names a bench run (``test=NAME``) or a sign-off check.
-Where the entry says "planned", the test is not in place yet and the row is open.
+A row that says open is not yet covered by a passing run.
 
 Plan review
 -----------
@@ -25,93 +25,95 @@ Plan review
      - high
      - Each frame carries a tag through the engine and may start on any cycle. The schedule
        is given cycle by cycle with a 40-cycle budget (Sequencer, Schedule).
-     - Bench runs with engine gaps of 0, 1, 9 and 285 cycles and an inverse frame followed
-       by a forward frame; workload figure hop_cycles.
+     - ``test=cases`` with frame_gaps (engine gaps of 0, 1, 9 and 285 cycles and an inverse
+       frame followed by a forward one); ``test=workload``, hop_cycles 4376 (r07).
    * - 2
      - After reset, an enable or a dropped hop the feeder reads unwritten history, so the
        map, peak and descriptor go unknown. A floor that starts at zero gives false detections.
      - high
      - History-valid bit per carrier with zeros for the old half. Such a hop sends nothing
        and leaves the floor. The floor is seeded from the first eligible map, with MIN_FLOOR.
-     - First-hop bench run (after reset, re-enable and a dropped hop, all-quiet carrier);
-       four-state simulation after reset.
+     - ``test=cases`` with first_hop (after reset, re-enable and a dropped hop, all-quiet
+       carrier); ``make xcheck`` (r08).
    * - 3
      - A peak at delay 127 needs lag 128, and one at hypothesis +7 needs row 15, which
        does not exist.
      - medium
      - Lag 128 is stored for refinement. At hypothesis -7 or +7 the Doppler fraction is 0
        and the Doppler-edge flag is set.
-     - Edge bench run (delays 0, 1, 126, 127 and hypotheses -7, -6, +6, +7).
+     - ``test=cases`` with edges (delays 0, 1, 126, 127 and hypotheses -7, -6, +6, +7).
    * - 4
      - A burst at delay 127.5 clears the threshold in two windows and gives two descriptors,
        and its negative fraction at delay 0 did not fit an unsigned field.
      - medium
      - Seam rule with per-carrier state (Seam rule). Both fractions are signed.
-     - Seam bench run (delays 126 to 129 across the seam, descriptors counted).
+     - ``test=cases`` with seam (delays 126 to 129 across the seam, descriptors counted).
    * - 5
      - A bit-reversed first inverse read gives a wrong transform, and overlapping it saves at
        most 30 cycles.
      - medium
      - Withdrawn. The first inverse frame waits until the spectrum is complete.
-     - Schedule in the specification; workload figure hop_cycles.
+     - Schedule in the specification; ``test=workload``, hop_cycles 4376 (r07).
    * - 6
      - A preamble reload takes about 3,300 core cycles, so the 15 frames of a hop mix old
        and new bins, and a write collides with a read of its bin on most reloads.
      - medium
      - A hop that overlaps a preamble write or PRE_UPDATE is tainted and sends nothing. A
        colliding write is held one cycle.
-     - Preamble-reload bench run.
+     - ``test=cases`` with preamble_reload.
    * - 7
      - With the core in reset the ring loses writes silently. A ring reset during a crossing
        writes mixed bits. A four-phase handshake cannot keep up with the ring.
      - high
      - Gray-pointer FIFO whose entries have no reset. The link reset clears both sides and
        both register copies. Packets fail while the core is in reset.
-     - Reset bench run (ring reset in each cycle of a crossing, core reset alone in traffic,
-       preamble writes at the ring's full rate).
+     - ``test=reset_crossing`` (five runs: each reset in every cycle of a register and a
+       preamble crossing) and ``test=reset_traffic`` (core reset alone in traffic).
    * - 8
      - Per-bit synchronizers can show a span change from 3 to 4 as 7 or 0.
      - medium
      - Each register crosses as one FIFO word and is latched per hop at the forward frame.
-     - Settings bench run (span and threshold changed in traffic).
+     - ``test=cases`` with settings (SPAN, THRESHOLD and MIN_FLOOR changed in traffic).
    * - 9
      - The SRAM address, mask and select pins carry a 0.04 ns slew limit that no cell meets.
      - high
      - A buffer at each pin after hold fixing. The pins are listed with that reason and held
        to the constraints' 0.75 ns.
-     - Sign-off electrical check at every corner (planned: first routed run).
+     - Sign-off electrical check at every corner: passed in a partial run of the first routed
+       layout (r04).
    * - 10
      - The clock-pin slew limit of 0.15 ns at the typical corner binds the tree, and seven
        levels take about 3.26 ns of the 3.5 ns insertion with the slow derate.
      - medium
      - Root near the core centre fed by one met5 run, at most seven levels, skew and insertion
        measured at every corner with the derates.
-     - Sign-off clocks check and the project's skew and insertion script (planned: first
-       clock tree).
+     - Sign-off clocks check and ``make clock-report``. Open: typical clock-pin slew and
+       slow-corner skew missed (r04).
    * - 11
      - 20% of the shift period gives the ring ports 10 ns, below their 16 ns.
      - medium
      - Functional ports keep their budgets in both modes, and scan ports get 10 ns in shift.
-     - Sign-off sdc check in both modes (``signoff run --early`` in CI).
+     - Sign-off sdc check in both modes, ``signoff run --early`` in CI (r06).
    * - 12
      - The typical SRAM view covers process only, and the sibling views add voltage and a
        suspect 100 C read, which would break the half-cycle read.
      - medium
      - The grade adds the voltage factor and aging (about 1.31 late). The tolerated factor is
        recorded with each run, and SRAM figures are estimates.
-     - Read-path slack at the slow corner in each placed run record.
+     - Read-path slack at the slow corner: 3.14 ns, a tolerated factor of about 8.4 (r02).
    * - 13
      - met5 runs east to west, so supply cannot enter on met5 at the north and south edges.
      - medium
      - Supply pins at both ends of every met5 strap on the west and east edges, with the
        sign-off sources at those points.
-     - Sign-off ir check (planned: first routed run); floorplan check in CI.
+     - Floorplan check in CI (pins at both strap ends). Open: the sign-off ir check with
+       those sources.
    * - 14
      - With a small FIFO and no stall path, holding ``desc_tready`` low drops descriptors.
      - medium
      - A hop starts only when a FIFO entry is free for it, and back-pressure reaches
        ``hop_tready``.
-     - Back-pressure bench run.
+     - ``test=cases`` with backpressure (``desc_tready`` low for 15,000 cycles).
 
 Second review
 -------------
@@ -131,25 +133,26 @@ Second review
      - high
      - The peak must also exceed PEAK_MEAN eighths of its own map's mean (Noise floor and
        threshold).
-     - Payload bench run (preamble hop followed by payload hops).
+     - ``test=cases`` with payload_mean (payload reported with PEAK_MEAN 0, rejected at 40).
    * - 16
      - PRE_UPDATE set and a few bins written after a hop's start, then a long pause. The hop
        mixes bins and still sends a descriptor.
      - high
      - A hop is tainted by PRE_UPDATE or a write at any cycle from its forward-frame start
        to its last preamble read.
-     - Preamble-reload bench run with a paused load.
+     - ``test=cases`` with preamble_reload (a load in two pieces with a pause).
    * - 17
      - A clock with a 55% high time moves the falling edge to 6.875 ns, and the half-cycle SRAM
        read loses 0.625 ns that sign-off at 50% does not see.
      - medium
      - The interface allows 45% to 55% high time, and the constraints time ``clk`` with its
        latest falling edge.
-     - Sign-off slack on the SRAM read paths with the 55% waveform.
+     - Sign-off slack with the 55% waveform: passed in a partial run of the first routed
+       layout (r04).
    * - 18
      - A longer preamble doubles the map's noise level, while the floor from the old preamble
        stays, so noise alone clears the threshold after a reload.
      - high
      - Every floor becomes invalid when a preamble write is applied or PRE_UPDATE is set, and
        is seeded again from its carrier's next eligible hop.
-     - Preamble-reload bench run (floors seeded again, no false descriptor).
+     - ``test=cases`` with preamble_reload (floors seeded again, no false descriptor).

@@ -19,6 +19,7 @@ r04_first_route             d5b4ed3*     routed, GDS      +1.120     0.00      +
 r05_bench_bring_up          f220640      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
 r06_ci_clean_clone          f220640      early sign-off   +0.34      0.00      not run    n/a       n/a          2,535,018
 r07_operand_register        c857364      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
+r08_mutant_survivors        f768969      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
