@@ -39,6 +39,23 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through reset synchronizers in each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_fifo.read_gray", "u_ring_fifo.write_gray"]
+reason = "Gray-coded pointers of the ring-to-core FIFO, each bit into its own two-flop synchronizer, so at most one bit changes at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_fifo.g_entry[*].word"]
+to = ["u_core_regs.entry_address", "u_core_regs.entry_data", "u_core_regs.entry_preamble"]
+reason = "FIFO words are written in ring_clk and taken in clk only once the synchronized write pointer covers them, and an entry is not written again until the synchronized read pointer has passed it"
+
+# Sample bits that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["hop_tdata[12]", "hop_tdata[13]", "hop_tdata[14]", "hop_tdata[15]", "hop_tdata[28]", "hop_tdata[29]", "hop_tdata[30]", "hop_tdata[31]"]
+reason = "the hop input takes I and Q as sign extensions of bits 11:0 and 27:16, so bits 15:12 and 31:28 are not read"
+
 # SRAM pins with the kit's slew limit
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
