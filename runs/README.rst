@@ -20,6 +20,7 @@ r05_bench_bring_up          f220640      RTL bench        n/a        n/a       n
 r06_ci_clean_clone          f220640      early sign-off   +0.34      0.00      not run    n/a       n/a          2,535,018
 r07_operand_register        c857364      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
 r08_mutant_survivors        f768969      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
+r09_first_whole_signoff     f220640      sign-off         +0.507     0.00      +0.056     0         5            2,501,770
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
