@@ -8,6 +8,7 @@ all: place picture
 
 include flow.mk
 include verify.mk
+include handoff.mk
 
 # Regenerate the testbench cases from the reference model
 cases:

@@ -9,20 +9,27 @@ interface specification.
 Views
 -----
 
-=====================  ============================================  ==========================
-view                   file after ``make signoff``                   note
-=====================  ============================================  ==========================
-GDS                    build/flow/final.gds                          pin shapes on datatype 16 and 20
-abstract LEF           build/flow/bdet.lef                           met1 to met4 obstructed, met5 grid and trunks
-timing model           build/flow/bdet_ss_100C_1v60.lib              aged slow corner, from a session with one corner
-netlist                build/flow/final.v
-parasitics             build/flow/final.spef                         slow corner, maximum RC
-constraints            constraints/func.sdc, constraints/shift.sdc
-pin order              flow/pins.csv
-=====================  ============================================  ==========================
+=====================  ==============================================  ==========================
+view                   file after ``make handoff``                     note
+=====================  ==============================================  ==========================
+GDS                    build/handoff/bdet.gds                          pin shapes on datatype 16 and 20
+abstract LEF           build/handoff/bdet.lef                          supply pins on met5 at the west and east edges
+timing models          build/handoff/bdet_CORNER.lib                   one corner a session, functional mode
+netlist                build/handoff/bdet.v                            routed
+parasitics             build/handoff/bdet_CORNER.spef                  the kit's extraction rules
+constraints            build/handoff/bdet_MODE_CORNER.sdc              as read from constraints/
+pin order              build/handoff/bdet_pins.csv                     from flow/pins.csv
+=====================  ==============================================  ==========================
 
-The routing, the views and the whole sign-off run are not finished yet. The
-runs table in runs/ gives the stage that each figure comes from.
+The slow-corner model includes the grade's derates in its setup and hold
+checks, but not in its clock-to-output arcs (``desc_tvalid`` 6.80 ns in the
+model against 7.57 ns in a derated timing run of the block). Apply the chip's
+own aging derate to the ``bdet`` cell at the slow corner. There is no model for
+shift mode. The exceptions that bound ``scan_out`` in functional mode are not in
+the model, so its arcs there are tighter than the constraints.
+
+The block is not signed off yet. The runs table in runs/ gives the run that
+each figure comes from.
 
 Clocks and resets
 -----------------
