@@ -27,7 +27,8 @@ foreach macro $macros {
 
 # Keep cells that the layout cannot use out of the netlist
 # Scan flip-flops are swapped in after the floorplan, so synthesis maps to the plain ones that have a scan
-# twin of like speed; enable flip-flops would become the slow sedfxtp.
+# twin of like speed; enable flip-flops would become the slow sedfxtp. and2_0 breaks the kit's npc.2 rule
+# against the cell in the row above it (8 markers in two layouts), which no padding in the row prevents.
 set_dont_use {
     sky130_fd_sc_hd__probe_*
     sky130_fd_sc_hd__lpflow_*
@@ -41,6 +42,7 @@ set_dont_use {
     sky130_fd_sc_hd__dlygate*
     sky130_fd_sc_hd__dlymetal*
     sky130_fd_sc_hd__clkdlybuf*
+    sky130_fd_sc_hd__and2_0
 }
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
