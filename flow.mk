@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: grade grade-check synth floorplan place cts groute droute finish gds power-sources power-sources-check trunk-report trunk-report-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks grade grade-check synth floorplan place cts groute droute finish gds power-sources power-sources-check trunk-report trunk-report-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -80,7 +80,7 @@ $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def &: $(FLOW_BUILD)/floorpl
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/ring_region.tcl flow/macro_flops.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/ring_region.tcl flow/macro_flops.tcl flow/clock_gates.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_BUILD)/place.stamp
 	$(call run_stage,place,$(RUN_LAYOUT) flow/place.tcl)
@@ -88,7 +88,7 @@ place: $(FLOW_BUILD)/place.odb
 
 # Clock trees, timing repair and the SRAM pin buffers
 SCENE_INPUTS := flow/scenes.tcl flow/settings/cts.tcl
-CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
+CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/cts.stamp
 	$(call run_stage,cts,$(RUN_LAYOUT) flow/cts.tcl)
@@ -103,14 +103,14 @@ $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute.def &: $(FLOW_BUILD)/groute.stamp
 groute: $(FLOW_BUILD)/groute.odb
 
 # Detailed routes
-DROUTE_INPUTS := $(FLOW_BUILD)/groute.odb flow/droute.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+DROUTE_INPUTS := $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunks.tcl $(wildcard $(LAYOUT_HOOKS)/droute.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,droute,$(DROUTE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute.def &: $(FLOW_BUILD)/droute.stamp
 	$(call run_stage,droute,$(RUN_LAYOUT) flow/droute.tcl)
 droute: $(FLOW_BUILD)/droute.odb
 
 # Final checks, extracted timing and the final database
-FINISH_INPUTS := $(FLOW_BUILD)/droute.odb flow/finish.tcl flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+FINISH_INPUTS := $(FLOW_BUILD)/droute.odb flow/finish.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl) flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,finish,$(FINISH_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/finish.stamp
 	$(call run_stage,finish,$(RUN_LAYOUT) flow/finish.tcl)
@@ -142,7 +142,8 @@ trunk-report: $(FLOW_BUILD)/final.def
 # Show that the report rejects trunks without their double-width rule
 trunk-report-bad: $(FLOW_BUILD)/final.def
 	@mkdir -p $(FLOW_BUILD)/bad
-	@sed -E '/\+ NONDEFAULTRULE clock_trunk/d' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
+	@sed -E 's/ \+ NONDEFAULTRULE clock_trunk//' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
+	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/final.def || { echo "flow: no trunk carries the rule to remove"; exit 1; }
 	@if TRUNK_DEF=$(FLOW_BUILD)/bad/final.def $(OPENROAD) scripts/trunk_report.tcl > $(FLOW_BUILD)/bad/trunk_report.log 2>&1; then \
 		echo "flow: the trunk report passed trunks without their rule"; exit 1; fi
 	@grep -q 'FAIL .* does not carry rule' $(FLOW_BUILD)/bad/trunk_report.log
@@ -151,19 +152,26 @@ trunk-report-bad: $(FLOW_BUILD)/final.def
 # Measure skew, insertion, clock pin slew and buffer levels at every corner
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 clock-report: $(FLOW_BUILD)/final.def
+	@for corner in $(CLOCK_CORNERS); do \
+		{ CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_$$corner.log 2>&1; \
+		echo $$? > $(FLOW_BUILD)/clock_report_$$corner.status; } & \
+	done; wait
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-		CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
 		grep '^clock_report:' $(FLOW_BUILD)/clock_report_$$corner.log; \
+		test "$$(cat $(FLOW_BUILD)/clock_report_$$corner.status)" = 0 || status=1; \
 	done; test $$status -eq 0
 
 # Show that the report rejects a clk root too weak for its trunk
+# The seeded fault must bring a failure that the typical corner of the real layout does not have.
 clock-report-bad: $(FLOW_BUILD)/final.def
 	@mkdir -p $(FLOW_BUILD)/bad
+	@test -f $(FLOW_BUILD)/clock_report_tt_025C_1v80.log || { echo "flow: run make clock-report first"; exit 1; }
+	@! grep -q 'FAIL clk insertion' $(FLOW_BUILD)/clock_report_tt_025C_1v80.log || { echo "flow: the real layout already fails clk insertion at tt"; exit 1; }
 	@sed -E '/^ *- clk_root[0-9]* / s/clkbuf_16/clkbuf_1/' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
 	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/final.def || { echo "flow: could not weaken the clk root"; exit 1; }
 	@if CLOCK_DEF=$(FLOW_BUILD)/bad/final.def CLOCK_CORNER=tt_025C_1v80 $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/bad/clock_report.log 2>&1; then \
 		echo "flow: the clock report passed a weak clk root"; exit 1; fi
-	@grep 'FAIL clk' $(FLOW_BUILD)/bad/clock_report.log
+	@grep 'FAIL clk insertion' $(FLOW_BUILD)/bad/clock_report.log
 	@echo "flow: the clock report rejects a weak clk root, as it must"
 
 # Hold every routed signal wire to met1 to met4
@@ -172,13 +180,18 @@ check-routing: $(FLOW_BUILD)/final.def
 	grep '^check_routing:' $(FLOW_BUILD)/check_routing.log; test $$status -eq 0
 
 # Show that the check rejects a signal wire moved to met5
+# The net whose wire is moved must not be among those that the real layout already fails.
 check-routing-bad: $(FLOW_BUILD)/final.def
 	@mkdir -p $(FLOW_BUILD)/bad
-	@awk '/^NETS/ { nets = 1 } nets && !done && /^ *\+ ROUTED met2 / { sub(/ROUTED met2/, "ROUTED met5"); done = 1 } { print }' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
-	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/final.def || { echo "flow: could not move a wire"; exit 1; }
+	@test -f $(FLOW_BUILD)/check_routing.log || { echo "flow: run make check-routing first"; exit 1; }
+	@awk -v moved=$(FLOW_BUILD)/bad/moved_net.txt '/^NETS/ { nets = 1 } nets && /^    - / { name = ($$2 ~ /^_[0-9]+_$$/ && /USE SIGNAL/) ? $$2 : "" } \
+		nets && !done && name != "" && /^ *\+ ROUTED met2 / { sub(/ROUTED met2/, "ROUTED met5"); print name > moved; done = 1 } { print }' \
+		$(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
+	@test -s $(FLOW_BUILD)/bad/moved_net.txt || { echo "flow: could not move a wire"; exit 1; }
+	@! grep -qF "FAIL $$(cat $(FLOW_BUILD)/bad/moved_net.txt) runs on" $(FLOW_BUILD)/check_routing.log || { echo "flow: the moved net already fails"; exit 1; }
 	@if CHECK_ROUTED_DEF=$(FLOW_BUILD)/bad/final.def $(OPENROAD) scripts/check_routing.tcl > $(FLOW_BUILD)/bad/check_routing.log 2>&1; then \
 		echo "flow: check_routing passed a signal wire on met5"; exit 1; fi
-	@grep -m1 'FAIL .* runs on met5' $(FLOW_BUILD)/bad/check_routing.log
+	@grep -F "FAIL $$(cat $(FLOW_BUILD)/bad/moved_net.txt) runs on met5" $(FLOW_BUILD)/bad/check_routing.log
 	@echo "flow: check_routing rejects a signal wire on met5, as it must"
 
 # Hold the placed design to the floorplan and scan targets
@@ -209,6 +222,14 @@ early: $(FLOW_BUILD)/place.def
 picture: $(FLOW_BUILD)/place.def
 	@mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
+
+# Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad power-sources-check clock-report clock-report-bad trunk-report trunk-report-bad check-routing check-routing-bad
+layout-checks: $(FLOW_BUILD)/final.gds
+	@failed=""; for check in $(LAYOUT_CHECKS); do \
+		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flow: failed layout checks:$$failed"; exit 1; fi; echo "flow: all layout checks passed"
 
 # Run what CI runs of the flow
 flow-ci: grade-check synth floorplan place check-floorplan check-floorplan-bad equivalence early

@@ -76,11 +76,11 @@ proc is_repeater {master} {
     return [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [$master getName]]
 }
 
-# Return the flip-flops whose data pins an SRAM's read data reaches, through buffers and inverters
-proc capture_flops {macro} {
+# Return the flip-flops whose data pins the read data of an SRAM port reaches, through buffers and inverters
+proc capture_flops {macro port} {
     set flops {}
     foreach iterm [$macro getITerms] {
-        if {![regexp {^dout} [[$iterm getMTerm] getName]]} continue
+        if {![regexp "^dout$port\\\[" [[$iterm getMTerm] getName]]} continue
         set nets [list [$iterm getNet]]
         while {[llength $nets]} {
             set nets [lassign $nets net]
@@ -132,24 +132,18 @@ proc outline_point {box position step} {
     return [list [expr {[$box xMin] - $step}] [expr {[$box yMax] - ($position - 2 * $width - $height)}]]
 }
 
-# Drive an SRAM's clock pins and its capture flip-flops from one leaf buffer beside the macro
+# Drive an SRAM port's clock pin and that port's capture flip-flops from one leaf buffer beside the macro
 # Wires cannot cross the macro below met5, so the buffer stands at the place on the outline from which the
-# farthest load is nearest, going round the macro.
-proc sram_leaf {macro root_net cell} {
+# farthest load is nearest, going round the macro. The two ports' pins lie on opposite edges, and one buffer
+# for both dragged its wire round the macro (0.28 ns of clock slew at the typical corner).
+proc sram_leaf {macro port root_net cell} {
     set root [sta::sta_to_db_net $root_net]
-    set loads {}
-    foreach iterm [$macro getITerms] {
-        if {[regexp {^clk} [[$iterm getMTerm] getName]] && [$iterm getNet] eq $root} {
-            lappend loads $iterm
-        }
+    set clock_pin [$macro findITerm clk$port]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $root} {
+        return ""
     }
-    if {![llength $loads]} {
-        error "[$macro getName] has no clock pin on the clk root"
-    }
-    set flops [capture_flops $macro]
-    if {![llength $flops]} {
-        error "[$macro getName] has no capture flip-flops"
-    }
+    set loads [list $clock_pin]
+    set flops [capture_flops $macro $port]
     foreach flop $flops {
         set pin [$flop findITerm CLK]
         if {[$pin getNet] ne $root} {
@@ -180,8 +174,18 @@ proc sram_leaf {macro root_net cell} {
     set leaf [insert_buffer -load_pins $pins -buffer_cell $cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name sram_leaf -net_name sram_leaf_out]
-    puts "cts: [$macro getName] and [llength $flops] capture flip-flops on [get_full_name $leaf]"
+    puts "cts: [$macro getName] port $port and [llength $flops] capture flip-flops on [get_full_name $leaf]"
     return $leaf
+}
+
+# Return 1 for a net driven by a tie cell
+proc tied_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Return the clock nets that reach SRAM clock pins
@@ -191,7 +195,7 @@ proc sram_leaf_nets {} {
         if {![[$macro getMaster] isBlock]} continue
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
-            if {[regexp {^clk} [[$iterm getMTerm] getName]] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            if {[regexp {^clk} [[$iterm getMTerm] getName]] && $net ne "NULL" && ![tied_net $net]} {
                 lappend nets $net
             }
         }
@@ -199,39 +203,37 @@ proc sram_leaf_nets {} {
     return [lsort -unique $nets]
 }
 
-# Stop unless each SRAM's clock pins and capture flip-flops share one driver, and nothing else hangs on it
+# Stop unless each clocked SRAM port shares one driver with that port's capture flip-flops, and nothing else
+# hangs on it
 proc check_sram_leaves {} {
     set faults 0
+    set ports 0
     foreach macro [[ord::get_db_block] getInsts] {
         if {![[$macro getMaster] isBlock]} continue
-        set nets {}
-        foreach iterm [$macro getITerms] {
-            if {[regexp {^clk} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                lappend nets [$iterm getNet]
+        foreach port {0 1} {
+            set clock_pin [$macro findITerm clk$port]
+            set net [$clock_pin getNet]
+            if {$net eq "NULL" || [tied_net $net]} continue
+            incr ports
+            set flops [capture_flops $macro $port]
+            set nets [lsort -unique [concat [list $net] [lmap flop $flops { [$flop findITerm CLK] getNet }]]]
+            if {[llength $nets] != 1} {
+                puts "checks: [$macro getName] port $port and its capture flip-flops hang on [llength $nets] clock nets"
+                incr faults
+                continue
             }
-        }
-        set flops [capture_flops $macro]
-        foreach flop $flops {
-            lappend nets [[$flop findITerm CLK] getNet]
-        }
-        set nets [lsort -unique $nets]
-        if {[llength $nets] != 1} {
-            puts "checks: [$macro getName] and its capture flip-flops hang on [llength $nets] clock nets"
-            incr faults
-            continue
-        }
-        set net [lindex $nets 0]
-        set sinks [expr {[llength [$net getITerms]] - 1}]
-        set expected [expr {[llength $flops] + [llength [lmap iterm [$macro getITerms] { if {[$iterm getNet] eq $net} { set iterm } else continue }]]}]
-        if {$sinks != $expected} {
-            puts "checks: the leaf of [$macro getName] drives $sinks pins, its SRAM and capture flip-flops have $expected"
-            incr faults
+            set sinks [expr {[llength [$net getITerms]] - 1}]
+            set expected [expr {[llength $flops] + 1}]
+            if {$sinks != $expected} {
+                puts "checks: the leaf of [$macro getName] port $port drives $sinks pins, its clock pin and capture flip-flops are $expected"
+                incr faults
+            }
         }
     }
     if {$faults} {
         error "$faults SRAM leaf faults"
     }
-    puts "checks: every SRAM shares one leaf buffer with its capture flip-flops alone"
+    puts "checks: each of $ports clocked SRAM ports shares one leaf buffer with its own capture flip-flops alone"
 }
 
 # Put a buffer at each SRAM input pin of the given buses that a signal drives
@@ -301,4 +303,112 @@ proc report_buffer_levels {} {
         lassign [clock_depth [[[ord::get_db_block] findBTerm $port] getNet]] buffers gates
         puts "cts: $port reaches its sinks through at most $buffers buffer levels and $gates clock gates"
     }
+}
+
+# Split points {x y item} in two across their longer side, until each group holds at most most points and
+# spans at most span dbu, or for exactly depth halvings when depth is given
+# Groups by count are halved at the median point. Groups by depth are halved at the middle of their extent, so
+# that each net of an upper level spans about the same area and carries about the same wire.
+proc split_points {points most span {depth -1}} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$depth == 0 || ($depth < 0 && [llength $points] <= $most && max($width, $height) <= $span) || [llength $points] < 2} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    if {$depth > 0} {
+        set values [expr {$axis ? $ys : $xs}]
+        set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
+        set half [llength [lmap point $sorted { if {[lindex $point $axis] < $middle} { set point } else continue }]]
+        set half [expr {min(max($half, 1), [llength $sorted] - 1)}]
+    }
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $most $span [expr {$depth - 1}]] \
+        [split_points [lrange $sorted $half end] $most $span [expr {$depth - 1}]]]
+}
+
+# Return a point moved out of any macro and its halo, to the nearest edge
+proc clear_of_macros {x y halo} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+# Return the centre of an instance pin as {x y} in dbu
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Drive each group of pins on a net from a new buffer at the group's centre, and return the new buffers
+proc buffer_groups {groups cell name halo} {
+    set buffers {}
+    foreach group $groups {
+        set xs [lmap point $group { lindex $point 0 }]
+        set ys [lmap point $group { lindex $point 1 }]
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+        lassign [clear_of_macros $x $y $halo] x y
+        set pins [lmap point $group { sta::db_to_sta_pin [lindex $point 2] }]
+        lappend buffers [insert_buffer -load_pins $pins -buffer_cell $cell \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_out]
+    }
+    return $buffers
+}
+
+# Return the input pins of buffers as points
+proc input_points {buffers} {
+    return [lmap buffer $buffers {
+        set iterm [[sta::sta_to_db_inst $buffer] findITerm A]
+        list {*}[iterm_centre $iterm] $iterm
+    }]
+}
+
+# Build the clk tree below the root: leaves, mids, and then sixteenths, quarters and halves of the sinks
+# Registers hang on leaves, SRAM port leaves on mids, and clock gates on sixteenths, so that a gate's delay
+# takes the place of a mid level. Eighths in place of sixteenths carried up to 0.48 pF and gave mids 0.78 ns
+# edges at the slow corner.
+proc build_clk_tree {root_net cell} {
+    global leaf_most leaf_span mid_most mid_span macro_halo
+    set root [sta::sta_to_db_net $root_net]
+    set halo [ord::microns_to_dbu [expr {$macro_halo + 4.0}]]
+    set registers {}
+    set sram_leaves {}
+    set gates {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set point [list {*}[iterm_centre $iterm] $iterm]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            lappend gates $point
+        } elseif {[string match sram_leaf* [$inst getName]]} {
+            lappend sram_leaves $point
+        } else {
+            lappend registers $point
+        }
+    }
+
+    set leaves [buffer_groups [split_points $registers $leaf_most [ord::microns_to_dbu $leaf_span]] $cell clk_leaf $halo]
+    puts "cts: [llength $registers] clk sinks on [llength $leaves] leaf buffers"
+    set mids [buffer_groups [split_points [concat [input_points $leaves] $sram_leaves] $mid_most [ord::microns_to_dbu $mid_span]] $cell clk_mid $halo]
+    puts "cts: [llength $leaves] leaves and [llength $sram_leaves] SRAM port leaves on [llength $mids] mid buffers"
+    set sixteenths [buffer_groups [split_points [concat [input_points $mids] $gates] 0 0 4] $cell clk_sixteenth $halo]
+    puts "cts: [llength $mids] mids and [llength $gates] clock gates on [llength $sixteenths] sixteenth buffers"
+    set quarters [buffer_groups [split_points [input_points $sixteenths] 0 0 2] $cell clk_quarter $halo]
+    set halves [buffer_groups [split_points [input_points $quarters] 0 0 1] $cell clk_half $halo]
+    puts "cts: [llength $sixteenths] sixteenths on [llength $quarters] quarter and [llength $halves] half buffers, driven by the root"
+    return [concat $leaves $mids $sixteenths $quarters $halves]
 }

@@ -6,6 +6,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/checks.tcl
 source flow/scenes.tcl
+source flow/trunks.tcl
 
 read_db $build_dir/groute.odb
 set ::clock_tree_built 1
@@ -13,12 +14,35 @@ read_scenes $constraints $build_dir/droute_constraints.log
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
+# Run the layout tool's own settings for this stage, if it has any
+set trunk_names [lmap net [trunk_nets] { $net getName }]
+set route_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/droute.tcl]} {
+    source $::env(LAYOUT_HOOKS)/droute.tcl
+}
+
 # Route in detail
 # met5 is open to the router for the clock trunks, whose rule keeps them to met4 and met5; signal guides stay on
 # met1 to met4.
 detailed_route -output_drc $build_dir/droute_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_time_limit $route_time_limit -verbose 1
+    -droute_time_limit $route_time_limit -verbose 1 {*}$route_options
+
+# Count the signal nets that the router took onto met5
+# The router leaves set_net_routing where it finds no other way past a blockage. Routing them again with met4 as
+# the top layer also moved the trunks off met5, under dont_touch, so they stay and fail the routed layer check.
+set trunks [trunk_nets]
+set lifted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || $net in $trunks || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "segment" && [lindex $shape 1] eq $top_layer} {
+            lappend lifted [$net getName]
+            break
+        }
+    }
+}
+puts "route: [llength $lifted] signal nets on $top_layer, first: [lindex $lifted 0]"
 
 # Count what the router left
 detailed_route -check_only -output_drc $build_dir/droute_check.rpt -verbose 0

@@ -14,10 +14,13 @@ set ::clock_tree_built 1
 read_scenes $constraints $build_dir/groute_constraints.log
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
-# Give every trunk net twice the width and spacing
-create_ndr -name $trunk_rule -width *$trunk_width_factor -spacing *$trunk_spacing_factor
+# Give every trunk net twice the width and spacing on the trunk layers
+# Below them the rule stays the default, so that the via stack at each cell pin lands on pads of the usual size.
+set trunk_layer_span [string map {- :} $trunk_layers]
+create_ndr -name $trunk_rule -width [list $trunk_layer_span *$trunk_width_factor] \
+    -spacing [list $trunk_layer_span *$trunk_spacing_factor]
 set trunks [trunk_nets]
 foreach net $trunks {
     assign_ndr -ndr $trunk_rule -net [$net getName]
@@ -36,8 +39,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 
-# Repair antennas with diodes and bridges
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+# Repair antennas with diodes
+# Bridges that the router adds later can hop over met4 on met5, which carries only the grid and the trunks.
+repair_antennas $diode_cell -diode_only -ratio_margin $antenna_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -68,8 +72,8 @@ if {$worst_setup < $route_slack_floor || $worst_hold < $route_slack_floor} {
 filler_placement -prefix FILL_ [concat $decap_cells $narrow_fill_cells]
 global_connect
 
-# Check the rows without the tie-cell padding, which the fill has now taken
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+# Check the rows without the padding, which the fill has now taken
+set_placement_padding -masters $padded_cells -left 0 -right 0
 check_placement
 check_supplies $power_net $ground_net
 

@@ -12,3 +12,4 @@ read_liberty $slow_liberty
 foreach master $macro_masters {
     read_liberty $macro_view_dir/$master.lib
 }
+set_dont_use $unused_cells

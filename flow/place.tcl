@@ -6,6 +6,7 @@ source flow/settings/place.tcl
 source flow/checks.tcl
 source flow/scan.tcl
 source flow/kit.tcl
+source flow/clock_gates.tcl
 
 read_db $build_dir/floorplan.odb
 read_constraints $constraints $build_dir/place_constraints.log
@@ -17,6 +18,9 @@ source flow/macro_flops.tcl
 
 # Place the cells
 global_placement -timing_driven -density $place_density
+
+# Put each clock gate among its registers before legalization
+place_clock_gates
 
 # Release the port flip-flops and the ring region to legalization
 foreach flop [dict keys $held] {
@@ -31,6 +35,7 @@ check_constrained
 # Repair slew, load and the scan enable tree
 estimate_parasitics -placement
 repair_design
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 check_macros $macro_spacing

@@ -16,10 +16,25 @@ proc unbuffered_ports {direction} {
     return $found
 }
 
-# Put a buffer of its own at the pin of every such port that meets logic
+# Return the buffers or inverters that already stand alone on a port
+proc port_buffers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            lappend found [sta::db_to_sta_inst [[lindex $iterms 0] getInst]]
+        }
+    }
+    return $found
+}
+
+# Put a buffer of its own at the pin of every such port that meets logic, and return every port's buffer
 proc buffer_ports_alone {cell} {
     set core [[ord::get_db_block] getCoreArea]
-    set count 0
+    set buffers {}
     foreach direction {INPUT OUTPUT} {
         foreach bterm [unbuffered_ports $direction] {
             if {[llength [[$bterm getNet] getITerms]] == 0} continue
@@ -29,12 +44,12 @@ proc buffer_ports_alone {cell} {
             set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             set port [$bterm getName]
             if {$direction eq "INPUT"} {
-                insert_buffer -net $port -buffer_cell $cell -location $location -buffer_name port_in -net_name port_in
+                lappend buffers [insert_buffer -net $port -buffer_cell $cell -location $location -buffer_name port_in -net_name port_in]
             } else {
-                insert_buffer -load_pins [get_ports $port] -buffer_cell $cell -location $location -buffer_name port_out -net_name port_out
+                lappend buffers [insert_buffer -load_pins [get_ports $port] -buffer_cell $cell -location $location -buffer_name port_out -net_name port_out]
             }
-            incr count
         }
     }
-    puts "cts: $count ports buffered at their pins"
+    puts "cts: [llength $buffers] ports buffered at their pins"
+    return [port_buffers]
 }

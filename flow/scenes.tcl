@@ -14,6 +14,7 @@ foreach {scene corner library} $scene_corners {
 foreach master $macro_masters {
     read_liberty $macro_view_dir/$master.lib
 }
+set_dont_use $unused_cells
 
 # Read the constraints once for each scene, with that corner's grade
 # The constraints pick the grade by SIGNOFF_CORNER, as in sign-off. Any warning stops the stage.

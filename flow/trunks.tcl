@@ -2,6 +2,7 @@
 
 # Return the clock nets above the last buffer level: those whose loads are all buffers, inverters or clock gates,
 # and the nets from the clock ports
+# Antenna diodes on a net are not loads here, or a trunk with a diode would count as a leaf.
 proc trunk_nets {} {
     set block [ord::get_db_block]
     set trunks {}
@@ -15,6 +16,7 @@ proc trunk_nets {} {
                 if {![$iterm isInputSignal]} continue
                 set cell [$iterm getInst]
                 set master [[$cell getMaster] getName]
+                if {[string match *diode* $master]} continue
                 if {[regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $master] || [string match *dlclkp* $master]} {
                     foreach out [$cell getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -34,7 +36,9 @@ proc trunk_nets {} {
     return [lsort -unique $trunks]
 }
 
-# Return the routed shapes of a wire, each as via and its name, or segment, layer, width and length in dbu
+# Return the routed shapes of a wire, each as {via NAME LAYER} or {segment LAYER WIDTH LENGTH} in dbu
+# A segment's length runs from point to point, without the extensions at its ends, so the square pad that the
+# router leaves under a via has length 0.
 proc wire_shapes {wire} {
     set shapes {}
     set paths [odb::new_dbWirePathItr]
@@ -42,14 +46,23 @@ proc wire_shapes {wire} {
     set path_shape [odb::new_dbWirePathShape]
     odb::dbWirePathItr_begin $paths $wire
     while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        set point [odb::dbWirePath_point_get $path]
+        set last [list [$point getX] [$point getY]]
         while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set point [odb::dbWirePathShape_point_get $path_shape]
+            set here [list [$point getX] [$point getY]]
             if {[$shape isVia]} {
-                lappend shapes [list via [[$shape getTechVia] getName]]
+                lappend shapes [list via [[$shape getTechVia] getName] [[[$shape getTechVia] getBottomLayer] getName]]
             } else {
-                lappend shapes [list segment [[$shape getTechLayer] getName] \
-                    [expr {min([$shape getDX], [$shape getDY])}] [expr {max([$shape getDX], [$shape getDY])}]]
+                set length [expr {abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+                set width [expr {[lindex $here 0] == [lindex $last 0] ? [$shape getDX] : [$shape getDY]}]
+                if {$length == 0} {
+                    set width [expr {min([$shape getDX], [$shape getDY])}]
+                }
+                lappend shapes [list segment [[$shape getTechLayer] getName] $width $length]
             }
+            set last $here
         }
     }
     return $shapes

@@ -21,6 +21,9 @@ if {$library eq "" || ![file readable $routed_def]} {
     error "clock_report: no corner $corner or no file $routed_def"
 }
 
+# Extraction rules of each corner
+set extraction_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+
 # Limits of the specification
 set skew_limit 0.6
 set insertion_limit 3.5
@@ -42,9 +45,36 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts "clock_report: $routed_def at $corner, extracted with the platform's rules"
+
+# Extract with the kit's rules for this corner and the kit's via resistances, and time from the written SPEF
+# Timed straight after extract_parasitics, the same session read clock arrivals about half of those from the
+# same parasitics read back as SPEF (0.124 against 0.279 ns of slew at an SRAM capture flip-flop), so the
+# parasitics go through a file, as in sign-off.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $extraction_corners $corner].calibre
+set kit_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set channel [open $kit_tech_lef]
+set via_count 0
+set layer ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+        set layer $name
+        set cut 0
+    } elseif {[regexp {^\s+TYPE CUT ;} $line]} {
+        set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        incr via_count
+    }
+}
+close $channel
+if {$via_count != 5} {
+    error "clock_report: found $via_count cut resistances in $kit_tech_lef, expected 5"
+}
+extract_parasitics -ext_model_file $rules
+set spef $build_dir/clock_report_$corner.spef
+write_spef $spef
+read_spef $spef
+puts "clock_report: $routed_def at $corner, extracted with [file tail $rules] and the kit's via resistances"
 
 set failures 0
 proc check {ok text} {
@@ -82,24 +112,29 @@ foreach clock {clk ring_clk} {
             incr untimed
             continue
         }
-        lappend late [get_property $pin arrival_max_rise]
+        lappend late [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
         lappend early [get_property $pin arrival_min_rise]
-        lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+        lappend slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] [get_full_name $pin]]
     }
     check [expr {$untimed == 0}] "$clock reaches every clock pin it clocks ($untimed without an arrival)"
     if {![llength $late]} {
         check 0 "$clock reaches no register"
         continue
     }
-    set late_skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+    set late [lsort -real -index 0 $late]
+    lassign [lindex $late 0] first_arrival first_pin
+    lassign [lindex $late end] last_arrival last_pin
+    set late_skew [expr {$last_arrival - $first_arrival}]
     set early_skew [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
     set skew [expr {max($late_skew, $early_skew)}]
-    set insertion [tcl::mathfunc::max {*}$late]
+    set insertion $last_arrival
     lassign [lindex [lsort -real -index 0 -decreasing $slews] 0] slew slew_pin
     set limit [expr {$corner eq "tt_025C_1v80" ? $typical_slew_limit : $slew_limit}]
     set over [llength [lmap entry $slews { if {[lindex $entry 0] > $limit} { set entry } else continue }]]
     puts [format "clock_report: %-8s %5d pins, latency %.3f to %.3f ns, skew late %.3f early %.3f ns" $clock [llength $late] \
         [tcl::mathfunc::min {*}$early] $insertion $late_skew $early_skew]
+    puts [format "clock_report: %-8s earliest late arrival %.3f ns at %s, latest %.3f ns at %s" $clock \
+        $first_arrival $first_pin $last_arrival $last_pin]
     check [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns, at most %.2f" $clock $skew $skew_limit]
     check [expr {$insertion <= $insertion_limit}] [format "%s insertion %.3f ns, at most %.2f" $clock $insertion $insertion_limit]
     check [expr {$over == 0}] [format "%s clock pin slew %.3f ns at %s, at most %.2f; %d pins over" $clock $slew $slew_pin $limit $over]

@@ -17,6 +17,10 @@ set netlist build/synth/bdet.v
 set constraints constraints/func.sdc
 set thread_count 8
 
+# Cells that repair must not choose
+# and2_0 breaks the kit's npc.2 rule against the cell in the row above it; synthesis leaves it out too.
+set unused_cells {sky130_fd_sc_hd__and2_0}
+
 # Supplies
 set power_net VDD
 set ground_net VSS

@@ -18,17 +18,25 @@ set trunk_spacing_factor 2
 set port_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set data_port_buffer_cell sky130_fd_sc_hd__buf_4
 set root_buffer_cell sky130_fd_sc_hd__clkbuf_16
-set tree_buffer_cells {sky130_fd_sc_hd__clkbuf_16}
+set tree_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set sram_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set max_buffer_levels 7
 
 # Tree targets at the slow corner
 # Sign-off holds clock pins to 0.15 ns at the typical corner; slow-corner edges are about 1.8 times as long.
 set tree_max_slew 0.25
-set tree_max_skew 0.35
-set sink_cluster_size 40
-set sink_cluster_diameter 150
-set buffer_distance 1200
+set tree_max_skew 0.3
+
+# clk tree levels
+# A leaf drives at most leaf_most registers within leaf_span um, and a mid at most mid_most leaves within
+# mid_span um. With leaves of 40 registers within 200 um, and one leaf for all of a gate's 72 registers, 846
+# clock pins had edges over the 0.15 ns that sign-off allows at the typical corner.
+set leaf_most 32
+set leaf_span 150
+set mid_most 12
+set mid_span 600
 
 # Timing repair
 set setup_margin 0.05

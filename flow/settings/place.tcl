@@ -6,6 +6,10 @@ set signal_layers met1-met4
 # Global placement
 set place_density 0.60
 
+# Cells padded by one site at each legalization
+# Beside some neighbours conb_1 breaks the kit's npc.2 spacing rule.
+set padded_cells {sky130_fd_sc_hd__conb_1}
+
 # Scan chains
 set scan_core_chains 8
 set scan_ring_chain 8
