@@ -372,8 +372,9 @@ The read data path is half a cycle: from the falling edge of ``clk`` to the
 capture flip-flop at the next rising edge. At 80 MHz with the duty cycle at its
 worst permitted value of 55% high, the falling edge comes at 6.875 ns, so the
 path has 5.625 ns, less 0.375 ns of setup uncertainty, the capture flip-flop's
-setup time and the clock skew between the macro and the flip-flop (both hang on
-one leaf buffer). The constraints time ``clk`` with that latest falling edge.
+setup time and the clock skew between the macro and the flip-flop. Each SRAM
+port's clock pin and that port's capture flip-flops hang on one leaf buffer, so
+the skew stays small. The constraints time ``clk`` with that latest falling edge.
 
 The macros have a typical timing view only. The grade applies a late derate of
 about 1.31 at the slow corner (10% process, about 12% for 1.60 V from the kit's
@@ -404,6 +405,14 @@ ring_clk   40 ns       50 ns           short, beside the ring node on the west e
 ``clk`` and ``ring_clk`` are asynchronous. Setup uncertainty is 0.375 ns and
 hold uncertainty 0.05 ns on both clocks in both modes. The high time of ``clk``
 must lie between 45% and 55% of its period.
+
+Below its root the ``clk`` tree splits the core in halves, quarters and
+sixteenths, then into mids and leaves, seven buffer levels in all. Each clock
+gate is placed at the middle of its registers and drives one buffer beside it,
+which drives the gate's leaves. A leaf holds at most 32 sinks within 150 um.
+Skew must stay within 0.6 ns and insertion within 3.5 ns at every corner, and
+clock pins within 0.15 ns of slew at the typical corner and 0.40 ns at the
+others. The run records give the measured figures.
 
 Resets
 ~~~~~~
