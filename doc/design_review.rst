@@ -79,16 +79,16 @@ Plan review
      - high
      - A buffer at each pin after hold fixing. The pins are listed with that reason and held
        to the constraints' 0.75 ns.
-     - Sign-off electrical check at every corner: passed in a partial run of the first routed
-       layout (r04).
+     - Sign-off electrical check at every corner: passes in the whole run (r11).
    * - 10
      - The clock-pin slew limit of 0.15 ns at the typical corner binds the tree, and seven
        levels take about 3.26 ns of the 3.5 ns insertion with the slow derate.
      - medium
      - Root near the core centre fed by one met5 run, at most seven levels, skew and insertion
        measured at every corner with the derates.
-     - Sign-off clocks check and ``make clock-report``. Open: typical clock-pin slew and
-       slow-corner skew missed (r04).
+     - Sign-off clocks check and ``make clock-report``. Open: seven levels are met, but the
+       slow-corner skew (0.782 ns) and insertion (5.073 ns) and the typical clock-pin slew at
+       the SRAM port leaves (212 ps) are missed (r10, r11).
    * - 11
      - 20% of the shift period gives the ring ports 10 ns, below their 16 ns.
      - medium
@@ -106,8 +106,8 @@ Plan review
      - medium
      - Supply pins at both ends of every met5 strap on the west and east edges, with the
        sign-off sources at those points.
-     - Floorplan check in CI (pins at both strap ends). Open: the sign-off ir check with
-       those sources.
+     - Floorplan and feed-point checks in CI; sign-off ir check with those sources, 0.673% on
+       VDD and 0.659% on VSS (r11).
    * - 14
      - With a small FIFO and no stall path, holding ``desc_tready`` low drops descriptors.
      - medium
@@ -147,8 +147,7 @@ Second review
      - medium
      - The interface allows 45% to 55% high time, and the constraints time ``clk`` with its
        latest falling edge.
-     - Sign-off slack with the 55% waveform: passed in a partial run of the first routed
-       layout (r04).
+     - Sign-off slack with the 55% waveform in both modes at every corner (r11).
    * - 18
      - A longer preamble doubles the map's noise level, while the floor from the old preamble
        stays, so noise alone clears the threshold after a reload.

@@ -21,10 +21,13 @@ r06_ci_clean_clone          f220640      early sign-off   +0.34      0.00      n
 r07_operand_register        c857364      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
 r08_mutant_survivors        f768969      RTL bench        n/a        n/a       n/a        n/a       n/a          n/a
 r09_first_whole_signoff     f220640      sign-off         +0.507     0.00      +0.056     0         5            2,501,770
+r10_clock_tree_levels       4209505      routed, GDS      +0.433     0.00      +0.059     0         0            not recorded
+r11_whole_signoff_l7        4209505      sign-off         +0.919     0.00      +0.077     0         0            2,514,425
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
 before the RTL's own commit (27,918 to 28,384 synthesized cells, against
 27,999 at f220640). The placement rows use ideal clocks and estimated wires. Row r04 gives sign-off's
 own extraction in a partial run (slack, electrical, clocks and the layout group);
-it is not a whole sign-off run.
+it is not a whole sign-off run. Row r10 gives sign-off's slack on layout L5 of
+that record.
