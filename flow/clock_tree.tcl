@@ -305,8 +305,8 @@ proc report_buffer_levels {} {
     }
 }
 
-# Split points {x y item} in two across their longer side, until each group holds at most most points and
-# spans at most span dbu, or for exactly depth halvings when depth is given
+# Split points {x y item} in two across their longer side, until no group holds more than most points or
+# spans more than span dbu, or for exactly depth halvings when depth is given
 # Groups by count are halved at the median point. Groups by depth are halved at the middle of their extent, so
 # that each net of an upper level spans about the same area and carries about the same wire.
 proc split_points {points most span {depth -1}} {
