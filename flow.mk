@@ -212,7 +212,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.def
 
 # Prove the placed netlist equal to the RTL
 equivalence: $(FLOW_BUILD)/place.v
-	$(CHECK_EQUIVALENCE) $(FLOW_BUILD)/eqcheck $(FLOW_BUILD)/place.v $(SYNTH_BUILD)/stages $(RTL_TOP) $(RTL_FILES)
+	$(CHECK_EQUIVALENCE) $(FLOW_BUILD)/equivalence $(FLOW_BUILD)/place.v $(SYNTH_BUILD)/stages $(RTL_TOP) $(RTL_FILES)
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_BUILD)/place.def
@@ -235,4 +235,4 @@ layout-checks: $(FLOW_BUILD)/final.gds
 flow-ci: grade-check synth floorplan place check-floorplan check-floorplan-bad equivalence early
 
 flow-clean:
-	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/kit $(FLOW_BUILD)/bad $(FLOW_BUILD)/eqcheck
+	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/kit $(FLOW_BUILD)/bad $(FLOW_BUILD)/equivalence

@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # Return the centre of a port's pin in microns
 proc pin_centre {port} {

@@ -1,4 +1,4 @@
-# Scan helpers
+# Scan procedures
 
 # Return the scan twin of a flip-flop master, or NULL for any other master
 proc scan_twin {master} {
