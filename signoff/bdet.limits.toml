@@ -103,3 +103,9 @@ max = 4400
 [[goal]]
 figure = "bench_latency_cycles"
 max = 5000
+
+# Outline frozen with the RTL: 46% starting utilization with the macros, about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 5380000
+max = 5460000
