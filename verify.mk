@@ -5,9 +5,9 @@ SCAN_NETLIST ?= build/flow/place.v
 SIMULATE ?= tools/simulate.sh
 export SIMULATE
 
-.PHONY: xcheck xcheck-bad scan-check scan-check-bad
+.PHONY: xcheck xcheck-bad xcheck-bad-detect xcheck-bad-read scan-check scan-check-bad
 
-# Check that no control output is unknown after either reset
+# Check that no output is unknown after each reset, and no descriptor or ring read is unknown
 xcheck:
 	@bash scripts/xcheck.sh rtl $(VERIFY_BUILD)/xcheck
 
@@ -23,6 +23,34 @@ xcheck-bad:
 	@grep -m 3 'xcheck: desc_tvalid is x' $(VERIFY_BUILD)/xcheck_bad/xcheck.out
 	@grep '^xcheck: FAIL' $(VERIFY_BUILD)/xcheck_bad/xcheck.out
 	@echo "verify: xcheck rejects the RTL copy without the count reset, as it must"
+
+# Leave the peak Q field unassigned in a copy of the RTL, which only a detection shows
+xcheck-bad-detect:
+	@rm -rf $(VERIFY_BUILD)/xcheck_bad_detect
+	@mkdir -p $(VERIFY_BUILD)/xcheck_bad_detect/rtl
+	@cp rtl/*.sv $(VERIFY_BUILD)/xcheck_bad_detect/rtl/
+	@sed -i -E "/^ *peak_q <= peak_im;$$/d" $(VERIFY_BUILD)/xcheck_bad_detect/rtl/bdet_refine.sv
+	@! cmp -s rtl/bdet_refine.sv $(VERIFY_BUILD)/xcheck_bad_detect/rtl/bdet_refine.sv || { echo "verify: could not remove the peak Q assignment"; exit 1; }
+	@if bash scripts/xcheck.sh $(VERIFY_BUILD)/xcheck_bad_detect/rtl $(VERIFY_BUILD)/xcheck_bad_detect > $(VERIFY_BUILD)/xcheck_bad_detect/xcheck.out 2>&1; then \
+		echo "verify: xcheck passed an RTL copy whose descriptors carry an unknown peak Q"; exit 1; fi
+	@grep -m 3 'xcheck: desc_tdata is [01]*x' $(VERIFY_BUILD)/xcheck_bad_detect/xcheck.out
+	@! grep -E 'xcheck: (hop_tready|desc_tvalid|scan_out|ring_out_valid|ring_out_data) is ' $(VERIFY_BUILD)/xcheck_bad_detect/xcheck.out
+	@grep '^xcheck: FAIL' $(VERIFY_BUILD)/xcheck_bad_detect/xcheck.out
+	@echo "verify: xcheck rejects the RTL copy without the peak Q assignment, as it must"
+
+# Leave PEAK_MEAN without reset in a copy of the RTL, which only a register read shows
+xcheck-bad-read:
+	@rm -rf $(VERIFY_BUILD)/xcheck_bad_read
+	@mkdir -p $(VERIFY_BUILD)/xcheck_bad_read/rtl
+	@cp rtl/*.sv $(VERIFY_BUILD)/xcheck_bad_read/rtl/
+	@sed -i -E "/if \(!rst_n\) begin/,/end else begin/ { /^ *peak_mean <= 8'd0;$$/d }" $(VERIFY_BUILD)/xcheck_bad_read/rtl/bdet_register_copy.sv
+	@! cmp -s rtl/bdet_register_copy.sv $(VERIFY_BUILD)/xcheck_bad_read/rtl/bdet_register_copy.sv || { echo "verify: could not remove the PEAK_MEAN reset"; exit 1; }
+	@if bash scripts/xcheck.sh $(VERIFY_BUILD)/xcheck_bad_read/rtl $(VERIFY_BUILD)/xcheck_bad_read > $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out 2>&1; then \
+		echo "verify: xcheck passed an RTL copy whose PEAK_MEAN reads unknown after reset"; exit 1; fi
+	@grep -m 3 'xcheck: ring_out_data is [01]*x' $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out
+	@! grep -E 'xcheck: (hop_tready|desc_tvalid|desc_tdata|scan_out|ring_out_valid) is ' $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out
+	@grep '^xcheck: FAIL' $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out
+	@echo "verify: xcheck rejects the RTL copy without the PEAK_MEAN reset, as it must"
 
 # Shift a pattern through every scan chain of the placed netlist
 scan-check:

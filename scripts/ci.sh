@@ -34,6 +34,8 @@ step equivalence make --no-print-directory equivalence
 step early make --no-print-directory early
 step xcheck make --no-print-directory xcheck
 step xcheck-bad make --no-print-directory xcheck-bad
+step xcheck-bad-detect make --no-print-directory xcheck-bad-detect
+step xcheck-bad-read make --no-print-directory xcheck-bad-read
 step scan-check make --no-print-directory scan-check
 step scan-check-bad make --no-print-directory scan-check-bad
 

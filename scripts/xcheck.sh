@@ -10,6 +10,7 @@ build=${2:-build/verify/xcheck}
 simulate=${SIMULATE:-tools/simulate.sh}
 top=bdet_xcheck_tb
 bench=tb/bdet_xcheck_tb.sv
+case_path=tests/cases/reset_base
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 
 fail() {
@@ -39,14 +40,14 @@ cells="$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
     done
     echo "$bench"
 } > "$build/files.f"
-for file in "${models[@]}" "$cells" $(grep -v '^[-+]' "$build/files.f"); do
+for file in "${models[@]}" "$cells" $(grep -v '^[-+]' "$build/files.f") "$case_path.stim.hex" "$case_path.expect.hex"; do
     [ -f "$file" ] || fail "missing $file"
 done
-echo "xcheck: $(grep -c "^$rtl_folder/" "$build/files.f") RTL files from $rtl_folder, kit models from $kit"
+echo "xcheck: $(grep -c "^$rtl_folder/" "$build/files.f") RTL files from $rtl_folder, kit models from $kit, case $case_path"
 
 # Run the bench
 rm -f "$build/xcheck.log"
-"$simulate" "$build/xcheck.log" "$build/files.f" "$top"
+"$simulate" "$build/xcheck.log" "$build/files.f" "$top" "+case=$case_path"
 status=$?
 [ "$status" -ne 124 ] || fail "the simulation timed out"
 
