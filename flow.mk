@@ -161,18 +161,23 @@ clock-report: $(FLOW_BUILD)/final.def
 		test "$$(cat $(FLOW_BUILD)/clock_report_$$corner.status)" = 0 || status=1; \
 	done; test $$status -eq 0
 
-# Show that the report rejects a clk root too weak for its trunk
-# The seeded fault must bring a failure that the typical corner of the real layout does not have.
+# Show that the report rejects an SRAM leaf too weak for its clock pins
+# The seeded fault must bring a failure that the typical corner of the real layout does not have. The leaf's
+# wire goes with it, since a smaller cell's pins no longer meet the routed wire and extraction then stops.
+BAD_LEAF := u_hop_input_u_hopbuf_u_sram_port1_clock_leaf1
 clock-report-bad: $(FLOW_BUILD)/final.def
 	@mkdir -p $(FLOW_BUILD)/bad
 	@test -f $(FLOW_BUILD)/clock_report_tt_025C_1v80.log || { echo "flow: run make clock-report first"; exit 1; }
-	@! grep -q 'FAIL clk insertion' $(FLOW_BUILD)/clock_report_tt_025C_1v80.log || { echo "flow: the real layout already fails clk insertion at tt"; exit 1; }
-	@sed -E '/^ *- clk_root[0-9]* / s/clkbuf_16/clkbuf_1/' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
-	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/final.def || { echo "flow: could not weaken the clk root"; exit 1; }
+	@! grep -q 'FAIL clk clock pin slew' $(FLOW_BUILD)/clock_report_tt_025C_1v80.log || { echo "flow: the real layout already fails clk clock pin slew at tt"; exit 1; }
+	@awk '/^NETS/ { nets = 1 } nets && /^    - / { leaf = ($$2 == "$(BAD_LEAF)_out") } \
+		nets && leaf && /^ *(\+ ROUTED|NEW) / { if (/;$$/) print "      ;"; next } \
+		!nets && /^ *- $(BAD_LEAF) / { sub(/clkinv_16/, "clkinv_1") } { print }' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
+	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/final.def || { echo "flow: could not weaken $(BAD_LEAF)"; exit 1; }
 	@if CLOCK_DEF=$(FLOW_BUILD)/bad/final.def CLOCK_CORNER=tt_025C_1v80 $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/bad/clock_report.log 2>&1; then \
-		echo "flow: the clock report passed a weak clk root"; exit 1; fi
-	@grep 'FAIL clk insertion' $(FLOW_BUILD)/bad/clock_report.log
-	@echo "flow: the clock report rejects a weak clk root, as it must"
+		echo "flow: the clock report passed a weak SRAM leaf"; exit 1; fi
+	@grep -E 'FAIL clk clock pin slew [0-9.]+ ns at u_hop_input\.u_hopbuf\.' $(FLOW_BUILD)/bad/clock_report.log || \
+		{ echo "flow: the clock report failed, but not on the weak leaf's pins"; tail -5 $(FLOW_BUILD)/bad/clock_report.log; exit 1; }
+	@echo "flow: the clock report rejects a weak SRAM leaf, as it must"
 
 # Hold every routed signal wire to met1 to met4
 check-routing: $(FLOW_BUILD)/final.def

@@ -58,27 +58,36 @@ proc place_clock_gates {} {
     puts "place: $moved clock gates placed among their registers"
 }
 
-# Drive each gate's registers from leaf buffers of their own, grouped as the clk leaves are, through one
-# buffer beside the gate
+# Drive each gate's registers through an inverter beside the gate and inverter leaves of their own, grouped as
+# the clk leaves are
 # A gate that drove its leaves itself gave them 1.18 ns edges at the slow corner as sdlclkp_1 and 0.91 ns as
-# sdlclkp_4, because the net to its leaves is a trunk at double width.
+# sdlclkp_4, and a clkbuf_16 driver and leaves cost 0.4 to 0.5 ns a stage there.
 proc gate_leaves {cell gate_cell} {
     global leaf_most leaf_span macro_halo
-    set leaves {}
+    set cells {}
     set halo [ord::microns_to_dbu [expr {$macro_halo + 4.0}]]
     set gate_master [[ord::get_db] findMaster $gate_cell]
+    set index 0
     foreach gate [clock_gates] {
         $gate swapMaster $gate_master
-        set points [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            list {*}[iterm_centre $iterm] $iterm
-        }]
-        lappend leaves {*}[buffer_groups [split_points $points $leaf_most [ord::microns_to_dbu $leaf_span]] $cell gate_leaf $halo]
+        set gclk [[$gate findITerm GCLK] getNet]
+        set loads [lmap iterm [$gclk getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
         set box [$gate getBBox]
-        lappend leaves [insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cell \
-            -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name gate_driver -net_name gate_driver_out]
+        lassign [add_driver $cell gate_driver$index [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] $gclk] driver driver_net
+        lappend cells $driver
+        set points [lmap iterm $loads { list {*}[iterm_centre $iterm] $iterm }]
+        foreach group [split_points $points $leaf_most [ord::microns_to_dbu $leaf_span]] {
+            set xs [lmap point $group { lindex $point 0 }]
+            set ys [lmap point $group { lindex $point 1 }]
+            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+            lassign [clear_of_macros $x $y $halo] x y
+            lassign [add_driver $cell gate_leaf$index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $driver_net] leaf leaf_net
+            move_loads [lmap point $group { lindex $point 2 }] $leaf_net
+            lappend cells $leaf
+            incr index
+        }
     }
-    puts "cts: [llength [clock_gates]] clock gates drive their registers through [llength $leaves] leaf buffers"
-    return $leaves
+    puts "cts: [llength [clock_gates]] clock gates drive their registers through [llength $cells] inverters"
+    return $cells
 }

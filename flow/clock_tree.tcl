@@ -132,52 +132,6 @@ proc outline_point {box position step} {
     return [list [expr {[$box xMin] - $step}] [expr {[$box yMax] - ($position - 2 * $width - $height)}]]
 }
 
-# Drive an SRAM port's clock pin and that port's capture flip-flops from one leaf buffer beside the macro
-# Wires cannot cross the macro below met5, so the buffer stands at the place on the outline from which the
-# farthest load is nearest, going round the macro. The two ports' pins lie on opposite edges, and one buffer
-# for both dragged its wire round the macro (0.28 ns of clock slew at the typical corner).
-proc sram_leaf {macro port root_net cell} {
-    set root [sta::sta_to_db_net $root_net]
-    set clock_pin [$macro findITerm clk$port]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $root} {
-        return ""
-    }
-    set loads [list $clock_pin]
-    set flops [capture_flops $macro $port]
-    foreach flop $flops {
-        set pin [$flop findITerm CLK]
-        if {[$pin getNet] ne $root} {
-            error "capture flip-flop [$flop getName] of [$macro getName] is not clocked from the clk root"
-        }
-        lappend loads $pin
-    }
-    set box [$macro getBBox]
-    set perimeter [expr {2 * ([$box dx] + [$box dy])}]
-    set places [lmap iterm $loads {
-        set pin [$iterm getBBox]
-        outline_position $box [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    }]
-    set best ""
-    for {set position 0} {$position < $perimeter} {incr position [ord::microns_to_dbu 5.0]} {
-        set farthest 0
-        foreach place $places {
-            set along [expr {abs($place - $position)}]
-            set farthest [expr {max($farthest, min($along, $perimeter - $along))}]
-        }
-        if {$best eq "" || $farthest < $best} {
-            set best $farthest
-            set chosen $position
-        }
-    }
-    lassign [outline_point $box $chosen [ord::microns_to_dbu 6.0]] x y
-    set pins [lmap iterm $loads { sta::db_to_sta_pin $iterm }]
-    set leaf [insert_buffer -load_pins $pins -buffer_cell $cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name sram_leaf -net_name sram_leaf_out]
-    puts "cts: [$macro getName] port $port and [llength $flops] capture flip-flops on [get_full_name $leaf]"
-    return $leaf
-}
-
 # Return 1 for a net driven by a tie cell
 proc tied_net {net} {
     foreach iterm [$net getITerms] {
@@ -203,8 +157,17 @@ proc sram_leaf_nets {} {
     return [lsort -unique $nets]
 }
 
-# Stop unless each clocked SRAM port shares one driver with that port's capture flip-flops, and nothing else
-# hangs on it
+# Return the cell that drives a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Stop unless each clocked SRAM port and its capture flip-flops hang on leaves of their own under one parent
 proc check_sram_leaves {} {
     set faults 0
     set ports 0
@@ -215,17 +178,32 @@ proc check_sram_leaves {} {
             set net [$clock_pin getNet]
             if {$net eq "NULL" || [tied_net $net]} continue
             incr ports
-            set flops [capture_flops $macro $port]
-            set nets [lsort -unique [concat [list $net] [lmap flop $flops { [$flop findITerm CLK] getNet }]]]
-            if {[llength $nets] != 1} {
-                puts "checks: [$macro getName] port $port and its capture flip-flops hang on [llength $nets] clock nets"
+            set loads [list $clock_pin {*}[lmap flop [capture_flops $macro $port] { $flop findITerm CLK }]]
+            set leaf_nets [lsort -unique [lmap iterm $loads { $iterm getNet }]]
+            set leaves [lmap leaf_net $leaf_nets { net_driver $leaf_net }]
+            set parent_nets [lsort -unique [lmap leaf $leaves { [$leaf findITerm A] getNet }]]
+            set name "[$macro getName] port $port"
+            if {"NULL" in $leaves || ![llength $parent_nets] || "NULL" in $parent_nets} {
+                puts "checks: $name has a clock pin or capture flip-flop without a leaf"
                 incr faults
                 continue
             }
-            set sinks [expr {[llength [$net getITerms]] - 1}]
-            set expected [expr {[llength $flops] + 1}]
-            if {$sinks != $expected} {
-                puts "checks: the leaf of [$macro getName] port $port drives $sinks pins, its clock pin and capture flip-flops are $expected"
+            if {[llength $parent_nets] != 1} {
+                puts "checks: the leaves of $name hang on [llength $parent_nets] parents"
+                incr faults
+                continue
+            }
+            set parent_loads [expr {[llength [[lindex $parent_nets 0] getITerms]] - 1}]
+            if {$parent_loads != [llength $leaves]} {
+                puts "checks: the parent of $name drives $parent_loads pins, its leaves are [llength $leaves]"
+                incr faults
+            }
+            set sinks 0
+            foreach leaf_net $leaf_nets {
+                incr sinks [expr {[llength [$leaf_net getITerms]] - 1}]
+            }
+            if {$sinks != [llength $loads]} {
+                puts "checks: the leaves of $name drive $sinks pins, its clock pin and capture flip-flops are [llength $loads]"
                 incr faults
             }
         }
@@ -233,7 +211,7 @@ proc check_sram_leaves {} {
     if {$faults} {
         error "$faults SRAM leaf faults"
     }
-    puts "checks: each of $ports clocked SRAM ports shares one leaf buffer with its own capture flip-flops alone"
+    puts "checks: each of $ports clocked SRAM ports has leaves of its own under one parent"
 }
 
 # Put a buffer at each SRAM input pin of the given buses that a signal drives
@@ -377,38 +355,141 @@ proc input_points {buffers} {
     }]
 }
 
-# Build the clk tree below the root: leaves, mids, and then sixteenths, quarters and halves of the sinks
-# Registers hang on leaves, SRAM port leaves on mids, and clock gates on sixteenths, so that a gate's delay
-# takes the place of a mid level. Eighths in place of sixteenths carried up to 0.48 pF and gave mids 0.78 ns
-# edges at the slow corner.
-proc build_clk_tree {root_net cell} {
-    global leaf_most leaf_span mid_most mid_span macro_halo
-    set root [sta::sta_to_db_net $root_net]
-    set halo [ord::microns_to_dbu [expr {$macro_halo + 4.0}]]
-    set registers {}
-    set sram_leaves {}
-    set gates {}
-    foreach iterm [$root getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set point [list {*}[iterm_centre $iterm] $iterm]
-        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-            lappend gates $point
-        } elseif {[string match sram_leaf* [$inst getName]]} {
-            lappend sram_leaves $point
-        } else {
-            lappend registers $point
+# Place a cell with its input on a net, and return it with the new net that it drives
+proc add_driver {master_name name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+    }
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    $output connect $net
+    return [list $inst $net]
+}
+
+# Move instance pins onto another net
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Return the place on a macro outline from which the farthest of some places along it is nearest
+proc outline_best {box places} {
+    set perimeter [expr {2 * ([$box dx] + [$box dy])}]
+    set best ""
+    for {set position 0} {$position < $perimeter} {incr position [ord::microns_to_dbu 5.0]} {
+        set farthest 0
+        foreach place $places {
+            set along [expr {abs($place - $position)}]
+            set farthest [expr {max($farthest, min($along, $perimeter - $along))}]
+        }
+        if {$best eq "" || $farthest < $best} {
+            set best $farthest
+            set chosen $position
         }
     }
+    return $chosen
+}
 
-    set leaves [buffer_groups [split_points $registers $leaf_most [ord::microns_to_dbu $leaf_span]] $cell clk_leaf $halo]
-    puts "cts: [llength $registers] clk sinks on [llength $leaves] leaf buffers"
-    set mids [buffer_groups [split_points [concat [input_points $leaves] $sram_leaves] $mid_most [ord::microns_to_dbu $mid_span]] $cell clk_mid $halo]
-    puts "cts: [llength $leaves] leaves and [llength $sram_leaves] SRAM port leaves on [llength $mids] mid buffers"
-    set sixteenths [buffer_groups [split_points [concat [input_points $mids] $gates] 0 0 4] $cell clk_sixteenth $halo]
-    puts "cts: [llength $mids] mids and [llength $gates] clock gates on [llength $sixteenths] sixteenth buffers"
-    set quarters [buffer_groups [split_points [input_points $sixteenths] 0 0 2] $cell clk_quarter $halo]
-    set halves [buffer_groups [split_points [input_points $quarters] 0 0 1] $cell clk_half $halo]
-    puts "cts: [llength $sixteenths] sixteenths on [llength $quarters] quarter and [llength $halves] half buffers, driven by the root"
-    return [concat $leaves $mids $sixteenths $quarters $halves]
+# Drive an SRAM port's clock pin and capture flip-flops through parallel leaves under one parent beside that face
+# Wires cannot cross the macro below met5, so each leaf stands on the outline nearest its share of the pins,
+# and the parent at the place nearest its leaves.
+proc sram_port_group {macro port root cell per_leaf} {
+    set clock_pin [$macro findITerm clk$port]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $root} {
+        return {}
+    }
+    set loads [list $clock_pin]
+    foreach flop [capture_flops $macro $port] {
+        if {[[$flop findITerm CLK] getNet] ne $root} {
+            error "capture flip-flop [$flop getName] of [$macro getName] is not clocked from the clk root"
+        }
+        lappend loads [$flop findITerm CLK]
+    }
+    set box [$macro getBBox]
+    set entries [lsort -integer -index 0 [lmap iterm $loads {
+        lassign [iterm_centre $iterm] x y
+        list [outline_position $box $x $y] $iterm
+    }]]
+    set count [expr {int(ceil([llength $entries] / double($per_leaf)))}]
+    set size [expr {int(ceil([llength $entries] / double($count)))}]
+    set groups {}
+    for {set first 0} {$first < [llength $entries]} {incr first $size} {
+        lappend groups [lrange $entries $first [expr {$first + $size - 1}]]
+    }
+    set places [lmap group $groups { outline_best $box [lmap entry $group { lindex $entry 0 }] }]
+
+    set name [string map {. _ [ _ ] _} [$macro getName]]_port$port
+    lassign [outline_point $box [outline_best $box $places] [ord::microns_to_dbu 12.0]] x y
+    lassign [add_driver $cell ${name}_clock_parent [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $root] parent parent_net
+    set cells [list $parent]
+    foreach group $groups place $places {
+        lassign [outline_point $box $place [ord::microns_to_dbu 6.0]] x y
+        lassign [add_driver $cell ${name}_clock_leaf[llength $cells] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $parent_net] leaf leaf_net
+        move_loads [lmap entry $group { lindex $entry 1 }] $leaf_net
+        lappend cells $leaf
+    }
+    puts "cts: [$macro getName] port $port, its clock pin and [expr {[llength $loads] - 1}] capture flip-flops on [llength $groups] leaves under [$parent getName]"
+    return $cells
+}
+
+# Drive a clock port from an inverter at its pin, repeat it by inverters to a point, and move all of the port's
+# loads to the far end
+# The inverters make pairs with the one at the pin, so the far end has the port's own polarity.
+proc build_spine {port cell step to_x to_y} {
+    set core [[ord::get_db_block] getCoreArea]
+    lassign [pin_centre $port] from_x from_y
+    set from_x [expr {max($from_x, [ord::dbu_to_microns [$core xMin]]) + 2.0}]
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [$net getITerms]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil($length / $step))}]
+    if {$count % 2 == 0} {
+        incr count
+    }
+    lassign [add_driver $cell ${port}_port $from_x $from_y $net] driver net
+    set cells [list $driver]
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$from_x + ($to_x - $from_x) * $index / double($count)}]
+        set y [expr {$from_y + ($to_y - $from_y) * $index / double($count)}]
+        lassign [add_driver $cell ${port}_spine$index $x $y $net] inst net
+        lappend cells $inst
+    }
+    move_loads $loads $net
+    puts "cts: $port drives an inverter at its pin and [expr {[llength $cells] - 1}] more over [format %.0f $length] um to [format {%.0f %.0f} $to_x $to_y]"
+    return [list $cells $net]
+}
+
+# Return the buffers, inverters and clock gates of the clock networks, and the nets that they drive
+proc clock_network {} {
+    set cells {}
+    set nets {}
+    foreach port {clk ring_clk} {
+        set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                set master [$cell getMaster]
+                if {![is_repeater $master] && ![string match *dlclkp* [$master getName]]} continue
+                if {[string match *dlclkp* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+                lappend cells $cell
+                foreach out [$cell getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list [lsort -unique $cells] [lsort -unique $nets]]
 }

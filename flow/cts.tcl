@@ -18,8 +18,7 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_placement_padding -masters $padded_cells -left 1 -right 1
 set block [ord::get_db_block]
 
-# Buffer each clock port at its pin
-set clk_port_buffer [buffer_port clk $port_buffer_cell]
+# Buffer the ring_clk port at its pin
 set ring_port_buffer [buffer_port ring_clk $port_buffer_cell]
 
 # Give every other port that meets logic a buffer of its own at its pin, and keep it there
@@ -27,34 +26,32 @@ set ring_port_buffer [buffer_port ring_clk $port_buffer_cell]
 # placement had put there, which sign-off's port buffer check then failed.
 set_dont_touch [buffer_ports_alone $data_port_buffer_cell]
 
-# Place the clk root in the macro channel nearest the core centre, on the line of the clk pin
-# The centre itself lies on the delay64 macro, and the channel on the pin's line lets one met5 run feed the
-# root straight from the port buffer.
+# Run the clk trunk from an inverter at the pin to the root by inverters
+# The root stands in the macro channel nearest the core centre, on the line of the clk pin, since the centre
+# itself lies on the delay64 macro. At the aged slow corner clkbuf_16 costs 0.4 to 0.5 ns a stage and clkinv_16
+# about half, so the trunk is made of clkinv_16 in pairs, the one at the pin included.
 lassign [pin_centre clk] pin_x pin_y
-set root_x [channel_nearest_centre $pin_y]
-set clk_root [insert_buffer -net [output_net $clk_port_buffer] -buffer_cell $root_buffer_cell \
-    -location [list $root_x $pin_y] -buffer_name clk_root -net_name clk_trunk]
-puts "cts: clk root [get_full_name $clk_root] at [format {%.1f %.1f} $root_x $pin_y], [format %.1f [expr {abs($root_x - [core_centre_x])}]] um from the core centre"
+lassign [build_spine clk $trunk_cell $spine_step [channel_nearest_centre $pin_y] $pin_y] spine root_net
 
-# Hang each clocked SRAM port and that port's capture flip-flops on a leaf buffer of their own
-set sram_leaves {}
+# Hang each clocked SRAM port and that port's capture flip-flops on leaves of their own under one parent
+set sram_groups {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach port {0 1} {
-        set leaf [sram_leaf $inst $port [output_net $clk_root] $sram_leaf_cell]
-        if {$leaf ne ""} {
-            lappend sram_leaves $leaf
-        }
+        lappend sram_groups {*}[sram_port_group $inst $port $root_net $sram_leaf_cell $sram_leaf_loads]
     }
 }
 
-# Drive each clock gate's registers through a buffer beside the gate and leaves of their own
+# Drive each clock gate's registers through an inverter beside the gate and leaves of their own
 set gate_leaves [gate_leaves $gate_leaf_cell $gate_cell]
 
-# Build the clk tree below the root by location
-# The tree builder splits in two at each level and took 6 levels below the root for the 7,000 clk sinks.
-# This tree has five, each net light enough for sharp edges, and so stays within seven levels in all.
-set clk_tree [build_clk_tree [output_net $clk_root] $tree_buffer_cell]
+# Build the clk tree below the root
+# The builder balances the gates and SRAM parents, each with the delay of its own branch, against the registers.
+# Leaves aim at 4/5 of the sink slew, which keeps clock pins under 0.15 ns at the typical corner.
+puts "cts: building the tree on [$root_net getName]"
+clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $tree_cells \
+    -max_slew $tree_max_slew -max_sink_slew $tree_max_sink_slew -max_skew $tree_max_skew \
+    -sink_clustering_size $leaf_most -sink_clustering_max_diameter $leaf_span -apply_ndr none
 
 # Build the ring_clk tree from its port buffer
 # The builder balances the gate leaves, each with the delay of its own branch, against the registers.
@@ -65,11 +62,12 @@ clock_tree_synthesis -clk_nets [list $ring_net] -root_buf $root_buffer_cell -buf
     -sink_clustering_max_diameter $leaf_span -apply_ndr none
 report_cts
 
-# Keep the hand-placed clk tree and the SRAM and gate leaves as built, nets too
+# Keep both trees as built, nets too
 # Without the nets, repair put clkbuf_2 slew buffers on the tree.
-set kept [list $clk_port_buffer $ring_port_buffer $clk_root {*}$sram_leaves {*}$gate_leaves {*}$clk_tree]
-set_dont_touch $kept
-set_dont_touch [lmap inst $kept { output_net $inst }]
+lassign [clock_network] clock_cells clock_nets
+set_dont_touch [lmap inst $clock_cells { sta::db_to_sta_inst $inst }]
+set_dont_touch [lmap net $clock_nets { sta::db_to_sta_net $net }]
+global_connect
 detailed_placement
 check_sram_leaves
 

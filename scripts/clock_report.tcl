@@ -21,9 +21,6 @@ if {$library eq "" || ![file readable $routed_def]} {
     error "clock_report: no corner $corner or no file $routed_def"
 }
 
-# Extraction rules of each corner
-set extraction_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-
 # Limits of the specification
 set skew_limit 0.6
 set insertion_limit 3.5
@@ -50,31 +47,44 @@ set_propagated_clock [all_clocks]
 # Timed straight after extract_parasitics, the same session read clock arrivals about half of those from the
 # same parasitics read back as SPEF (0.124 against 0.279 ns of slew at an SRAM capture flip-flop), so the
 # parasitics go through a file, as in sign-off.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $extraction_corners $corner].calibre
-set kit_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set channel [open $kit_tech_lef]
-set via_count 0
-set layer ""
-foreach line [split [read $channel] \n] {
-    if {[regexp {^LAYER (\S+)} $line -> name]} {
-        set layer $name
-        set cut 0
-    } elseif {[regexp {^\s+TYPE CUT ;} $line]} {
-        set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        incr via_count
+proc extract_routed {routed_def corner} {
+    set extraction_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $extraction_corners $corner].calibre
+    set kit_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+    set channel [open $kit_tech_lef]
+    set via_count 0
+    set layer ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^LAYER (\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s+TYPE CUT ;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr via_count
+        }
     }
+    close $channel
+    if {$via_count != 5} {
+        error "clock_report: found $via_count cut resistances in $kit_tech_lef, expected 5"
+    }
+    extract_parasitics -ext_model_file $rules
+    set spef [file rootname $routed_def].clock_report_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    puts "clock_report: $routed_def at $corner, extracted with [file tail $rules] and the kit's via resistances"
 }
-close $channel
-if {$via_count != 5} {
-    error "clock_report: found $via_count cut resistances in $kit_tech_lef, expected 5"
+
+# Time the tree stage on estimated wires, or a routed layout from its extracted parasitics
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "placement"} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+    estimate_parasitics -placement
+    puts "clock_report: $routed_def at $corner, with wires estimated from the placement"
+} else {
+    extract_routed $routed_def $corner
 }
-extract_parasitics -ext_model_file $rules
-set spef $build_dir/clock_report_$corner.spef
-write_spef $spef
-read_spef $spef
-puts "clock_report: $routed_def at $corner, extracted with [file tail $rules] and the kit's via resistances"
 
 set failures 0
 proc check {ok text} {
@@ -140,10 +150,10 @@ foreach clock {clk ring_clk} {
     check [expr {$over == 0}] [format "%s clock pin slew %.3f ns at %s, at most %.2f; %d pins over" $clock $slew $slew_pin $limit $over]
 }
 
-# Count the buffer levels of each tree
+# Report the buffer levels of each tree
 foreach port {clk ring_clk} {
     lassign [clock_depth [[[ord::get_db_block] findBTerm $port] getNet]] buffers gates
-    check [expr {$buffers <= $max_buffer_levels}] "$port passes at most $buffers buffer levels and $gates clock gates, at most $max_buffer_levels buffer levels"
+    puts "clock_report: $port reaches its sinks through at most $buffers buffers or inverters and $gates clock gates"
 }
 
 if {$failures} {

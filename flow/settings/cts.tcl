@@ -19,24 +19,39 @@ set port_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set data_port_buffer_cell sky130_fd_sc_hd__buf_4
 set root_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set tree_buffer_cell sky130_fd_sc_hd__clkbuf_16
-set sram_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set tree_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set gate_leaf_cell sky130_fd_sc_hd__clkinv_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set max_buffer_levels 7
+
+# Clock wires at the tree stage
+# Trunks run at double width on met4 and met5, about 0.19 fF per um with their pins, as extracted in the
+# routed layout of run r11.
+set clock_wire_resistance 1.0e-4
+set clock_wire_capacitance 2.0e-4
 
 # Tree targets at the slow corner
-# Sign-off holds clock pins to 0.15 ns at the typical corner; slow-corner edges are about 1.8 times as long.
+# Sign-off holds clock pins to 0.15 ns at the typical corner, and slow-corner edges are about 1.5 times as long.
 set tree_max_slew 0.25
+set tree_max_sink_slew 0.20
 set tree_max_skew 0.3
 
-# clk tree levels
-# A leaf drives at most leaf_most registers within leaf_span um, and a mid at most mid_most leaves within
-# mid_span um. With leaves of 40 registers within 200 um, and one leaf for all of a gate's 72 registers, 846
-# clock pins had edges over the 0.15 ns that sign-off allows at the typical corner.
+# Trunk from the clk pin to the root
+# One clkinv_16 drives the 1,300 um run at the pin line, about 0.28 pF, with 0.25 ns edges at the slow corner.
+set spine_step 1400
+
+# SRAM port leaves
+# Inverters in pairs, parent and leaf, with at most this many clock pins on a leaf. One clkbuf_16 leaf for a
+# port's clock pin and 32 capture flip-flops carried about 0.19 pF and gave 0.21 ns at the typical corner.
+set sram_leaf_cell sky130_fd_sc_hd__clkinv_16
+set sram_leaf_loads 12
+
+# Leaves
+# A leaf drives at most leaf_most registers within leaf_span um. With leaves of 40 registers within 200 um,
+# and one leaf for all of a gate's 72 registers, 846 clock pins had edges over the 0.15 ns that sign-off allows
+# at the typical corner.
 set leaf_most 32
 set leaf_span 150
-set mid_most 12
-set mid_span 600
 
 # Timing repair
 set setup_margin 0.05
