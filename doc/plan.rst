@@ -330,13 +330,47 @@ below, which gives 4,391 cycles. The latency from the hop's last sample to its
 descriptor, when the engine is idle on arrival and ``desc_tready`` is high, is
 about S0 + 256 + 2L + T + M + 3,840 + R + 2, where S0 (under 10) is the start
 delay. With P + T + M = 40 and R = 30 that is about 4,700 cycles, within the
-requirement of 5,000. The bench measures both figures on the RTL.
+requirement of 5,000. The testbench measures both figures on the RTL in its
+sustained workload (below).
 
 A schedule built on a free-running 256-cycle frame counter cannot meet the hop
 period, because it takes 18 x 256 = 4,608 cycles a hop.
 
 The preamble and the spectrum are read for a hop from the first spectrum read
 to the last input of inverse frame +7, which is the hop's last preamble read.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The block must keep up with the channelizer at 2.3 Msps over all its carriers.
+At 80 MHz that is one sample every 800/23 (about 34.8) ``clk`` cycles, or one
+hop every 4,452 cycles. The testbench's workload run (``+test=workload``)
+enables every carrier and sends their hops in turn at that rate, with
+``hop_tvalid`` low between samples and no other idle time, so that every hop
+finds the engine idle. It then sends two more rounds back to back, so that both
+hop buffer slots fill and ``hop_tready`` paces the input. Sign-off takes the
+switching activity for its power analysis from this run.
+
+==============  ===============================================================
+figure          definition
+==============  ===============================================================
+hop_cycles      The engine's hop period, from the forward-frame start of one
+                hop to that of the next while the next hop waits, which is
+                4,351 + P + T + M above. It is the mean spacing of the
+                ``hop_tlast`` transfers in the back-to-back rounds from their
+                third hop on, because a hop's buffer slot is freed a fixed time
+                after its forward frame starts.
+latency_cycles  The largest number of cycles from the transfer of a paced hop's
+                last sample to the transfer of its descriptor, over every paced
+                hop that gives a descriptor.
+==============  ===============================================================
+
+The run fails when the paced hops arrive at less than 2.3 Msps, when
+``hop_tready`` holds back a paced sample, or when two paced hops come closer
+together than hop_cycles + 10 cycles, 10 being the bound on the start delay S0.
+In the last case a hop could meet a busy engine, so its latency would include
+contention. The plusarg ``+paced_ksps=N`` replaces
+the rate of the paced hops, so you can see these checks fail.
 
 Memories
 --------

@@ -4,7 +4,7 @@
 import argparse
 import os
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -348,9 +348,10 @@ def describe(case, words, result, settings_text):
     lines.append("")
     lines.append(f"CARRIERS = {case.carriers}. Stimulus {len(words)} words, {len(hops)} hop commands "
                  f"({len(processed)} processed), {len(result.descriptors)} expected descriptors, "
-                 f"about {cycles} clk cycles at the nominal timing.")
+                 f"about {cycles} clk cycles at the {case.timing.name} timing.")
     timing = case.timing
-    lines.append(f"Nominal timing: start delay {timing.start_delay}, engine period {timing.engine_period}, "
+    lines.append(f"{timing.name.capitalize()} timing: start delay {timing.start_delay}, "
+                 f"engine period {timing.engine_period}, "
                  f"decision {timing.decision} cycles after the forward-frame start, ring packet "
                  f"{timing.ring_command} cycles, write applied {timing.ring_apply} cycles after the packet "
                  f"starts. The expected descriptors are the same at the timings "
@@ -445,7 +446,14 @@ def first_hop_after(result, write_index):
 PREAMBLE_A = 11
 PREAMBLE_B = 23
 ALL_ON = 0xFF
-LATENCY_QUIET = 13400
+
+# Sustained input: the channelizer's 2.3 Msps over all carriers at the 80 MHz clock
+SUSTAINED_KSPS = 2300
+CLOCK_KHZ = 80000
+PACED_ROUNDS = 6
+BACK_TO_BACK_ROUNDS = 2
+BACK_TO_BACK_MINIMUM = 12
+BURST_STEP = 16
 
 
 def hops_by_stream(case, result):
@@ -454,52 +462,65 @@ def hops_by_stream(case, result):
 
 
 def case_workload(carriers, timing):
-    rounds = 4
+    sample_cycles = CLOCK_KHZ / SUSTAINED_KSPS
+    windows = PACED_ROUNDS + BACK_TO_BACK_ROUNDS
+    paced = replace(timing, name="paced", beat_gap=sample_cycles - 1)
     case = Case("workload", "sustained workload on every carrier", [
-        f"Every carrier is enabled and {rounds} rounds of hops are sent back to back between MARK 1 and",
-        f"MARK 2, {rounds * carriers} hops in all, so the hop buffer stays full and the engine never",
-        "waits. The third and fourth rounds carry bursts at random delays and Doppler offsets. Then",
-        f"three hops of carriers 0 to 2 each follow {LATENCY_QUIET} idle cycles, find the engine idle and",
-        "give a descriptor for the latency figure.",
-    ], carriers, timing)
+        f"Every carrier is enabled. GAPS with the paced bit then sends {PACED_ROUNDS} rounds of hops, carriers in",
+        f"turn, as the channelizer delivers them at {SUSTAINED_KSPS / 1000:g} Msps over all carriers (one sample every",
+        f"{sample_cycles:.2f} clk cycles on average), so each hop finds the engine idle. From the third round on",
+        "every hop carries a burst and gives a descriptor, which the testbench times for the latency",
+        f"figure. Then {BACK_TO_BACK_ROUNDS} more rounds are sent back to back between MARK 1 and MARK 2, so the hop",
+        "buffer fills and the engine period sets the hop spacing. Each burst of a carrier starts",
+        f"{BURST_STEP} samples after the end of the previous one, at a random Doppler offset. The model takes",
+        f"the pacing as {sample_cycles - 1:.2f} idle cycles between transfers.",
+    ], carriers, paced)
     rng = np.random.default_rng(101)
     preamble = make_preamble(PREAMBLE_A)
     for carrier in range(carriers):
-        case.stream(carrier, rounds + 1, seed=1000 + carrier)
-        first = rng.uniform(2, 50)
-        second = rng.uniform(first + 20, 90)
-        case.burst(carrier, 2, first, rng.uniform(-6, 6), 1, preamble, gain=rng.uniform(0.8, 1.0),
-                   phase=rng.uniform(0, 6.28))
-        case.burst(carrier, 3, second, rng.uniform(-6, 6), 1, preamble, gain=rng.uniform(0.8, 1.0),
-                   phase=rng.uniform(0, 6.28))
-        if carrier < 3:
-            case.burst(carrier, 4, rng.uniform(second + 20, 120), rng.uniform(-6, 6), 1, preamble,
-                       phase=rng.uniform(0, 6.28), label=f"c{carrier} w4 latency")
+        case.stream(carrier, windows, seed=1000 + carrier)
+        first = rng.uniform(3, 18)
+        for window in range(2, windows):
+            case.burst(carrier, window, first + BURST_STEP * (window - 2), rng.uniform(-6, 6), 1, preamble,
+                       gain=rng.uniform(0.8, 1.0), phase=rng.uniform(0, 6.28))
 
     case.setup(conjugate_spectrum(preamble), ALL_ON)
     case.reg_read(model.CARRIER_EN)
-    case.mark(1)
-    for index in range(rounds):
+    case.add(model.OP_GAPS, (SUSTAINED_KSPS << 8) | 0x3)
+    for index in range(PACED_ROUNDS):
         for carrier in range(carriers):
-            case.hop(carrier, index)
+            case.hop(carrier, index, note="paced")
+    case.add(model.OP_GAPS, 0)
+    case.mark(1)
+    for index in range(PACED_ROUNDS, windows):
+        for carrier in range(carriers):
+            case.hop(carrier, index, note="back to back")
     case.mark(2)
-    for carrier in range(3):
-        case.wait_desc()
-        case.wait(LATENCY_QUIET)
-        case.hop(carrier, rounds, note="engine idle, latency")
     case.wait_desc()
+
+    def engine_idle(result):
+        hops = hops_by_stream(case, result)
+        return all(hops[(carrier, index)].start == hops[(carrier, index)].complete + paced.start_delay
+                   for carrier in range(carriers) for index in range(PACED_ROUNDS))
+
+    def every_hop_timed(result):
+        hops = hops_by_stream(case, result)
+        return all(hops[(carrier, index)].descriptor is not None
+                   for carrier in range(carriers) for index in range(2, PACED_ROUNDS))
 
     def measured(result):
         marked = [hop for hop in result.hops if result.marks[1] <= hop.first_beat <= result.marks[2]]
         starts = sorted(hop.start for hop in marked)
-        return len(marked) >= 19 and all(later - earlier == timing.engine_period
-                                         for earlier, later in zip(starts[2:], starts[3:]))
+        return len(marked) >= BACK_TO_BACK_MINIMUM and all(
+            later - earlier == paced.engine_period for earlier, later in zip(starts[2:], starts[3:]))
 
-    def latency(result):
-        hops = hops_by_stream(case, result)
-        return all(hops[(carrier, rounds)].descriptor is not None for carrier in range(3))
-    case.check("at least 19 back-to-back hops between MARK 1 and MARK 2", measured)
-    case.check("each latency hop gives a descriptor", latency)
+    def found(result):
+        matches, unmatched = match_bursts(case, result)
+        return all(len(hits) == 1 for hits in matches.values()) and not unmatched
+    case.check("every paced hop finds the engine idle", engine_idle)
+    case.check("every paced hop from the third round on gives a descriptor", every_hop_timed)
+    case.check(f"at least {BACK_TO_BACK_MINIMUM} back-to-back hops between MARK 1 and MARK 2", measured)
+    case.check("every burst gives exactly one descriptor and nothing else is reported", found)
     return case
 
 
@@ -1109,8 +1130,8 @@ def write_readme(directory, rows, carriers):
         "Cases",
         "-----",
         "",
-        f"The counts are for CARRIERS = {carriers}. Cycles are clk cycles at the model's nominal timing,",
-        "without the testbench's drain at the end of a case.",
+        f"The counts are for CARRIERS = {carriers}. Cycles are clk cycles at the model's nominal timing, and",
+        "for workload at its paced input, without the testbench's drain at the end of a case.",
         "",
         "===============  ====  ===========  =======  ==================================================",
         "case             hops  descriptors  cycles   covers",
@@ -1141,7 +1162,7 @@ def write_readme(directory, rows, carriers):
         "0x09  RESET_RING      [23:0] ring_clk cycles of ring_rst_n low",
         "0x0A  MARK            [23:0] 1 opens, 2 closes the window",
         "0x0B  WAIT_HOPS_IDLE  [23:0] clk cycles of hop_tready high",
-        "0x0C  GAPS            [0] random hop_tvalid gaps on",
+        "0x0C  GAPS            [0] gaps on, [1] paced, [23:8] ksps",
         "0x0D  RESET_BOTH      [23:0] ring_clk cycles of both resets low",
         "0x0E  DESC_PAUSE      [23:0] clk cycles of desc_tready low",
         "0xFF  END",
@@ -1168,6 +1189,16 @@ def write_readme(directory, rows, carriers):
         "between them. So the expected descriptors do not depend on the exact cycle counts of the RTL or",
         "the testbench. Only the idle gaps of frame_gaps depend on the nominal start delay and hop",
         "period, which NAME.txt states.",
+        "",
+        "Paced input",
+        "-----------",
+        "",
+        "GAPS with bits [1:0] set paces the hop input as a channelizer delivers its samples. Sample n",
+        "after the command is offered n x 10^6 / R ns after the first, rounded down to a whole clk cycle,",
+        "where R in bits [23:8] is the rate in ksps over all carriers. Between samples hop_tvalid is low",
+        "and the other hop inputs hold their values. GAPS without bit 1 ends the pacing, and its bit 0",
+        "turns the testbench's random gaps of 1 to 3 cycles on or off. The model takes the pacing as its",
+        "average gap between transfers, so it leaves out the gap before the first transfer of each hop.",
     ]
     with open(os.path.join(directory, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -32,6 +32,12 @@ module bdet_tb;
   // could start on a carrier that was enabled again meanwhile.
   localparam longint STALE_CYCLES = 9000;
 
+  // Sustained workload: the channelizer's rate over all carriers, the schedule's bound on the
+  // start delay, and the least number of back-to-back hops for the engine period
+  localparam real SUSTAINED_MSPS = 2.3;
+  localparam longint START_DELAY_MAX = 10;
+  localparam int BACK_TO_BACK_MINIMUM = 12;
+
   // Packets to this node may be answered either way for this many ring_clk edges after
   // the last reset release, which the link reset synchronizer needs.
   localparam int LINK_SETTLE_EDGES = 8;
@@ -140,6 +146,7 @@ module bdet_tb;
   int sweep_to = 7;
   longint max_cycles = 6000000;
   real clk_period = 12.5;
+  int paced_ksps = 0;
 
   // Time keeping
   longint cycle = 0;
@@ -174,8 +181,11 @@ module bdet_tb;
     return int'(x[63:32] % range);
   endfunction
 
-  // Failure
+  // Failure; a simulator may run the calling process on after $finish, so the verdict line checks the flag
+  bit failed = 0;
+
   function automatic void fail(input string message);
+    failed = 1;
     $display("BENCH FAIL cycle %0d time %0t: %s", cycle, $realtime, message);
     $finish;
   endfunction
@@ -226,8 +236,8 @@ module bdet_tb;
       hop_flush();
       desc_stall_valid = 0;
       last_hop_transfer_cycle = NEVER;
-      latency_pending = 0;
-      latency_candidate = 0;
+      hop_order.delete();
+      foreach (hop_numbers[c]) hop_numbers[c] = 0;
     end
     if (ring) begin
       ring_epoch++;
@@ -275,14 +285,39 @@ module bdet_tb;
   int hops_sent = 0;
   bit hop_receiving = 0;
 
-  // Latency candidates (hops that found the engine idle)
-  bit latency_candidate = 0;
-  bit latency_pending = 0;
-  logic [3:0] latency_carrier = 0;
-  longint latency_tlast = 0;
-  longint latency_quiet_from = 0;
+  // Paced input, as the channelizer delivers samples at a fixed rate over all carriers
+  bit pace_on = 0;
+  bit pace_started = 0;
+  int pace_ksps = 0;
+  real pace_cycles = 0.0;
+  longint pace_origin = 0;
+  longint pace_index = 0;
+  int pace_held = 0;
+  int pace_hops = 0;
+  longint pace_first_transfer = NEVER;
+  bit pace_idle_start = 0;
+  longint pace_first_tlast = NEVER;
+  longint pace_last_tlast = NEVER;
+  longint pace_min_spacing = 0;
+  logic [15:0] pace_carriers = 0;
+
+  // Latency of paced hops. A descriptor is matched to its hop by carrier and hop number, which
+  // counts the carrier's complete hops since the core reset while every hop is processed.
+  typedef struct packed {
+    logic [3:0] carrier;
+    logic [8:0] number;
+    logic paced;
+    logic [63:0] tlast;
+  } hop_record_t;
+
+  hop_record_t hop_order [$];
+  logic [8:0] hop_numbers [0:15] = '{default: '0};
+  bit latency_on = 0;
+  bit latency_ready_low = 0;
   longint latency_worst = -1;
+  longint latency_best = -1;
   int latency_samples = 0;
+  logic [15:0] latency_carriers = 0;
   longint ready_disturbed_cycle = NEVER;
 
   function automatic void hop_flush();
@@ -311,10 +346,11 @@ module bdet_tb;
 
   function automatic void hop_new_gap();
     hop_gap = 0;
-    if (gaps_on && !window_on && draw(RANDOM_HOP, 4) == 0) hop_gap = 1 + draw(RANDOM_HOP, 3);
+    if (gaps_on && !window_on && !pace_on && draw(RANDOM_HOP, 4) == 0) hop_gap = 1 + draw(RANDOM_HOP, 3);
   endfunction
 
   initial begin : hop_driver
+    bit beat_due;
     hop_drive_idle();
     forever begin
       @(posedge clk);
@@ -342,12 +378,25 @@ module bdet_tb;
         hop_new_gap();
       end
 
-      // Drive a beat or a gap
-      if (hop_active && hop_gap == 0) begin
+      // Time a paced sample from the first one after the pacing starts
+      beat_due = 1;
+      if (hop_active && pace_on) begin
+        if (!pace_started) begin
+          pace_started = 1;
+          pace_origin = cycle;
+          pace_index = 0;
+        end
+        beat_due = cycle >= pace_origin + longint'($floor(real'(pace_index) * pace_cycles));
+      end
+
+      // Drive a beat or a gap; a paced gap holds the data as a channelizer's output register does
+      if (hop_active && hop_gap == 0 && beat_due) begin
         hop_tvalid = 1'b1;
         hop_tdata = hop_word(hop_job, hop_beat);
         hop_tuser = (hop_beat == 0) ? hop_job.carrier : 4'(draw(RANDOM_HOP, 16));
         hop_tlast = (hop_beat == int'(hop_job.beats) - 1);
+      end else if (pace_on) begin
+        hop_tvalid = 1'b0;
       end else begin
         if (hop_gap > 0) hop_gap--;
         hop_drive_idle();
@@ -356,6 +405,7 @@ module bdet_tb;
       // Sample the handshake; ready must stay high while a hop is being received
       @(negedge clk);
       if (checks_on && rst_n && hop_receiving && !hop_tready) fail("hop_tready fell in the middle of a hop");
+      if (pace_on && hop_active && hop_tvalid && !hop_tready && rst_n) pace_held++;
       if (hop_active && hop_tvalid && hop_tready && rst_n) begin
         hop_beat_taken = 1;
         hop_last_progress = cycle;
@@ -369,22 +419,52 @@ module bdet_tb;
     if (hop_beat == 0) begin
       hops_sent++;
       hop_receiving = 1;
-      if (latency_pending) latency_pending = 0;
-      latency_candidate = !hop_job.random_data
-                          && (at - last_hop_transfer_cycle >= ALONE_CYCLES)
-                          && (at - ready_disturbed_cycle >= ALONE_CYCLES);
-      latency_carrier = hop_job.carrier;
-      latency_quiet_from = at - ALONE_CYCLES;
+      if (pace_on && pace_first_transfer == NEVER) begin
+        pace_first_transfer = at;
+        pace_idle_start = (at - last_hop_transfer_cycle >= ALONE_CYCLES);
+      end
     end
     last_hop_transfer_cycle = at;
+    if (pace_on) pace_index++;
     if (hop_beat == int'(hop_job.beats) - 1) begin
       hop_receiving = 0;
-      if (latency_candidate) begin
-        latency_pending = 1;
-        latency_tlast = at;
-      end
-      latency_candidate = 0;
+      if (pace_on) pace_hop_done(at);
+      if (latency_on) hop_order.push_back({hop_job.carrier, hop_numbers[hop_job.carrier], pace_on, 64'(at)});
+      if (int'(hop_job.beats) == 128) hop_numbers[hop_job.carrier]++;
     end
+  endfunction
+
+  // Spacing of the paced hops' last transfers
+  function automatic void pace_hop_done(input longint at);
+    if (pace_hops == 0) begin
+      pace_first_tlast = at;
+    end else if (pace_hops == 1 || at - pace_last_tlast < pace_min_spacing) begin
+      pace_min_spacing = at - pace_last_tlast;
+    end
+    pace_last_tlast = at;
+    pace_hops++;
+    pace_carriers[hop_job.carrier] = 1'b1;
+  endfunction
+
+  // Start or end the paced input; +paced_ksps= replaces the rate that the stimulus gives
+  function automatic void pace_set(input bit on, input int ksps);
+    if (!on) begin
+      pace_on = 0;
+      return;
+    end
+    pace_ksps = (paced_ksps > 0) ? paced_ksps : ksps;
+    if (pace_ksps <= 0) fail($sformatf("%s: paced input at %0d ksps", case_name, pace_ksps));
+    pace_cycles = 1.0e6 / (real'(pace_ksps) * clk_period);
+    pace_on = 1;
+    pace_started = 0;
+    pace_hops = 0;
+    pace_held = 0;
+    pace_first_transfer = NEVER;
+    pace_carriers = 0;
+    latency_on = 1;
+    latency_ready_low = 0;
+    hop_order.delete();
+    $display("paced input at %0d ksps over all carriers, %.2f clk cycles a sample", pace_ksps, pace_cycles);
   endfunction
 
   // Send one hop and wait for its last transfer
@@ -450,6 +530,7 @@ module bdet_tb;
         desc_tready = 1'b1;
       end
       if (!window_on && (desc_random || !desc_level || cycle < desc_pause_until)) ready_disturbed_cycle = cycle;
+      if (latency_on && !desc_tready) latency_ready_low = 1;
 
       // Check stability and take descriptors
       @(negedge clk);
@@ -492,17 +573,26 @@ module bdet_tb;
 
   function automatic void take_descriptor(input logic [63:0] d, input longint at);
     bit found;
+    bit matched;
+    hop_record_t record;
+    longint latency;
     last_desc_cycle = at;
 
-    // Latency of a hop that found the engine idle
-    if (latency_pending) begin
-      latency_pending = 0;
-      if (d[63:60] != latency_carrier)
-        fail($sformatf("first descriptor after a lone hop on carrier %0d has carrier %0d", latency_carrier, d[63:60]));
-      if (ready_disturbed_cycle <= latency_quiet_from) begin
+    // Find the descriptor's hop; the hops before it in processing order gave none
+    if (latency_on) begin
+      matched = 0;
+      while (!matched && hop_order.size() > 0) begin
+        record = hop_order.pop_front();
+        matched = (record.carrier == d[63:60]) && (record.number == d[59:51]);
+      end
+      if (!matched) fail($sformatf("descriptor of carrier %0d hop %0d matches no hop in flight", d[63:60], d[59:51]));
+      if (record.paced) begin
+        latency = at - longint'(record.tlast);
         latency_samples++;
-        if (at - latency_tlast > latency_worst) latency_worst = at - latency_tlast;
-        $display("latency %0d cycles (carrier %0d, hop %0d)", at - latency_tlast, d[63:60], d[59:51]);
+        latency_carriers[d[63:60]] = 1'b1;
+        if (latency > latency_worst) latency_worst = latency;
+        if (latency_best < 0 || latency < latency_best) latency_best = latency;
+        $display("latency %0d cycles (carrier %0d, hop %0d)", latency, d[63:60], d[59:51]);
       end
     end
 
@@ -1144,6 +1234,9 @@ module bdet_tb;
     longint since;
     longint pass_start;
     longint length;
+    int shortest;
+    int longest;
+    int step;
     bit strict;
 
     pointer = 0;
@@ -1222,6 +1315,7 @@ module bdet_tb;
         end
         OP_GAPS: begin
           gaps_on = argument[0];
+          pace_set(argument[1], int'(argument[23:8]));
           pointer += 1;
         end
         OP_RESET_CORE, OP_RESET_RING, OP_RESET_BOTH: begin
@@ -1244,11 +1338,22 @@ module bdet_tb;
             throughput_tlast.delete();
           end else if (argument == 24'd2) begin
             window_on = 0;
-            if (throughput_tlast.size() < 19)
-              fail($sformatf("throughput window holds %0d hops, needs at least 19", throughput_tlast.size()));
+            if (throughput_tlast.size() < BACK_TO_BACK_MINIMUM)
+              fail($sformatf("throughput window holds %0d hops, needs at least %0d", throughput_tlast.size(),
+                             BACK_TO_BACK_MINIMUM));
+
+            // Take the spacing once both buffer slots are full, from the third hop on
+            shortest = throughput_tlast[3] - throughput_tlast[2];
+            longest = shortest;
+            for (int i = 3; i < throughput_tlast.size(); i++) begin
+              step = throughput_tlast[i] - throughput_tlast[i - 1];
+              if (step < shortest) shortest = step;
+              if (step > longest) longest = step;
+            end
             hop_cycles = real'(throughput_tlast[throughput_tlast.size() - 1] - throughput_tlast[2]) /
                          real'(throughput_tlast.size() - 3);
-            $display("throughput: %0d hops, %.1f cycles per hop", throughput_tlast.size(), hop_cycles);
+            $display("back to back: %0d hops, %.1f cycles per hop (%0d to %0d)", throughput_tlast.size(), hop_cycles,
+                     shortest, longest);
           end
           pointer += 1;
         end
@@ -1345,6 +1450,7 @@ module bdet_tb;
     bit aborted;
     longint start;
     case_name = name;
+    latency_on = 0;
     expect_count = load_case(name, 0);
     $display("case %s: %0d descriptors expected", name, expect_count);
     desc_level = 1;
@@ -1605,11 +1711,39 @@ module bdet_tb;
       end
     end
     if (workload) begin
-      if (hop_cycles < 0.0) fail("workload: the throughput window was never closed");
-      if (latency_samples < 3) fail($sformatf("workload: %0d hops found the engine idle and gave a descriptor, need 3", latency_samples));
+      workload_check();
       $display("FIGURE hop_cycles %0d", int'($ceil(hop_cycles)));
       $display("FIGURE latency_cycles %0d", latency_worst);
     end
+  endtask
+
+  // Check that the paced hops ran at the sustained rate, unhindered, and each found the engine idle
+  task automatic workload_check();
+    real spacing;
+    real rate;
+    if (hop_cycles < 0.0) fail("workload: the back-to-back window was never closed");
+    if (pace_hops < 2) fail($sformatf("workload: %0d paced hops, need at least 2", pace_hops));
+    spacing = real'(pace_last_tlast - pace_first_tlast) / real'(pace_hops - 1);
+    rate = real'(128 * 1000) / (spacing * clk_period);
+    $display("paced input: %0d hops, %.4f Msps over all carriers, %.1f cycles a hop, at least %0d between hops",
+             pace_hops, rate, spacing, pace_min_spacing);
+    $display("latency: %0d paced hops gave a descriptor, %0d to %0d cycles", latency_samples, latency_best,
+             latency_worst);
+
+    // Allow 0.1% because each sample time is rounded down to a whole cycle
+    if (rate < SUSTAINED_MSPS * 0.999)
+      fail($sformatf("workload: the paced input ran at %.4f Msps, below the sustained %.1f Msps", rate, SUSTAINED_MSPS));
+    if (pace_held > 0) fail($sformatf("workload: hop_tready held the paced input back in %0d cycles", pace_held));
+
+    // A paced hop finds the engine idle when the hop before it did and started at most
+    // START_DELAY_MAX cycles after its last transfer, one engine period before this hop's last transfer
+    if (!pace_idle_start) fail("workload: the first paced hop follows other hops too closely to find the engine idle");
+    if (pace_min_spacing < longint'($ceil(hop_cycles)) + START_DELAY_MAX)
+      fail($sformatf("workload: paced hops %0d cycles apart can meet a busy engine, whose hop period is %.1f cycles",
+                     pace_min_spacing, hop_cycles));
+    if (latency_ready_low) fail("workload: desc_tready was low while paced hops were timed");
+    if (latency_carriers != pace_carriers)
+      fail($sformatf("workload: paced hops on carriers %b, latency measured on %b", pace_carriers, latency_carriers));
   endtask
 
   task automatic program_reset_traffic();
@@ -1678,6 +1812,7 @@ module bdet_tb;
     void'($value$plusargs("from=%d", sweep_from));
     void'($value$plusargs("to=%d", sweep_to));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("paced_ksps=%d", paced_ksps));
     for (int i = 0; i < 5; i++) random_state[i] = 64'h9E37_79B9_7F4A_7C15 * (longint'(seed) * 8 + longint'(i) + 1);
 
     $display("test %s, seed %0d, clk %.3f ns, ring_clk %.1f ns", test_name, seed, clk_period, RING_PERIOD);
@@ -1707,7 +1842,7 @@ module bdet_tb;
     endcase
 
     $display("%0d hops sent, %0d cycles", hops_sent, cycle);
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
