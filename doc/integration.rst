@@ -14,19 +14,72 @@ view                   file after ``make handoff``                     note
 =====================  ==============================================  ==========================
 GDS                    build/handoff/bdet.gds                          pin shapes on datatype 16 and 20
 abstract LEF           build/handoff/bdet.lef                          supply pins on met5 at the west and east edges
-timing models          build/handoff/bdet_CORNER.lib                   one corner a session, functional mode
+timing models          build/handoff/bdet_CORNER.lib                   functional mode
+                       build/handoff/bdet_shift_CORNER.lib             scan shift mode
 netlist                build/handoff/bdet.v                            routed
 parasitics             build/handoff/bdet_CORNER.spef                  the kit's extraction rules
-constraints            build/handoff/bdet_MODE_CORNER.sdc              as read from constraints/
+constraints            build/handoff/bdet_MODE_CORNER.sdc              func and shift, as read from constraints/
+model constraints      build/handoff/bdet_model_CORNER.sdc             the same without driving cells, from which
+                       build/handoff/bdet_model_shift_CORNER.sdc       the models are written
 pin order              build/handoff/bdet_pins.csv                     from flow/pins.csv
 =====================  ==============================================  ==========================
 
-The slow-corner model includes the grade's derates in its setup and hold
-checks, but not in its clock-to-output arcs (``desc_tvalid`` 6.80 ns in the
-model against 7.57 ns in a derated timing run of the block). Apply the chip's
-own aging derate to the ``bdet`` cell at the slow corner. There is no model for
-shift mode. The exceptions that bound ``scan_out`` in functional mode are not in
-the model, so its arcs there are tighter than the constraints.
+CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The hand-off checks that
+every view loads in OpenSTA or OpenROAD, that the models have the netlist's
+ports, and that the pin order file equals flow/pins.csv, follows the pin order
+table of the interface specification and matches the pin positions in the
+abstract.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own from the routed layout, the
+corner's parasitics and the mode's model constraints. The models carry the
+grade's derates, so the slow-corner models are the aged ones. Setup and hold
+checks come out of the writer with the derates. Its clock-to-output arcs come
+out without them, so each of those tables is scaled by the ratio of its port's
+derated to underated arrival, measured in the same session. The log of each
+model step lists these factors. Clock tree path arcs stay underated, because
+the chip's tree builder balances against underated delays. Where the chip is
+timed with ideal clocks, OpenSTA takes the clock tree path off each
+clock-to-output arc, and the underated figure keeps the result pessimistic.
+
+Because the models are aged already, the chip must not derate the ``bdet``
+cells again. Give them a cell derate of 1.0, early and late (for example
+``set_timing_derate -late -cell_delay 1.0 [get_lib_cells bdet*/bdet]``).
+
+``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay
+-ignore_clock_latency`` in the block, and so are the scan inputs in functional
+mode. Their setup arcs hold the delay to the reset synchronizers (or first scan
+flip-flops) plus the recovery or setup time, without clock latency. Time them
+in the chip with a ``set_max_delay -ignore_clock_latency`` as well. The
+functional models keep the clock latency in the ``scan_out`` arcs, which makes
+them pessimistic against the functional bound on those outputs.
+
+``scan_en`` and ``scan_mode`` carry no arcs in either model, because each mode
+holds them constant.
+
+``make timing-model-check``, which ``make handoff`` runs, holds every model to
+the block. It times the routed block in OpenSTA with the grade's derates, the
+hand-off parasitics and the model constraints, and times the model in a top of
+its own with the same constraints. For every port it compares each
+clock-to-output delay and each setup and hold check, and it fails where a port
+or an arc is missing on one side. A model may be at most 0.020 ns optimistic,
+which is small against the hold uncertainty of 0.05 ns, and at most 0.150 ns
+pessimistic. The writer's timer finds somewhat shorter early delays than
+OpenSTA through some cells, which makes the hold checks of the models slightly
+pessimistic. build/handoff/model_check/MODE_CORNER.pass gives the worst
+difference of each kind. ``make timing-model-check-bad`` shows that the check
+rejects the slow functional model as the writer gives it, without the derates
+in its arcs.
+
+Scan shift needs a model of its own. In shift mode ``scan_en`` and
+``scan_mode`` are high, both clocks run at 20 MHz and the scan ports have 10 ns
+each way. The functional mode gives the scan inputs only a bound and no hold
+check. With the block's clock insertion delay, scan data must stay at
+``scan_in`` for several nanoseconds after ``clk`` or ``ring_clk`` reaches the
+pin at the slow corner. Only the shift model shows this to the chip, so use it
+in the chip's shift mode.
 
 The block is not signed off yet. The runs table in runs/ gives the run that
 each figure comes from.

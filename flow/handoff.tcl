@@ -2,6 +2,12 @@
 
 source flow/settings/common.tcl
 
+# Take the layout from HANDOFF_LAYOUT_DIR where make names one
+if {[info exists ::env(HANDOFF_LAYOUT_DIR)]} {
+    set build_dir $::env(HANDOFF_LAYOUT_DIR)
+    set macro_view_dir $build_dir/kit
+}
+
 set step $::env(HANDOFF_STEP)
 set handoff_dir build/handoff
 if {[info exists ::env(HANDOFF_DIR)]} {
@@ -142,6 +148,279 @@ proc port_names {objects} {
     lsort -unique $bits
 }
 
+# Views of each mode's timing model: constraints without driving cells, and the Liberty file, before the corner
+set model_views {
+    func {sdc bdet_model liberty bdet title "functional mode"}
+    shift {sdc bdet_model_shift liberty bdet_shift title "scan shift mode"}
+}
+
+# Write a mode's constraints without driving cells, for its timing model
+# A driving cell on the clock port would be counted into every arc of the model, so its lines are dropped.
+proc write_model_sdc {sdc model_sdc} {
+    set channel [open $sdc]
+    set lines {}
+    set command ""
+    foreach line [split [read $channel] \n] {
+        append command $line
+        if {[string index $line end] eq "\\"} {
+            append command \n
+            continue
+        }
+        lappend lines $command
+        set command ""
+    }
+    close $channel
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+    set dropped [expr {[llength $lines] - [llength $kept]}]
+    if {$dropped == 0} {
+        error "handoff: $sdc sets no driving cell to drop"
+    }
+    set channel [open $model_sdc w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    puts "handoff: dropped $dropped set_driving_cell lines from $sdc"
+}
+
+# List the clock-to-output tables of a model as {pin clock edge late|early rise|fall}
+# The tool puts the early times into the groups that have an sdf_cond.
+proc output_arcs {liberty} {
+    set channel [open $liberty]
+    set groups {}
+    set pin ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            lappend groups [dict create pin $pin clock "" type "" early 0 tables {}]
+        } elseif {[llength $groups] && [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> clock]} {
+            lset groups end [dict replace [lindex $groups end] clock $clock]
+        } elseif {[llength $groups] && [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+            lset groups end [dict replace [lindex $groups end] type $type]
+        } elseif {[llength $groups] && [regexp {^\s*sdf_cond\s*:} $line]} {
+            lset groups end [dict replace [lindex $groups end] early 1]
+        } elseif {[llength $groups] && [regexp {^\s*cell_(rise|fall)\(} $line -> transition]} {
+            lset groups end [dict replace [lindex $groups end] tables [concat [dict get [lindex $groups end] tables] $transition]]
+        }
+    }
+    close $channel
+    set arcs {}
+    foreach group $groups {
+        # Leave the clock tree arcs underated, as the chip's tree builder works without derates
+        if {![llength [dict get $group tables]] || [regexp {_clock_tree_path$} [dict get $group type]]} continue
+        if {![regexp {^(rising|falling)_edge$} [dict get $group type] -> edge]} {
+            error "handoff: $liberty has a [dict get $group type] arc to [dict get $group pin], which this step does not derate"
+        }
+        foreach transition [dict get $group tables] {
+            lappend arcs [list [dict get $group pin] [dict get $group clock] [string map {rising rise falling fall} $edge] \
+                [expr {[dict get $group early] ? "early" : "late"}] $transition]
+        }
+    }
+    if {[llength $arcs] == 0} {
+        error "handoff: found no clock-to-output arc in $liberty"
+    }
+    return $arcs
+}
+
+# Find the arrival of each arc from its clock edge, in nanoseconds
+# Arrivals at the port count the clock latency also where an exception ignores it or a false path removes the
+# check (scan_out in functional mode), as the model's arcs do.
+proc arc_arrivals {arcs} {
+    set arrivals {}
+    set reports {}
+    foreach arc $arcs {
+        lassign $arc pin clock edge side transition
+        if {![dict exists $reports $pin]} {
+            with_output_to_variable text [list report_arrival -digits 6 [get_ports $pin]]
+            dict set reports $pin $text
+        }
+        set head "($clock [string map {rise ^ fall v} $edge]) "
+        set at [string first $head [dict get $reports $pin]]
+        set text [string range [dict get $reports $pin] [expr {$at + [string length $head]}] end]
+        if {$at < 0 || [scan $text "r %f:%f f %f:%f" rise_early rise_late fall_early fall_late] != 4} {
+            error "handoff: no arrival at $pin from $clock $edge for the model's arc"
+        }
+        set clock_object [get_clocks $clock]
+        set edge_time [expr {[lindex [$clock_object waveform] [expr {$edge eq "rise" ? 0 : 1}]] * 1e9}]
+        dict set arrivals $arc [expr {[set ${transition}_$side] - $edge_time}]
+    }
+    return $arrivals
+}
+
+# Find the inputs that only a set_max_delay bounds, as {pin clock edge transition} with the longest delay plus check
+# The tool writes their setup checks less the clock latency of the register, which the bound leaves out.
+proc bounded_inputs {} {
+    set bounds {}
+    set clocked {}
+    foreach port [all_inputs -no_clocks] {
+        set pin [get_name $port]
+        foreach transition {rise fall} {
+            foreach path_end [find_timing_paths -${transition}_from $port -path_delay max -group_path_count 100000 -endpoint_path_count 4] {
+                if {[$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} continue
+                set check [list $pin [get_name [$path_end target_clk]] \
+                    [string map {^ rise v fall} [[$path_end target_clk_edge] transition]] $transition]
+                if {![$path_end is_path_delay]} {
+                    dict set clocked $check 1
+                    continue
+                }
+                set start [[[$path_end path] start_path] arrival]
+                set figure [expr {[$path_end data_arrival_time] - $start + [$path_end margin]}]
+                if {![dict exists $bounds $check] || $figure > [dict get $bounds $check]} {
+                    dict set bounds $check $figure
+                }
+            }
+        }
+    }
+    foreach check [dict keys $bounds] {
+        if {[dict exists $clocked $check]} {
+            error "handoff: [lindex $check 0] reaches [lindex $check 1] both under a set_max_delay and clocked, which one arc can't model"
+        }
+    }
+    return $bounds
+}
+
+# Rewrite a model with the derate of each clock-to-output table and the bounded inputs' setup checks
+proc rewrite_model {raw_liberty liberty factors bounds} {
+    set channel [open $raw_liberty]
+    set lines [split [read $channel] \n]
+    close $channel
+    set first_index {}
+    set template ""
+    set pin ""
+    set group ""
+    set table ""
+    set scaled 0
+    set shifted 0
+    set output {}
+    foreach line $lines {
+        if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+            dict set first_index $template {}
+        } elseif {$template ne "" && [regexp {^\s*index_\d\("([-0-9.eE+]+)} $line -> value]} {
+            dict lappend first_index $template $value
+        } elseif {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+            set template ""
+            set pin $name
+            set group ""
+        } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            set group [dict create clock "" type "" early 0]
+        } elseif {$group ne "" && [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> clock]} {
+            dict set group clock $clock
+        } elseif {$group ne "" && [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+            dict set group type $type
+        } elseif {$group ne "" && [regexp {^\s*sdf_cond\s*:} $line]} {
+            dict set group early 1
+        } elseif {$group ne "" && [regexp {^\s*(cell|rise|fall)_(rise|fall|constraint)\((\w+)\)\s*\{} $line -> kind transition table_template]} {
+            set table ""
+            set type [dict get $group type]
+            if {$kind eq "cell" && [regexp {^(rising|falling)_edge$} $type -> edge]} {
+                set arc [list $pin [dict get $group clock] [string map {rising rise falling fall} $edge] \
+                    [expr {[dict get $group early] ? "early" : "late"}] $transition]
+                set table [dict create factor [dict get $factors $arc] offset 0.0]
+                incr scaled
+            } elseif {$kind ne "cell" && [regexp {^setup_(rising|falling)$} $type -> edge]} {
+                set check [list $pin [dict get $group clock] [string map {rising rise falling fall} $edge] $kind]
+                if {[dict exists $bounds $check]} {
+                    foreach value [dict get $first_index $table_template] {
+                        if {$value != 0} {
+                            error "handoff: table $table_template of $pin starts at slew $value, not at 0"
+                        }
+                    }
+                    set table [dict create factor 1.0 offset "" figure [expr {[dict get $bounds $check] * 1e9}]]
+                    incr shifted
+                }
+            }
+        } elseif {$table ne "" && [regexp {"-?[0-9.][-0-9.eE+,]*"} $line]} {
+            set rewritten ""
+            set rest $line
+            while {[regexp -indices {"(-?[0-9.][-0-9.eE+,]*)"} $rest -> quoted]} {
+                lassign $quoted from to
+                append rewritten [string range $rest 0 [expr {$from - 1}]]
+                set values {}
+                foreach value [split [string range $rest $from $to] ,] {
+                    # Move a bounded setup table so that its point at zero slews is the bound's figure
+                    if {[dict get $table offset] eq ""} {
+                        dict set table offset [expr {[dict get $table figure] - $value}]
+                    }
+                    lappend values [format %.5f [expr {$value * [dict get $table factor] + [dict get $table offset]}]]
+                }
+                # Give every clock slew of a bounded table the first row, because the bound leaves out the clock path
+                if {[dict exists $table figure]} {
+                    if {![dict exists $table row]} {
+                        dict set table row $values
+                    }
+                    set values [dict get $table row]
+                }
+                append rewritten [join $values ,]
+                set rest [string range $rest [expr {$to + 1}] end]
+            }
+            set line $rewritten$rest
+        } elseif {[regexp {^\s*\}\s*$} $line]} {
+            set table ""
+        }
+        lappend output $line
+    }
+    if {$scaled != [dict size $factors]} {
+        error "handoff: scaled $scaled clock-to-output tables of [dict size $factors] in $raw_liberty"
+    }
+    if {$shifted != [dict size $bounds]} {
+        error "handoff: moved $shifted setup tables of [dict size $bounds] bounded inputs in $raw_liberty"
+    }
+    set channel [open $liberty w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
+    puts "handoff: scaled $scaled clock-to-output tables and moved $shifted bounded setup tables into $liberty"
+}
+
+# Read the pin order table of the interface specification as {edge {first last ports}}
+# A cell such as 'hop_tuser[0] to [3]' stands for every bit between the two.
+proc specified_pin_order {document} {
+    set channel [open $document]
+    set lines [split [read $channel] \n]
+    close $channel
+    set section [lsearch -exact $lines "Pin order"]
+    if {$section < 0} {
+        error "handoff: $document has no section 'Pin order'"
+    }
+    set rules [lsearch -all -regexp [lrange $lines $section end] {^=+\s+=+\s+=+\s*$}]
+    if {[llength $rules] < 3} {
+        error "handoff: $document has no pin order table"
+    }
+    set rule [lindex $lines [expr {$section + [lindex $rules 0]}]]
+    set third [lindex [regexp -all -inline -indices {=+} $rule] 2 0]
+    set rows {}
+    foreach line [lrange $lines [expr {$section + [lindex $rules 1] + 1}] [expr {$section + [lindex $rules 2] - 1}]] {
+        if {[regexp {^(\w+)\s+(\d+) to (\d+)\s} $line -> edge first last]} {
+            lappend rows [list $edge $first $last [string range $line $third end]]
+        } elseif {[llength $rows] && [string trim [string range $line 0 [expr {$third - 1}]]] eq ""} {
+            lset rows end 3 "[lindex $rows end 3] [string range $line $third end]"
+        } else {
+            error "handoff: unparsed row of the pin order table in $document: $line"
+        }
+    }
+    set order {}
+    foreach row $rows {
+        lassign $row edge first last cell
+        regsub {^\s*\([^)]*\)} $cell "" cell
+        set ports {}
+        foreach item [split $cell ,] {
+            set item [string trim $item]
+            if {[regexp {^(\w+)\[(\d+)\] to \[(\d+)\]$} $item -> bus from to]} {
+                for {set bit $from} {$bit <= $to} {incr bit} {
+                    lappend ports $bus\[$bit\]
+                }
+            } elseif {[regexp {^\w+(\[\d+\])?$} $item]} {
+                lappend ports $item
+            } else {
+                error "handoff: unparsed port '$item' in the pin order table of $document"
+            }
+        }
+        if {[llength $ports] != $last - $first + 1} {
+            error "handoff: $document lists [llength $ports] ports for $edge positions $first to $last"
+        }
+        dict lappend order $edge {*}$ports
+    }
+    return $order
+}
+
 file mkdir $handoff_dir
 set thread_count 1
 if {[info exists ::env(HANDOFF_THREADS)]} {
@@ -188,32 +467,9 @@ switch -- $step {
         report_worst_slack -min
 
         # Write the same constraints without driving cells for the timing model
-        # A driving cell on the clock port would be counted into every arc of the model, so its lines are dropped.
-        set channel [open $func_sdc]
-        set lines {}
-        set command ""
-        foreach line [split [read $channel] \n] {
-            append command $line
-            if {[string index $line end] eq "\\"} {
-                append command \n
-                continue
-            }
-            lappend lines $command
-            set command ""
-        }
-        close $channel
-        set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-        set dropped [expr {[llength $lines] - [llength $kept]}]
-        if {$dropped == 0} {
-            error "handoff: $func_sdc sets no driving cell to drop"
-        }
-        set model_sdc $handoff_dir/bdet_model_$corner.sdc
-        set channel [open $model_sdc w]
-        puts -nonewline $channel [join $kept \n]
-        close $channel
-        puts "handoff: dropped $dropped set_driving_cell lines from $func_sdc"
+        write_model_sdc $func_sdc $handoff_dir/bdet_model_$corner.sdc
         label_view $func_sdc "#" "" "$origin\nFunctional constraints of bdet at $corner, written after reading constraints/func.sdc."
-        label_view $model_sdc "#" "" "$origin\nConstraints of the $corner timing model: bdet_func_$corner.sdc without its set_driving_cell lines."
+        label_view $handoff_dir/bdet_model_$corner.sdc "#" "" "$origin\nConstraints of the functional $corner timing model: bdet_func_$corner.sdc without its set_driving_cell lines."
     }
 
     shift {
@@ -228,63 +484,112 @@ switch -- $step {
         read_mode constraints/shift.sdc $corner $spef
         set shift_sdc $handoff_dir/bdet_shift_$corner.sdc
         write_sdc $shift_sdc
-        label_view $shift_sdc "#" "" "$origin\nScan shift constraints of bdet at $corner, written after reading constraints/shift.sdc."
         report_worst_slack -max
         report_worst_slack -min
+
+        # Write the same constraints without driving cells for the shift timing model
+        write_model_sdc $shift_sdc $handoff_dir/bdet_model_shift_$corner.sdc
+        label_view $shift_sdc "#" "" "$origin\nScan shift constraints of bdet at $corner, written after reading constraints/shift.sdc."
+        label_view $handoff_dir/bdet_model_shift_$corner.sdc "#" "" "$origin\nConstraints of the scan shift $corner timing model: bdet_shift_$corner.sdc without its set_driving_cell lines."
     }
 
     model {
         set_thread_count $thread_count
         read_layout
         read_corner_liberty $corner
+        set mode func
+        if {[info exists ::env(HANDOFF_MODE)]} {
+            set mode $::env(HANDOFF_MODE)
+        }
         set spef $handoff_dir/bdet_$corner.spef
-        set model_sdc $handoff_dir/bdet_model_$corner.sdc
+        set model_sdc $handoff_dir/[dict get $model_views $mode sdc]_$corner.sdc
+        set library_name [dict get $model_views $mode liberty]_$corner
         require_file $spef
         require_file $model_sdc
 
-        # Time the layout without driving cells
+        # Time the layout without driving cells, with the grade's derates
         read_sdc $model_sdc
         read_spef $spef
         report_worst_slack -max
         report_worst_slack -min
 
-        # Write the timing model
-        # The model's setup and hold checks carry the derates, but its clock-to-output arcs come out without them
-        # (desc_tvalid reads 0.77 ns short at the slow corner), so the top must derate the bdet cell as its own cells.
-        # Paths that an exception ends with -to (the scan outputs' bounds) are left out, so those arcs are tighter.
-        set liberty $handoff_dir/bdet_$corner.lib
-        write_timing_model -library_name bdet_$corner -cell_name bdet $liberty
-        label_view $liberty "/*" " */" "$origin\nTiming model of bdet at $corner, from bdet_model_$corner.sdc and bdet_$corner.spef.\nSetup and hold checks include the derates of that file; clock-to-output arcs do not, and take the derates of the top."
+        # Write the model as the tool gives it
+        # Its setup and hold checks carry the derates, but its clock-to-output arcs are written without them.
+        # Paths that an exception ends with -to (the functional bounds of scan_out) are left out, so those arcs stay
+        # clocked, and so pessimistic against the bound.
+        file mkdir $handoff_dir/raw
+        set raw_liberty $handoff_dir/raw/$library_name.lib
+        write_timing_model -library_name $library_name -cell_name bdet $raw_liberty
+        set arcs [output_arcs $raw_liberty]
+        puts "handoff: $raw_liberty has [llength $arcs] clock-to-output tables"
+
+        # Measure each arc with the derates, and the bounded inputs
+        set derated [arc_arrivals $arcs]
+        set bounds [bounded_inputs]
+
+        # Measure each arc again without the derates
+        unset_timing_derate
+        set underated [arc_arrivals $arcs]
+
+        # Scale each clock-to-output table by its own derated over underated arrival
+        set factors {}
+        foreach arc $arcs {
+            set factor [expr {[dict get $derated $arc] / [dict get $underated $arc]}]
+            dict set factors $arc $factor
+        }
+        set late [lmap {arc factor} $factors { if {[lindex $arc 3] ne "late"} continue; set factor }]
+        set early [lmap {arc factor} $factors { if {[lindex $arc 3] ne "early"} continue; set factor }]
+        puts [format "handoff: late clock-to-output factors %.4f to %.4f, early %.4f to %.4f" \
+            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+        dict for {arc factor} $factors {
+            puts [format "handoff: arc %s %s %s %s %s: %.4f ns derated, %.4f underated, factor %.4f" {*}$arc \
+                [dict get $derated $arc] [dict get $underated $arc] $factor]
+        }
+        dict for {check figure} $bounds {
+            puts [format "handoff: bounded input %s %s %s %s: setup %.4f ns without clock latency" {*}$check [expr {$figure * 1e9}]]
+        }
+        set liberty $handoff_dir/$library_name.lib
+        rewrite_model $raw_liberty $liberty $factors $bounds
+        label_view $liberty "/*" " */" "$origin\nTiming model of bdet in [dict get $model_views $mode title] at $corner, from [file tail $model_sdc] and bdet_$corner.spef.\nEvery arc and check carries the derates of that file. The tool wrote the checks with them, and each clock-to-output table\nis the tool's table times its own derated over underated arrival (listed in the log of this step).\nSetup checks of inputs that only a set_max_delay -ignore_clock_latency bounds hold the delay to the register plus its check,\nwithout the clock latency. Clock tree path arcs are underated, for the chip's tree builder."
     }
 
     check-timing {
-        # Load every model and compare its ports with the netlist's
-        foreach view_corner $corners {
-            read_cleanly read_liberty $handoff_dir/bdet_$view_corner.lib
+        # Load every corner's model of one mode and compare its ports with the netlist's
+        # The two modes' models load in sessions of their own, because the timer takes cells of one name in several
+        # libraries for corners of one cell and warns where their arcs differ.
+        set mode func
+        if {[info exists ::env(HANDOFF_MODE)]} {
+            set mode $::env(HANDOFF_MODE)
+        }
+        set libraries [lmap view_corner $corners { string cat [dict get $model_views $mode liberty] _ $view_corner }]
+        foreach library $libraries {
+            read_cleanly read_liberty $handoff_dir/$library.lib
         }
         read_corner_liberty ss_100C_1v60
         read_verilog $handoff_dir/bdet.v
         link_design bdet
         set netlist_ports [port_names [get_ports *]]
-        foreach view_corner $corners {
-            set model [get_lib_cells bdet_$view_corner/bdet]
+        foreach library $libraries {
+            set model [get_lib_cells $library/bdet]
             if {$model eq ""} {
-                error "handoff: bdet_$view_corner.lib has no cell bdet"
+                error "handoff: $library.lib has no cell bdet"
             }
-            set model_ports [port_names [get_lib_pins bdet_$view_corner/bdet/*]]
+            set model_ports [port_names [get_lib_pins $library/bdet/*]]
             if {$model_ports ne $netlist_ports} {
-                error "handoff: the ports of bdet_$view_corner.lib differ from the netlist's"
+                error "handoff: the ports of $library.lib differ from the netlist's"
             }
-            puts "handoff: bdet_$view_corner.lib loads with [llength $model_ports] ports, as the netlist has"
+            puts "handoff: $library.lib loads with [llength $model_ports] ports, as the netlist has"
         }
 
-        # Read every corner's parasitics and every mode's constraints on the netlist
-        foreach view_corner $corners {
-            read_cleanly read_spef $handoff_dir/bdet_$view_corner.spef
-            puts "handoff: bdet_$view_corner.spef loads"
-            foreach mode {func shift model} {
-                read_cleanly read_sdc $handoff_dir/bdet_${mode}_$view_corner.sdc
-                puts "handoff: bdet_${mode}_$view_corner.sdc loads"
+        # Read every corner's parasitics and every mode's constraints on the netlist, once
+        if {$mode eq "func"} {
+            foreach view_corner $corners {
+                read_cleanly read_spef $handoff_dir/bdet_$view_corner.spef
+                puts "handoff: bdet_$view_corner.spef loads"
+                foreach sdc_mode {func shift model model_shift} {
+                    read_cleanly read_sdc $handoff_dir/bdet_${sdc_mode}_$view_corner.sdc
+                    puts "handoff: bdet_${sdc_mode}_$view_corner.sdc loads"
+                }
             }
         }
     }
@@ -316,6 +621,72 @@ switch -- $step {
             error "handoff: bdet_pins.csv names ports that bdet.lef lacks: $unknown"
         }
         puts "handoff: bdet.lef loads with [llength $signal_pins] signal pins, of which bdet_pins.csv orders [llength $ordered]"
+        if {[lsort $ordered] ne $signal_pins} {
+            error "handoff: bdet_pins.csv orders [llength $ordered] pins, but bdet.lef has [llength $signal_pins]"
+        }
+
+        # Compare the pin order with flow/pins.csv and with the interface specification
+        foreach path [list flow/pins.csv $handoff_dir/bdet_pins.csv] {
+            set channel [open $path]
+            dict set pin_files $path [read $channel]
+            close $channel
+        }
+        if {[dict get $pin_files flow/pins.csv] ne [dict get $pin_files $handoff_dir/bdet_pins.csv]} {
+            error "handoff: bdet_pins.csv differs from flow/pins.csv"
+        }
+        set listed {}
+        set position 0
+        foreach row [lrange [split [string trim [dict get $pin_files flow/pins.csv]] \n] 1 end] {
+            lassign [split $row ,] edge order port
+            if {![dict exists $listed $edge]} {
+                set position 0
+            }
+            if {$order != [incr position]} {
+                error "handoff: bdet_pins.csv gives $port position $order on the $edge edge, expected $position"
+            }
+            dict lappend listed $edge $port
+        }
+        set specified [specified_pin_order doc/interface.rst]
+        if {[lsort [dict keys $specified]] ne [lsort [dict keys $listed]]} {
+            error "handoff: doc/interface.rst orders the edges [dict keys $specified], bdet_pins.csv [dict keys $listed]"
+        }
+        dict for {edge ports} $specified {
+            if {$ports ne [dict get $listed $edge]} {
+                foreach specified_port $ports listed_port [dict get $listed $edge] {
+                    if {$specified_port ne $listed_port} break
+                }
+                error "handoff: on the $edge edge doc/interface.rst has $specified_port where bdet_pins.csv has $listed_port"
+            }
+            puts "handoff: bdet_pins.csv orders the [llength $ports] pins of the $edge edge as doc/interface.rst does"
+        }
+
+        # Check that the abstract's pins stand on their edges in that order, west to east and south to north
+        set width [$master getWidth]
+        set height [$master getHeight]
+        dict for {edge ports} $listed {
+            set placed {}
+            foreach port $ports {
+                set terminal [$master findMTerm $port]
+                set boxes [concat {*}[lmap pin [$terminal getMPins] { $pin getGeometry }]]
+                if {![llength $boxes]} {
+                    error "handoff: pin $port of bdet.lef has no shape"
+                }
+                set box [lindex $boxes 0]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set side [dict get {south yMin west xMin north yMax east xMax} $edge]
+                set border [dict get [list yMin 0 xMin 0 yMax $height xMax $width] $side]
+                if {[$box $side] != $border} {
+                    error "handoff: pin $port of bdet.lef is not on the $edge edge"
+                }
+                lappend placed [list $port [expr {$edge in {south north} ? $x : $y}]]
+            }
+            set along [lmap item [lsort -integer -index 1 $placed] { lindex $item 0 }]
+            if {$along ne $ports} {
+                error "handoff: the pins of bdet.lef on the $edge edge run in another order than bdet_pins.csv"
+            }
+            puts "handoff: bdet.lef has the [llength $ports] pins of the $edge edge in the order of bdet_pins.csv"
+        }
         read_cleanly read_liberty $handoff_dir/bdet_ss_100C_1v60.lib
         set model_ports [port_names [get_lib_pins bdet_ss_100C_1v60/bdet/*]]
         if {$model_ports ne $signal_pins} {
