@@ -48,32 +48,49 @@ module bdet_fft #(
   logic [31:0]        delay_out [1:8];
 
   // Register the input
+  // Keep these as named registers, not as element 1 of the stage arrays. The sign-off RTL comparison
+  // numbers the bits of an unpacked array from its last element, so a flop named stage_in_valid[1] met
+  // the third twiddle multiplier's output tag there.
+  logic               input_valid;
+  logic               input_inverse;
+  logic [7:0]         input_index;
+  logic [USER_W-1:0]  input_user;
+  logic signed [15:0] input_re;
+  logic signed [15:0] input_im;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_in_valid[1] <= 1'b0;
-      stage_in_inverse[1] <= 1'b0;
-      stage_in_index[1] <= 8'd0;
-      stage_in_user[1] <= '0;
+      input_valid <= 1'b0;
+      input_inverse <= 1'b0;
+      input_index <= 8'd0;
+      input_user <= '0;
     end else begin
-      stage_in_valid[1] <= in_valid;
-      stage_in_inverse[1] <= in_inverse;
-      stage_in_index[1] <= in_index;
-      stage_in_user[1] <= in_user;
+      input_valid <= in_valid;
+      input_inverse <= in_inverse;
+      input_index <= in_index;
+      input_user <= in_user;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_in_re[1] <= in_re;
-    stage_in_im[1] <= in_im;
+    input_re <= in_re;
+    input_im <= in_im;
   end
+
+  assign stage_in_valid[1] = input_valid;
+  assign stage_in_inverse[1] = input_inverse;
+  assign stage_in_index[1] = input_index;
+  assign stage_in_user[1] = input_user;
+  assign stage_in_re[1] = input_re;
+  assign stage_in_im[1] = input_im;
 
   // Check that frames enter whole, as 256 samples on consecutive cycles
   always_ff @(posedge clk) begin
-    if (rst_n && stage_in_valid[1] && stage_in_index[1] != 8'd255) begin
-      assert (in_valid && in_index == stage_in_index[1] + 8'd1)
-        else $error("transform frame broken after index %0d", stage_in_index[1]);
+    if (rst_n && input_valid && input_index != 8'd255) begin
+      assert (in_valid && in_index == input_index + 8'd1)
+        else $error("transform frame broken after index %0d", input_index);
     end
-    if (rst_n && in_valid && !(stage_in_valid[1] && stage_in_index[1] != 8'd255)) begin
+    if (rst_n && in_valid && !(input_valid && input_index != 8'd255)) begin
       assert (in_index == 8'd0)
         else $error("transform frame started at index %0d", in_index);
     end

@@ -174,27 +174,27 @@ module bdet_fft_twiddle #(
   );
 
   // Delay the tag beside the held sample and the product
-  logic               tag_valid [LATENCY];
-  logic               tag_inverse [LATENCY];
+  // Keep the one-bit tags in packed vectors. The sign-off RTL comparison numbers the bits of an unpacked
+  // array from its last element, so tag_valid[0] of the netlist met tag_valid[2] of the RTL there.
+  logic [LATENCY-1:0] tag_valid;
+  logic [LATENCY-1:0] tag_inverse;
   logic [7:0]         tag_index [LATENCY];
   logic [USER_W-1:0]  tag_user [LATENCY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tag_valid <= '0;
+      tag_inverse <= '0;
       for (int i = 0; i < LATENCY; i++) begin
-        tag_valid[i] <= 1'b0;
-        tag_inverse[i] <= 1'b0;
         tag_index[i] <= 8'd0;
         tag_user[i] <= '0;
       end
     end else begin
-      tag_valid[0] <= in_valid;
-      tag_inverse[0] <= in_inverse;
+      tag_valid <= {tag_valid[LATENCY-2:0], in_valid};
+      tag_inverse <= {tag_inverse[LATENCY-2:0], in_inverse};
       tag_index[0] <= in_index;
       tag_user[0] <= in_user;
       for (int i = 1; i < LATENCY; i++) begin
-        tag_valid[i] <= tag_valid[i - 1];
-        tag_inverse[i] <= tag_inverse[i - 1];
         tag_index[i] <= tag_index[i - 1];
         tag_user[i] <= tag_user[i - 1];
       end
