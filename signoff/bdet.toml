@@ -61,7 +61,3 @@ reason = "the hop input takes I and Q as sign extensions of bits 11:0 and 27:16,
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
 reason = "the kit's Liberty sets 0.04 ns on addr0, addr1 and wmask0, which no sky130_fd_sc_hd cell meets at the slow corner; each switching pin is driven by a buffer placed at the pin after hold repair and is held to the constraints' 0.75 ns"
 
-# Registers that synthesis joined
-[[retimed]]
-registers = ["u_fft.*"]
-reason = "synthesis joins registers of the transform engine that are equal or complementary from reset on (the first stage's valid, inverse and tag bits), so the register-by-register comparison cannot pair them; the equivalence checker proves the placed netlist equal to the RTL in CI, and sign-off's equiv check proves the final netlist equal to the synthesized one"
