@@ -29,20 +29,10 @@ detailed_route -output_drc $build_dir/droute_drc.rpt \
     -droute_time_limit $route_time_limit -verbose 1 {*}$route_options
 
 # Count the signal nets that the router took onto met5
-# The router leaves set_net_routing where it finds no other way past a blockage. Routing them again with met4 as
-# the top layer also moved the trunks off met5, under dont_touch, so they stay and fail the routed layer check.
-set trunks [trunk_nets]
-set lifted {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || $net in $trunks || [$net getWire] eq "NULL"} continue
-    foreach shape [wire_shapes [$net getWire]] {
-        if {[lindex $shape 0] eq "segment" && [lindex $shape 1] eq $top_layer} {
-            lappend lifted [$net getName]
-            break
-        }
-    }
-}
-puts "route: [llength $lifted] signal nets on $top_layer, first: [lindex $lifted 0]"
+# The router leaves set_net_routing where it finds no other way past a blockage, and the ECO stage routes them
+# again.
+set lifted [nets_on_layer $top_layer]
+puts "route: [llength $lifted] signal nets on $top_layer, first: [lindex [lmap net $lifted { $net getName }] 0]"
 
 # Count what the router left
 detailed_route -check_only -output_drc $build_dir/droute_check.rpt -verbose 0

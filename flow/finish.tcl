@@ -9,15 +9,10 @@ source flow/checks.tcl
 source flow/scenes.tcl
 source flow/clock_tree.tcl
 
-read_db $build_dir/droute.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_scenes $constraints $build_dir/finish_constraints.log
 source $platform_dir/setRC.tcl
-
-# Run the layout tool's own repair of the routed design, if it has one
-if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/finish.tcl]} {
-    source $::env(LAYOUT_HOOKS)/finish.tcl
-}
 
 # Check the layout
 check_placement

@@ -67,3 +67,19 @@ proc wire_shapes {wire} {
     }
     return $shapes
 }
+
+# Return the signal nets with wire on a layer, clock trunks aside
+proc nets_on_layer {layer_name} {
+    set trunks [trunk_nets]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || $net in $trunks || [$net getWire] eq "NULL"} continue
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "segment" && [lindex $shape 1] eq $layer_name} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}

@@ -22,3 +22,6 @@ set route_time_limit 5400
 
 # Global routes must meet setup and hold within this before detailed routing starts
 set route_slack_floor -0.10
+
+# ECO rounds for signal nets that the router lifted onto met5
+set eco_rounds 3

@@ -1,0 +1,84 @@
+# ECO stage
+
+source flow/settings/common.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/checks.tcl
+source flow/scenes.tcl
+source flow/trunks.tcl
+
+read_db $build_dir/droute.odb
+set ::clock_tree_built 1
+read_scenes $constraints $build_dir/eco_constraints.log
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
+# Run the layout tool's own repair of the routed design, if it has one
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/eco.tcl]} {
+    source $::env(LAYOUT_HOOKS)/eco.tcl
+}
+
+# Route again each signal net that has wire on met5, held to met1 to met4
+# From the second round on, a buffer or inverter that drives one load far away is moved beside that load
+# first. Repair puts such cells beside the logic that feeds them, and their long wire then crosses the busy
+# corners of the SRAM rows, where the router lifts it over the power straps.
+set round 0
+set lifted [nets_on_layer $top_layer]
+puts "eco: [llength $lifted] signal nets on $top_layer after the repair"
+while {[llength $lifted] && $round < $eco_rounds} {
+    incr round
+    remove_fillers
+    global_route -start_incremental
+    set touched $lifted
+    if {$round > 1} {
+        foreach net $lifted {
+            set driver ""
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || [llength $loads] != 1 || [$driver isDoNotTouch] || ![regexp {__(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} continue
+            lassign [[[lindex $loads 0] getInst] getLocation] x y
+            $driver setLocation $x [expr {$y - [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+            puts "eco: moved [$driver getName] beside the load of [$net getName]"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend touched [$iterm getNet]
+                }
+            }
+        }
+        detailed_placement
+    }
+    set touched [lsort -unique $touched]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_net_routing -layers $signal_layers [lmap net $touched { $net getName }]
+    global_route -end_incremental
+    filler_placement -prefix FILL_ [concat $decap_cells $narrow_fill_cells]
+    global_connect
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set lifted [nets_on_layer $top_layer]
+    puts "eco: round $round routed [llength $touched] nets again, [llength $lifted] left on $top_layer"
+}
+
+# Count what the router left
+detailed_route -check_only -output_drc $build_dir/eco_check.rpt -verbose 0
+set channel [open $build_dir/eco_check.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $markers router violations left"
+set_placement_padding -masters $padded_cells -left 0 -right 0
+check_placement
+check_supplies $power_net $ground_net
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
