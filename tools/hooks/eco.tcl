@@ -1,4 +1,4 @@
-# laypnr hook of the final stage
+# laypnr hook of the ECO stage
 
 # Repair the extracted routes and route what that changes
 # Sign-off read hold 0.009 ns short at the slow corner on a layout where repair at global route had aimed at
