@@ -84,11 +84,10 @@ Plan review
      - The clock-pin slew limit of 0.15 ns at the typical corner binds the tree, and seven
        levels take about 3.26 ns of the 3.5 ns insertion with the slow derate.
      - medium
-     - Root near the core centre fed by one met5 run, at most seven levels, skew and insertion
-       measured at every corner with the derates.
-     - Sign-off clocks check and ``make clock-report``. Open: seven levels are met, but the
-       slow-corner skew (0.782 ns) and insertion (5.073 ns) and the typical clock-pin slew at
-       the SRAM port leaves (212 ps) are missed (r10, r11).
+     - Root near the core centre fed by one met5 run, skew and insertion measured at every
+       corner with the derates. The seven-level cap was withdrawn in the revised clock plan
+       (rows 19 to 21).
+     - Sign-off clocks check and ``make clock-report`` at three corners (r12).
    * - 11
      - 20% of the shift period gives the ring ports 10 ns, below their 16 ns.
      - medium
@@ -155,3 +154,53 @@ Second review
      - Every floor becomes invalid when a preamble write is applied or PRE_UPDATE is set, and
        is seeded again from its carrier's next eligible hop.
      - ``test=cases`` with preamble_reload (floors seeded again, no false descriptor).
+
+Review of the revised clock plan
+--------------------------------
+
+The revised clocking was worked through against the measured figures of the
+seven-level trees, and the first case was checked against the kit's slow-corner
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 19
+     - A trunk of clkbuf_16 needs about ten levels within 0.15 pF from the west pin to the
+       farthest leaf, and gives about 4.2 ns of insertion ungated and 4.9 ns gated at the
+       aged slow corner, over 3.5 ns. The early and late derates alone take 0.27 to 0.36 ns
+       of the 0.6 ns skew.
+     - high
+     - The trunk from the pin to the root is a pair of clkinv_16, and the tree below it is
+       built of clkinv_16 and clkbuf_16 with inverter SRAM and gate leaves (Clocking and
+       resets).
+     - ``make clock-report`` at three corners after the tree stage and after routing, with a
+       per-stage table in r12.
+   * - 20
+     - A clock gate's CLK pin is a clock pin, and a clkbuf_16 stage at 0.15 pF gives 0.166 ns
+       at the typical corner.
+     - low
+     - Every stage that drives a clock pin stays at or below about 0.13 pF, and the tree's
+       leaves aim at 0.16 ns edges at the slow corner.
+     - Sign-off clocks check (clock-pin slew at the typical corner) and ``make clock-report``
+       (r12).
+   * - 21
+     - A dual-port macro's write port and read port have their clock pins on opposite faces
+       about 400 um apart, with met4 blocked over the macro, so one parent net runs about
+       960 um round it (0.17 pF, 0.46 ns).
+     - low
+     - One parent for each port, beside that port's face, with the port's own leaves.
+     - Sign-off clocks check, the half-cycle read slack at the slow corner in sign-off slack,
+       and the SRAM leaf check of the layout flow (r12).
+
+The same review held the half-cycle read margin with the skew between sibling
+leaves, hold at the slow corner across the root, wire resistance on double-width
+met4 and met5, met5 over the macros, the enable setup of the gates, shift mode
+and ``ring_clk`` to be sound. They are covered by sign-off slack in both modes
+at every corner and by the clock report.

@@ -407,8 +407,10 @@ capture flip-flop at the next rising edge. At 80 MHz with the duty cycle at its
 worst permitted value of 55% high, the falling edge comes at 6.875 ns, so the
 path has 5.625 ns, less 0.375 ns of setup uncertainty, the capture flip-flop's
 setup time and the clock skew between the macro and the flip-flop. Each SRAM
-port's clock pin and that port's capture flip-flops hang on one leaf buffer, so
-the skew stays small. The constraints time ``clk`` with that latest falling edge.
+port's clock pin and that port's capture flip-flops hang on parallel leaves of
+one parent beside that face, so only the skew between sibling leaves enters the
+path. Timing counts it, because the path is timed with propagated clocks. The
+constraints time ``clk`` with that latest falling edge.
 
 The macros have a typical timing view only. The grade applies a late derate of
 about 1.31 at the slow corner (10% process, about 12% for 1.60 V from the kit's
@@ -440,13 +442,32 @@ ring_clk   40 ns       50 ns           short, beside the ring node on the west e
 hold uncertainty 0.05 ns on both clocks in both modes. The high time of ``clk``
 must lie between 45% and 55% of its period.
 
-Below its root the ``clk`` tree splits the core in halves, quarters and
-sixteenths, then into mids and leaves, seven buffer levels in all. Each clock
-gate is placed at the middle of its registers and drives one buffer beside it,
-which drives the gate's leaves. A leaf holds at most 32 sinks within 150 um.
-Skew must stay within 0.6 ns and insertion within 3.5 ns at every corner, and
-clock pins within 0.15 ns of slew at the typical corner and 0.40 ns at the
-others. The run records give the measured figures.
+The ``clk`` pin drives a clkinv_16 at the pin, which drives the 1,300 um met5
+run to a second clkinv_16 at the root, in the macro channel nearest the core
+centre. The pair costs about 0.7 ns at the aged slow corner, where a clkbuf_16
+costs 0.4 to 0.5 ns a stage on the same loads. Below the root the tree builder
+fills in with clkinv_16, clkinv_8, clkbuf_16 and clkbuf_8, with leaves of at
+most 32 sinks within 150 um, and balances every clock gate and SRAM parent,
+each with the delay of its own branch, against the registers. The number of
+buffer levels follows from the insertion and skew targets and is reported as a
+figure, not held to a limit.
+
+Each SRAM port's clock pin and capture flip-flops hang on clkinv_16 leaves of at
+most 12 pins under one clkinv_16 parent beside that face. A dual-port macro's
+write-only port has its own parent on its own face, because its clock pin lies
+about 400 um from the read port's across a macro that blocks met4.
+
+Each clock gate stands at the median of its registers, which placement keeps in
+one region of at most 350 um, and drives them through a clkinv_16 beside it and
+clkinv_16 leaves. No gate is split. Every stage that drives a clock pin stays
+at or below about 0.13 pF, so that clock pins see at most 0.15 ns of slew at the
+typical corner.
+
+Skew must stay within 0.6 ns and insertion within 3.5 ns at every corner with
+the grade's derates, and clock pins within 0.15 ns of slew at the typical corner
+and 0.40 ns at the others. The project's clock report measures them on the tree
+stage's estimated wires and on the routed layout, and the run records give the
+figures.
 
 Resets
 ~~~~~~
