@@ -34,6 +34,7 @@ set clock_wire_capacitance 2.0e-4
 # Sign-off holds clock pins to 0.15 ns at the typical corner, and slow-corner edges are about 1.5 times as long.
 set tree_max_slew 0.25
 set tree_max_sink_slew 0.20
+set tree_max_clock_slew 0.30
 set tree_max_skew 0.3
 
 # Trunk from the clk pin to the root

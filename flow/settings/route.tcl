@@ -25,3 +25,7 @@ set route_slack_floor -0.10
 
 # ECO rounds for signal nets that the router lifted onto met5
 set eco_rounds 3
+
+# Hold margin of the routed repair
+# Sign-off read +0.016 ns of hold at the fast corner on layout L8, where the repair had aimed at 0.05 ns.
+set routed_hold_margin 0.08
