@@ -4,5 +4,5 @@
 # Sign-off read hold 0.009 ns short at the slow corner on a layout where repair at global route had aimed at
 # the margin. The repair also routes again the nets that left set_net_routing: 2 signal nets stayed on met5
 # where detailed routing had left 15.
-repair_routed_timing -hold_margin $hold_margin -skip_layers \
+repair_routed_timing -hold_margin $routed_hold_margin -skip_layers \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
