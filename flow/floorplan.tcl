@@ -70,6 +70,14 @@ if {$core_rows eq ""} {
 }
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+puts "floorplan: the target utilization gives a core of [format %.2f $core_width] x [format %.2f $core_height] um"
+
+# Keep the outline frozen with the RTL
+# The sizing above moves the core by a site for a few hundred cells, so the frozen outline takes its place.
+lassign $frozen_core core_width core_height
+if {abs(fmod($core_width + 1e-6, $site_width)) > 2e-6 || abs(fmod($core_height + 1e-6, $row_height)) > 2e-6} {
+    error "the frozen core $frozen_core is off the site grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts "floorplan: cells [format %.0f $cell_area] um2 with scan, macros [format %.0f $macro_area] um2"

@@ -5,6 +5,8 @@
 set site unithd
 set target_utilization 0.46
 set aspect_ratio 0.5
+# Core outline, frozen with the RTL at the size of layout L7
+set frozen_core {3262.32 1629.28}
 # Die margins on the site and row grids
 set core_margin_x 10.12
 set core_margin_y 10.88
