@@ -20,7 +20,9 @@ set data_port_buffer_cell sky130_fd_sc_hd__buf_4
 set root_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set tree_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_cell sky130_fd_sc_hd__clkinv_16
-set tree_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+# The builder takes the 16-sized cells only: clkinv_8 and clkbuf_8 stood on the latest paths of L8 and L9, one
+# clkinv_8 driving 0.24 pF of routed wire with 0.41 ns edges.
+set tree_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set gate_leaf_cell sky130_fd_sc_hd__clkinv_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 
