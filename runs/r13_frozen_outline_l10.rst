@@ -18,18 +18,18 @@ builder's result also moved by up to 0.45 ns for small changes of its inputs.
 Tree-stage trials on the placement of L9 (``make clock-report`` on estimated
 wires, insertion and late skew at ss):
 
-=====  ======================================================  ===============
-trial  change from the tree of r12                             ss ins / skew
-=====  ======================================================  ===============
-v1     no trunk inverters: the builder starts at a port buffer  4.073 / 0.361
-v3     clock nets not held to 0.30 ns                          3.429 / 0.355
-v4     clkinv_16 and clkbuf_16 only                            3.008 / 0.239
-v5     as v1, with clkbuf_16 only                              4.427 / 0.247
-v6     v4 with leaves of 28 sinks                              3.459 / 0.300
-v7     v4 with leaves of 36 sinks                              3.046 / 0.225
-v8     v4, clock nets not held to 0.30 ns                      3.244 / 0.352
-v9     v4 with leaves within 130 um                            3.329 / 0.281
-=====  ======================================================  ===============
+=====  ========================================================  ===============
+trial  change from the tree of r12                               ss ins / skew
+=====  ========================================================  ===============
+v1     no trunk inverters: the builder starts at a port buffer   4.073 / 0.361
+v3     clock nets not held to 0.30 ns                            3.429 / 0.355
+v4     clkinv_16 and clkbuf_16 only                              3.008 / 0.239
+v5     as v1, with clkbuf_16 only                                4.427 / 0.247
+v6     v4 with leaves of 28 sinks                                3.459 / 0.300
+v7     v4 with leaves of 36 sinks                                3.046 / 0.225
+v8     v4, clock nets not held to 0.30 ns                        3.244 / 0.352
+v9     v4 with leaves within 130 um                              3.329 / 0.281
+=====  ========================================================  ===============
 
 v1 and v5 show the inverter pair from the pin earning about 1 ns. v4 became the
 flow's setting. The spread of v6 to v9 (3.0 to 3.5 ns) shows that the builder
