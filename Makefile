@@ -27,9 +27,11 @@ ci:
 	bash scripts/ci.sh
 
 # Build the layout to GDS, then run the whole sign-off and the project's own layout checks
+# SIGNOFF_FLAGS passes more options to the sign-off run, such as --record and --release for a release.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	test $$status -eq 0
 
