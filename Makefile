@@ -27,7 +27,8 @@ ci:
 	bash scripts/ci.sh
 
 # Build the layout to GDS, then run the whole sign-off and the project's own layout checks
-# SIGNOFF_FLAGS passes more options to the sign-off run, such as --record and --release for a release.
+# SIGNOFF_FLAGS passes more options to the sign-off run: --record writes runs/signoff.csv, and --release, in a
+# run of its own once that record is committed, compares the figures with it.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory gds

@@ -88,7 +88,7 @@ place: $(FLOW_BUILD)/place.odb
 
 # Clock trees, timing repair and the SRAM pin buffers
 SCENE_INPUTS := flow/scenes.tcl flow/settings/cts.tcl
-CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
+CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/cts.stamp
 	$(call run_stage,cts,$(RUN_LAYOUT) flow/cts.tcl)
@@ -103,14 +103,14 @@ $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute.def &: $(FLOW_BUILD)/groute.stamp
 groute: $(FLOW_BUILD)/groute.odb
 
 # Detailed routes
-DROUTE_INPUTS := $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunks.tcl $(wildcard $(LAYOUT_HOOKS)/droute.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+DROUTE_INPUTS := $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunks.tcl flow/trunk_wires.tcl $(wildcard $(LAYOUT_HOOKS)/droute.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,droute,$(DROUTE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
-$(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute.def &: $(FLOW_BUILD)/droute.stamp
+$(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute.def $(FLOW_BUILD)/trunk_plans.tcl &: $(FLOW_BUILD)/droute.stamp
 	$(call run_stage,droute,$(RUN_LAYOUT) flow/droute.tcl)
 droute: $(FLOW_BUILD)/droute.odb
 
 # Timing repair of the routed design, and signal nets routed again off met5
-ECO_INPUTS := $(FLOW_BUILD)/droute.odb flow/eco.tcl flow/trunks.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+ECO_INPUTS := $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/trunk_plans.tcl flow/eco.tcl flow/trunks.tcl flow/trunk_wires.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.def &: $(FLOW_BUILD)/eco.stamp
 	$(call run_stage,eco,$(RUN_LAYOUT) flow/eco.tcl)

@@ -10,6 +10,8 @@ source flow/scenes.tcl
 source flow/clock_tree.tcl
 source flow/clock_gates.tcl
 source flow/ports.tcl
+source flow/trunks.tcl
+source flow/trunk_wires.tcl
 
 read_db $build_dir/place.odb
 read_scenes $constraints $build_dir/cts_constraints.log
@@ -71,6 +73,12 @@ lassign [clock_network] clock_cells clock_nets
 set_dont_touch [lmap inst $clock_cells { sta::db_to_sta_inst $inst }]
 set_dont_touch [lmap net $clock_nets { sta::db_to_sta_net $net }]
 global_connect
+detailed_placement
+
+# Move the trunk cells clear of the met4 straps, and lock them
+# A trunk pin under a strap has no straight via stack to met4. The gap keeps trunk cells of one row apart,
+# since their wires need double spacing on met4.
+clear_trunk_pins [trunk_nets] $trunk_pin_clearance $trunk_cell_gap
 detailed_placement
 check_sram_leaves
 

@@ -7,6 +7,7 @@ source flow/settings/route.tcl
 source flow/checks.tcl
 source flow/scenes.tcl
 source flow/trunks.tcl
+source flow/trunk_wires.tcl
 
 read_db $build_dir/groute.odb
 set ::clock_tree_built 1
@@ -27,6 +28,12 @@ if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/drout
 detailed_route -output_drc $build_dir/droute_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $route_time_limit -verbose 1 {*}$route_options
+
+# Redraw each trunk as straight via stacks from its pins to met4, and route the neighbours round it
+finish_trunk_wires [trunk_nets] [list -output_drc $build_dir/trunk_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -verbose 1] $build_dir/trunk_check.rpt
+write_trunk_plans $build_dir/trunk_plans.tcl
 
 # Count the signal nets that the router took onto met5
 # The router leaves set_net_routing where it finds no other way past a blockage, and the ECO stage routes them

@@ -7,8 +7,10 @@ source flow/settings/route.tcl
 source flow/checks.tcl
 source flow/scenes.tcl
 source flow/trunks.tcl
+source flow/trunk_wires.tcl
 
 read_db $build_dir/droute.odb
+source $build_dir/trunk_plans.tcl
 set ::clock_tree_built 1
 read_scenes $constraints $build_dir/eco_constraints.log
 source $platform_dir/setRC.tcl
@@ -65,10 +67,16 @@ while {[llength $lifted] && $round < $eco_rounds} {
     global_route -end_incremental
     filler_placement -prefix FILL_ [concat $decap_cells $narrow_fill_cells]
     global_connect
+    hold_trunk_wires [trunk_nets]
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    release_trunk_wires [trunk_nets]
     set lifted [nets_on_layer $top_layer]
     puts "eco: round $round routed [llength $touched] nets again, [llength $lifted] left on $top_layer"
 }
+
+# Put the trunks back as drawn, since the repair routes them again too
+route_with_trunks_held [trunk_nets] [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1] \
+    $build_dir/eco_trunk_check.rpt
 
 # Count what the router left
 detailed_route -check_only -output_drc $build_dir/eco_check.rpt -verbose 0

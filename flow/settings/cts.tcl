@@ -63,3 +63,8 @@ set hold_margin 0.05
 # SRAM input pins with the kit's 0.04 ns slew limit
 set sram_limited_pins {addr0 addr1 wmask0}
 set sram_pin_buffer_cell sky130_fd_sc_hd__buf_8
+
+# Trunk cells
+# Each trunk pin stays this far clear of a met4 strap, and trunk cells of one row this far apart.
+set trunk_pin_clearance 0.8
+set trunk_cell_gap 1.38

@@ -1,0 +1,1352 @@
+# Clock trunk wires
+
+# Return the met4 shapes of the power grid, as {x1 y1 x2 y2} in dbu
+proc grid_met4_boxes {} {
+    set met4 [[ord::get_db_tech] findLayer met4]
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $met4} continue
+                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Return the cells that drive or load a trunk net, macros aside
+proc trunk_cells {trunks} {
+    set cells {}
+    foreach net $trunks {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} {
+                lappend cells $inst
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# Return the boxes of a cell's pins on trunk nets, relative to the cell's origin
+proc trunk_pin_offsets {inst trunks} {
+    lassign [$inst getLocation] origin_x origin_y
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getNet] ni $trunks} continue
+        set box [$iterm getBBox]
+        lappend offsets [list [expr {[$box xMin] - $origin_x}] [expr {[$box yMin] - $origin_y}] \
+            [expr {[$box xMax] - $origin_x}] [expr {[$box yMax] - $origin_y}]]
+    }
+    return $offsets
+}
+
+# Return 1 if a pin box at a cell origin comes within a clearance of a grid box
+proc trunk_pins_blocked {offsets x y straps clearance} {
+    foreach offset $offsets {
+        lassign $offset px1 py1 px2 py2
+        set x1 [expr {$x + $px1 - $clearance}]
+        set x2 [expr {$x + $px2 + $clearance}]
+        set y1 [expr {$y + $py1}]
+        set y2 [expr {$y + $py2}]
+        foreach strap $straps {
+            lassign $strap sx1 sy1 sx2 sy2
+            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Return 1 if a span of a row is free of held cells and inside a row of the core
+proc trunk_span_free {spans rows x1 x2} {
+    set inside 0
+    foreach row $rows {
+        lassign $row row_x1 row_x2
+        if {$x1 >= $row_x1 && $x2 <= $row_x2} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach span $spans {
+        lassign $span sx1 sx2
+        if {$sx1 < $x2 && $sx2 > $x1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Move every trunk cell so that none of its trunk pins lies under a met4 strap of the grid
+# A stack of vias from such a pin cannot reach met4, and the router then reaches the trunk through jogs on
+# met2 and met3. Each cell slides along its row to the nearest site where its trunk pins keep the clearance
+# from every strap, and a gap from the other trunk cells of its row, whose wires need double spacing on met4.
+# The cells are then locked, so that detailed_placement moves other cells out of their way and no later
+# legalization pushes them back under a strap. Returns the count of cells left blocked.
+proc clear_trunk_pins {trunks clearance_um {gap_um 0} {reach_um 40}} {
+    set block [ord::get_db_block]
+    set clearance [ord::microns_to_dbu $clearance_um]
+    set gap [ord::microns_to_dbu $gap_um]
+    set reach [ord::microns_to_dbu $reach_um]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set straps [grid_met4_boxes]
+    set cells [trunk_cells $trunks]
+
+    # Sort the rows, and the cells that must not overlap, by the row's height
+    array set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+    array set held {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || (![$inst isFixed] && $inst ni $cells)} continue
+        set box [$inst getBBox]
+        set margin [expr {$inst in $cells ? $gap : 0}]
+        lappend held([$box yMin]) [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] $inst]
+    }
+
+    # Slide each blocked cell to the nearest clear site, nearer side first
+    set moved 0
+    set stuck {}
+    foreach inst $cells {
+        set offsets [trunk_pin_offsets $inst $trunks]
+        lassign [$inst getLocation] home_x home_y
+        set box [$inst getBBox]
+        set row_y [$box yMin]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set left [expr {[$box xMin] - $home_x}]
+        set others [lsearch -all -inline -not -index 2 $held($row_y) $inst]
+        set spans [lmap entry $others { lrange $entry 0 1 }]
+        if {![trunk_pins_blocked $offsets $home_x $home_y $straps $clearance] \
+            && [trunk_span_free $spans $rows($row_y) [$box xMin] [$box xMax]]} continue
+        set found ""
+        for {set step 1} {$step * $site_width <= $reach && $found eq ""} {incr step} {
+            foreach direction {-1 1} {
+                set x [expr {$home_x + $direction * $step * $site_width}]
+                set x1 [expr {$x + $left}]
+                if {![trunk_span_free $spans $rows($row_y) $x1 [expr {$x1 + $width}]]} continue
+                if {[trunk_pins_blocked $offsets $x $home_y $straps $clearance]} continue
+                set found $x
+                break
+            }
+        }
+        if {$found eq ""} {
+            lappend stuck [$inst getName]
+            continue
+        }
+        $inst setLocation $found $home_y
+        set span [list [expr {$found + $left - $gap}] [expr {$found + $left + $width + $gap}] $inst]
+        set held($row_y) [concat $others [list $span]]
+        incr moved
+    }
+
+    # Lock every trunk cell where it now stands
+    foreach inst $cells {
+        $inst setPlacementStatus LOCKED
+    }
+    puts "cts: moved $moved of [llength $cells] clock trunk cells clear of the met4 straps,\
+        [llength $stuck] left blocked"
+    foreach name $stuck {
+        puts "cts: no clear site within $reach_um um for $name"
+    }
+    return [llength $stuck]
+}
+
+# Return the route of a wire as lists of segments {level x1 y1 x2 y2} and vias {via x y bottom_level}
+proc trunk_route {wire} {
+    set segments {}
+    set vias {}
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        set point [odb::dbWirePath_point_get $path]
+        set last [list [$point getX] [$point getY]]
+        while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set point [odb::dbWirePathShape_point_get $path_shape]
+            set here [list [$point getX] [$point getY]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                lappend vias [list $via {*}$here [[$via getBottomLayer] getRoutingLevel]]
+            } else {
+                lappend segments [list [[$shape getTechLayer] getRoutingLevel] {*}$last {*}$here]
+            }
+            set last $here
+        }
+    }
+    return [list $segments $vias]
+}
+
+# Least gap from new trunk metal to the grid, in dbu
+# The rule's double spacing applies between wires of the router's own, and the grid's straps need only the
+# layer's spacing, so that pins beside a strap still take a stack.
+set trunk_grid_spacing 400
+set trunk_grid_met5_spacing 1600
+
+# Return the boxes of the grid and the trunks on one routing level near a box
+proc trunk_obstacles_near {level box} {
+    global trunk_obstacle_bins
+    lassign $box x1 y1 x2 y2
+    set found {}
+    set bin 20000
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+            if {[info exists trunk_obstacle_bins($level,$i,$j)]} {
+                lappend found {*}$trunk_obstacle_bins($level,$i,$j)
+            }
+        }
+    }
+    return $found
+}
+
+# Add a box on a routing level to the bins, with the net that owns it
+proc trunk_add_obstacle {level box owner} {
+    global trunk_obstacle_bins trunk_met1_level trunk_met4_level
+    if {$level < $trunk_met1_level || $level > $trunk_met4_level + 1} return
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {$x1 / 20000}]} {$i <= $x2 / 20000} {incr i} {
+        for {set j [expr {$y1 / 20000}]} {$j <= $y2 / 20000} {incr j} {
+            lappend trunk_obstacle_bins($level,$i,$j) [list $x1 $y1 $x2 $y2 $owner]
+            if {$owner ne "grid"} {
+                lappend ::trunk_owner_bins($owner) $level,$i,$j
+            }
+        }
+    }
+}
+
+# Take a trunk's boxes out of the bins
+proc trunk_remove_obstacles {owner} {
+    global trunk_obstacle_bins
+    if {![info exists ::trunk_owner_bins($owner)]} return
+    foreach key [lsort -unique $::trunk_owner_bins($owner)] {
+        set trunk_obstacle_bins($key) [lsearch -all -inline -not -exact -index 4 $trunk_obstacle_bins($key) $owner]
+    }
+    unset ::trunk_owner_bins($owner)
+}
+
+# Add the new pads and met4 of a redrawn trunk to the bins
+proc trunk_add_plan_obstacles {name} {
+    global trunk_met1_level trunk_met2_level trunk_met3_level trunk_met4_level trunk_met4_half
+    foreach item $::trunk_plans($name) {
+        lassign $item kind level
+        switch $kind {
+            stack {
+                lassign $item kind level x y
+                trunk_add_obstacle $trunk_met1_level [list [expr {$x - 160}] [expr {$y - 130}] [expr {$x + 160}] [expr {$y + 130}]] $name
+                trunk_add_obstacle $trunk_met2_level [list [expr {$x - 140}] [expr {$y - 185}] [expr {$x + 140}] [expr {$y + 185}]] $name
+                trunk_add_obstacle $trunk_met3_level [list [expr {$x - 365}] [expr {$y - 165}] [expr {$x + 365}] [expr {$y + 165}]] $name
+                trunk_add_obstacle $trunk_met4_level [list [expr {$x - 165}] [expr {$y - 165}] [expr {$x + 165}] [expr {$y + 165}]] $name
+            }
+            path {
+                if {$level < $trunk_met4_level} continue
+                set half [expr {[[$::trunk_rule_object getLayerRule [[ord::get_db_tech] findRoutingLayer $level]] getWidth] / 2}]
+                foreach box [trunk_path_boxes [lindex $item 2] $half] {
+                    trunk_add_obstacle $level $box $name
+                }
+            }
+            via {
+                lassign $item kind level x y
+                if {$level != $trunk_met4_level} continue
+                trunk_add_obstacle $level [list [expr {$x - 590}] [expr {$y - 590}] [expr {$x + 590}] [expr {$y + 590}]] $name
+            }
+        }
+    }
+}
+
+# Return 1 if a box comes within a spacing of the grid or of another trunk on its level
+proc trunk_box_blocked {level box spacing} {
+    lassign $box x1 y1 x2 y2
+    foreach obstacle [trunk_obstacles_near $level [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]] {
+        lassign $obstacle ox1 oy1 ox2 oy2 owner
+        if {$owner eq $::trunk_current_net} continue
+        set gap $spacing
+        if {$owner eq "grid"} {
+            set gap [expr {min($spacing, $level > $::trunk_met4_level ? $::trunk_grid_met5_spacing : $::trunk_grid_spacing)}]
+        }
+        if {$ox1 < $x2 + $gap && $ox2 > $x1 - $gap && $oy1 < $y2 + $gap && $oy2 > $y1 - $gap} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return the boxes of a met4 path through points at a half width
+proc trunk_path_boxes {points half} {
+    set boxes {}
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        if {$ax == $bx && $ay == $by} continue
+        lappend boxes [list [expr {min($ax, $bx) - $half}] [expr {min($ay, $by) - $half}] \
+            [expr {max($ax, $bx) + $half}] [expr {max($ay, $by) + $half}]]
+    }
+    return $boxes
+}
+
+# Return the met4 points from A to B: across at A's height first, or along A's column first
+proc trunk_corner_paths {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [list [list $a [list $bx $ay] $b] [list $a [list $ax $by] $b]]
+}
+
+# Return 1 if met4 or met5 at the rule width through points keeps clear of the grid and other trunks
+proc trunk_run_clear {level points} {
+    global trunk_rule_object
+    set rule [$trunk_rule_object getLayerRule [[ord::get_db_tech] findRoutingLayer $level]]
+    foreach box [trunk_path_boxes $points [expr {[$rule getWidth] / 2}]] {
+        if {[trunk_box_blocked $level $box [$rule getSpacing]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Return the wire from A to B on the trunk layers, as plan items, or nothing if none keeps clear
+# A corner on met4 comes first. Where a strap of the grid stands in the way, the run across it goes up to met5.
+proc trunk_clear_path {a b} {
+    global trunk_met4_level trunk_met4_spacing trunk_bridge_via
+    set met5_level [expr {$trunk_met4_level + 1}]
+    foreach points [trunk_corner_paths $a $b] {
+        if {[trunk_run_clear $trunk_met4_level $points]} {
+            return [list [list path $trunk_met4_level $points]]
+        }
+    }
+    lassign $a ax ay
+    lassign $b bx by
+    foreach {across down} [list [list $a [list $bx $ay]] [list [list $bx $ay] $b] [list [list $ax $by] $b] [list $a [list $ax $by]]] {
+        lassign $across c d
+        if {$c eq $a} {
+            set legs [list $d $b]
+        } else {
+            set legs [list $a $c]
+        }
+        if {![trunk_run_clear $met5_level $across] || ![trunk_run_clear $trunk_met4_level $legs]} continue
+        set clear 1
+        foreach point $across {
+            lassign $point x y
+            if {[trunk_box_blocked $trunk_met4_level [list [expr {$x - 590}] [expr {$y - 590}] [expr {$x + 590}] [expr {$y + 590}]] $trunk_met4_spacing]} {
+                set clear 0
+            }
+        }
+        if {!$clear} continue
+        set items [list [list path $met5_level $across]]
+        foreach point $across {
+            lappend items [list via $trunk_met4_level {*}$point [$trunk_bridge_via getName]]
+        }
+        lappend items [list path $trunk_met4_level $legs]
+        return $items
+    }
+    return [trunk_offset_path $a $b]
+}
+
+# Return a wire from A to B that leaves A sideways first, on met4 alone or across on met5, or nothing
+# Another trunk's met4 or a met5 strap of the grid often lies on the straight line beside a pin, so the wire
+# steps aside by up to 5.5 um before it runs across.
+proc trunk_offset_path {a b} {
+    global trunk_met4_level trunk_met4_spacing trunk_bridge_via
+    set met5_level [expr {$trunk_met4_level + 1}]
+    lassign $a ax ay
+    lassign $b bx by
+    foreach step {1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12} {
+        set offset [expr {$step * 460}]
+        foreach {c d} [list [list $ax [expr {$ay + $offset}]] [list $bx [expr {$ay + $offset}]] \
+            [list [expr {$ax + $offset}] $ay] [list [expr {$ax + $offset}] $by]] {
+            set points [list $a $c $d $b]
+            if {[trunk_run_clear $trunk_met4_level $points]} {
+                return [list [list path $trunk_met4_level $points]]
+            }
+            if {![trunk_run_clear $met5_level [list $c $d]] || ![trunk_run_clear $trunk_met4_level [list $a $c]] \
+                || ![trunk_run_clear $trunk_met4_level [list $d $b]]} continue
+            set clear 1
+            foreach point [list $c $d] {
+                lassign $point x y
+                set pad [list [expr {$x - 590}] [expr {$y - 590}] [expr {$x + 590}] [expr {$y + 590}]]
+                if {[trunk_box_blocked $trunk_met4_level $pad $trunk_met4_spacing]} {
+                    set clear 0
+                }
+            }
+            if {!$clear} continue
+            return [list [list path $met5_level [list $c $d]] \
+                [list via $trunk_met4_level {*}$c [$trunk_bridge_via getName]] \
+                [list via $trunk_met4_level {*}$d [$trunk_bridge_via getName]] \
+                [list path $trunk_met4_level [list $a $c]] [list path $trunk_met4_level [list $d $b]]]
+        }
+    }
+    return {}
+}
+
+# Return the shapes of a cell's obstructions on li1, mcon and met1 in the design's frame
+proc trunk_cell_obstructions {inst} {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach obstruction [$master getObstructions] {
+        set layer [[$obstruction getTechLayer] getName]
+        if {$layer ni {li1 mcon met1}} continue
+        set x1 [$obstruction xMin]
+        set y1 [$obstruction yMin]
+        set x2 [$obstruction xMax]
+        set y2 [$obstruction yMax]
+        if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        }
+        if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+        }
+        lappend shapes [list $layer [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+            [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]]
+    }
+    return $shapes
+}
+
+# Return 1 if a box comes nearer than a spacing to any box of a list, other than an exact copy of itself
+proc trunk_box_near {box boxes spacing} {
+    lassign $box x1 y1 x2 y2
+    foreach other $boxes {
+        if {$other eq $box} continue
+        lassign $other ox1 oy1 ox2 oy2
+        if {$ox1 < $x2 + $spacing && $ox2 > $x1 - $spacing && $oy1 < $y2 + $spacing && $oy2 > $y1 - $spacing} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return the met4 boxes of a plan: wires at the rule width, via pads and the tops of the stacks
+proc trunk_met4_boxes {plan} {
+    global trunk_met4_level trunk_met4_half
+    set tech [ord::get_db_tech]
+    set met4 [$tech findRoutingLayer $trunk_met4_level]
+    set boxes {}
+    foreach item $plan {
+        lassign $item kind level
+        switch $kind {
+            path {
+                if {$level == $trunk_met4_level} {
+                    lappend boxes {*}[trunk_path_boxes [lindex $item 2] $trunk_met4_half]
+                }
+            }
+            via {
+                lassign $item kind level x y name
+                if {$level == $trunk_met4_level || $level == $trunk_met4_level - 1} {
+                    lappend boxes {*}[trunk_via_boxes [$tech findVia $name] $met4 $x $y]
+                }
+            }
+            stack {
+                lassign $item kind level x y
+                lappend boxes {*}[trunk_via_boxes [lindex [trunk_stack $level] end] $met4 $x $y]
+            }
+            patch {
+                lappend boxes [lrange $item 2 5]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Return the boxes of a via on one layer, placed at a point
+proc trunk_via_boxes {via layer x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+}
+
+# Return met4 patches that fill the gaps under the layer's spacing between shapes of one net
+# A 0.6 um wire that leaves a via4 pad sideways ends 0.03 um from the pad's edge, and the router counts such a
+# slot as a spacing fault of the net with itself. Each patch is at least the rule width on both sides, so that
+# it passes as trunk wire, and one that lies inside a single shape is left out, since the router rejects it as
+# a loose patch.
+proc trunk_notch_patches {plan} {
+    global trunk_met4_level trunk_met4_half
+    set met4 [[ord::get_db_tech] findRoutingLayer $trunk_met4_level]
+    set spacing [$met4 getSpacing]
+    set least [expr {2 * $trunk_met4_half}]
+    set boxes [lsort -unique [trunk_met4_boxes $plan]]
+    set patches {}
+    foreach a $boxes {
+        lassign $a ax1 ay1 ax2 ay2
+        foreach b $boxes {
+            if {$a eq $b} continue
+            lassign $b bx1 by1 bx2 by2
+            if {$bx1 < $ax2 + $spacing && $bx1 >= $ax2 && $by1 < $ay2 && $by2 > $ay1} {
+                set x1 $ax2
+                set x2 $bx1
+                set y1 [expr {max($ay1, $by1)}]
+                set y2 [expr {min($ay2, $by2)}]
+            } elseif {$by1 < $ay2 + $spacing && $by1 >= $ay2 && $bx1 < $ax2 && $bx2 > $ax1} {
+                set y1 $ay2
+                set y2 $by1
+                set x1 [expr {max($ax1, $bx1)}]
+                set x2 [expr {min($ax2, $bx2)}]
+            } else {
+                continue
+            }
+            if {$x1 == $x2 && $y1 == $y2} continue
+            if {$x2 - $x1 < $least} {
+                set middle [expr {($x1 + $x2) / 2}]
+                set x1 [expr {$middle - $least / 2}]
+                set x2 [expr {$x1 + $least}]
+            }
+            if {$y2 - $y1 < $least} {
+                set middle [expr {($y1 + $y2) / 2}]
+                set y1 [expr {$middle - $least / 2}]
+                set y2 [expr {$y1 + $least}]
+            }
+            set x1 [expr {$x1 / 10 * 10}]
+            set y1 [expr {$y1 / 10 * 10}]
+            set x2 [expr {($x2 + 9) / 10 * 10}]
+            set y2 [expr {($y2 + 9) / 10 * 10}]
+            set covered 0
+            foreach box [concat $boxes [lmap patch $patches { lrange $patch 2 5 }]] {
+                lassign $box cx1 cy1 cx2 cy2
+                if {$cx1 <= $x1 && $cy1 <= $y1 && $cx2 >= $x2 && $cy2 >= $y2} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                lappend patches [list patch $trunk_met4_level $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    return $patches
+}
+
+# Return the via stack on a cell pin nearest a target, as {level x y}, clear of the grid, other trunks and the
+# cell's own shapes
+# A pin that has its own mcon and met1 takes the stack on one of its mcons, from met1 up. Elsewhere a new mcon
+# must lie inside one li1 shape of the pin, 0.19 um from the cell's mcons, and the met1 pad keeps 0.14 um from
+# the rails, from met1 of the cell's other pins and from its obstructions.
+proc trunk_stack_point {iterm target} {
+    global trunk_li1_level trunk_met1_level trunk_met2_level trunk_met3_level
+    set inst [$iterm getInst]
+    set cell_box [$inst getBBox]
+    set low_y [expr {[$cell_box yMin] + 510}]
+    set high_y [expr {[$cell_box yMax] - 510}]
+    set cuts {}
+    set foreign_met1 {}
+    set own_cuts {}
+    set own_met1 0
+    foreach shape [trunk_cell_obstructions $inst] {
+        lassign $shape layer x1 y1 x2 y2
+        switch $layer {
+            mcon { lappend cuts [list $x1 $y1 $x2 $y2] }
+            met1 { lappend foreign_met1 [list $x1 $y1 $x2 $y2] }
+        }
+    }
+    foreach other [$inst getITerms] {
+        foreach geometry [$other getGeometries] {
+            lassign $geometry layer rect
+            set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            if {[$layer getName] eq "mcon"} {
+                lappend cuts $box
+                if {$other eq $iterm} {
+                    lappend own_cuts $box
+                }
+            } elseif {[$layer getName] eq "met1"} {
+                if {$other eq $iterm} {
+                    set own_met1 1
+                } else {
+                    lappend foreign_met1 $box
+                }
+            }
+        }
+    }
+
+    # Gather the candidates: the pin's own mcons, or points on its li1
+    lassign $target tx ty
+    set candidates {}
+    if {$own_met1} {
+        foreach box $own_cuts {
+            lassign $box x1 y1 x2 y2
+            lappend candidates [list $trunk_met1_level [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        }
+    } else {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getRoutingLevel] != $trunk_li1_level} continue
+            set x1 [expr {([$rect xMin] + 85 + 4) / 5 * 5}]
+            set x2 [expr {([$rect xMax] - 85) / 5 * 5}]
+            set y1 [expr {(max([$rect yMin] + 85, $low_y) + 4) / 5 * 5}]
+            set y2 [expr {(min([$rect yMax] - 85, $high_y)) / 5 * 5}]
+            if {$x1 > $x2 || $y1 > $y2} continue
+            lappend candidates [list $trunk_li1_level [expr {min(max($tx, $x1), $x2) / 5 * 5}] [expr {min(max($ty, $y1), $y2) / 5 * 5}]]
+            for {set x $x1} {$x <= $x2} {incr x 40} {
+                for {set y $y1} {$y <= $y2} {incr y 40} {
+                    lappend candidates [list $trunk_li1_level $x $y]
+                }
+            }
+        }
+    }
+
+    # Take the nearest candidate that fits
+    set best {}
+    set best_score {}
+    foreach candidate $candidates {
+        lassign $candidate level x y
+        set score [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$best_score ne "" && $score >= $best_score} continue
+        if {$level == $trunk_li1_level && [trunk_box_near [list [expr {$x - 85}] [expr {$y - 85}] [expr {$x + 85}] [expr {$y + 85}]] $cuts 190]} continue
+        set pad [list [expr {$x - 160}] [expr {$y - 130}] [expr {$x + 160}] [expr {$y + 130}]]
+        if {[trunk_box_near $pad $foreign_met1 140]} continue
+        if {[trunk_box_blocked $trunk_met1_level $pad 140]} continue
+        if {[trunk_box_blocked $trunk_met2_level [list [expr {$x - 140}] [expr {$y - 185}] [expr {$x + 140}] [expr {$y + 185}]] 140]} continue
+        if {[trunk_box_blocked $trunk_met3_level [list [expr {$x - 365}] [expr {$y - 165}] [expr {$x + 365}] [expr {$y + 165}]] 300]} continue
+        if {![llength [trunk_clear_path [list $x $y] $target]]} continue
+        set best $candidate
+        set best_score $score
+    }
+    return $best
+}
+
+# Return the nearest point on any met4 segment to a point
+proc trunk_nearest_on {segments point} {
+    lassign $point px py
+    set best {}
+    set best_distance {}
+    foreach segment $segments {
+        lassign $segment level x1 y1 x2 y2
+        set x [expr {min(max($px, min($x1, $x2)), max($x1, $x2))}]
+        set y [expr {min(max($py, min($y1, $y2)), max($y1, $y2))}]
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $x $y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Return met4 paths that join points by a tree of short corners
+proc trunk_join {nodes name} {
+    set paths {}
+    set nodes [lsort -unique $nodes]
+    set joined [lrange $nodes 0 0]
+    set open [lrange $nodes 1 end]
+    while {[llength $open]} {
+        set best {}
+        foreach a $joined {
+            foreach b $open {
+                set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $a $b]
+                }
+            }
+        }
+        lassign $best distance a b
+        set route [trunk_clear_path $b $a]
+        if {$route eq ""} {
+            set ::trunk_join_failed 1
+            puts "trunk_wires: no clear wire from $b to $a of $name"
+        }
+        lappend paths {*}$route
+        lappend joined $b
+        set open [lsearch -all -inline -not -exact $open $b]
+    }
+    return $paths
+}
+
+# Union-find over the nodes of one net's lower wiring
+proc trunk_find {node} {
+    upvar 1 parent parent
+    while {$parent($node) ne $node} {
+        set parent($node) $parent($parent($node))
+        set node $parent($node)
+    }
+    return $node
+}
+
+proc trunk_union {a b} {
+    upvar 1 parent parent
+    foreach node [list $a $b] {
+        if {![info exists parent($node)]} {
+            set parent($node) $node
+        }
+    }
+    set parent([trunk_find $a]) [trunk_find $b]
+}
+
+# Redraw one trunk net, and return the count of pins that got no stack point
+# The router reaches trunk pins through short jogs on met2 and met3, since the tracks of met1 to met4 are out of
+# step. Here each pin gets one stack of vias instead, and met4 at the rule width runs from it to the trunk.
+proc trunk_redraw {net} {
+    global trunk_li1_level trunk_met1_level trunk_met2_level trunk_met3_level trunk_met4_level
+    global trunk_stack_vias trunk_rule_object
+    set tech [ord::get_db_tech]
+    lassign $::trunk_routes([$net getName]) segments vias
+
+    # Split the route at met4
+    set upper_segments {}
+    set lower_segments {}
+    foreach segment $segments {
+        if {[lindex $segment 0] >= $trunk_met4_level} {
+            lappend upper_segments $segment
+        } else {
+            lappend lower_segments $segment
+        }
+    }
+    set upper_vias {}
+    set lower_vias {}
+    foreach via $vias {
+        if {[lindex $via 3] >= $trunk_met4_level} {
+            lappend upper_vias $via
+        } else {
+            lappend lower_vias $via
+        }
+    }
+
+    # Group the lower wiring into parts joined by metal
+    array set parent {}
+    foreach segment $lower_segments {
+        lassign $segment level x1 y1 x2 y2
+        trunk_union "$level $x1 $y1" "$level $x2 $y2"
+    }
+    foreach via $lower_vias {
+        lassign $via object x y level
+        trunk_union "$level $x $y" "[expr {$level + 1}] $x $y"
+    }
+    foreach node [array names parent] {
+        lassign $node level x y
+        foreach segment $lower_segments {
+            lassign $segment segment_level x1 y1 x2 y2
+            if {$segment_level == $level && $x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+                trunk_union $node "$segment_level $x1 $y1"
+            }
+        }
+    }
+
+    # Find the pins and the landings on met4 of each part
+    array set part_pins {}
+    array set part_landings {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list iterm $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list bterm $bterm]
+    }
+    set loose {}
+    foreach pin $pins {
+        lassign $pin kind term
+        set shapes {}
+        if {$kind eq "iterm"} {
+            foreach geometry [$term getGeometries] {
+                lassign $geometry layer rect
+                lappend shapes [list [$layer getRoutingLevel] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        } else {
+            foreach bpin [$term getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set root {}
+        foreach node [array names parent] {
+            lassign $node level x y
+            foreach shape $shapes {
+                lassign $shape shape_level x1 y1 x2 y2
+                if {$shape_level == $level && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set root [trunk_find $node]
+                    break
+                }
+            }
+            if {$root ne ""} break
+        }
+        if {$root eq ""} {
+            lappend loose [list $pin $shapes]
+        } else {
+            lappend part_pins($root) [list $pin $shapes]
+        }
+    }
+    foreach node [array names parent] {
+        lassign $node level x y
+        if {$level == $trunk_met4_level} {
+            lappend part_landings([trunk_find $node]) [list $x $y]
+        }
+    }
+
+    # Place one stack on each pin, and join each part's stacks and landings on met4
+    set stacks {}
+    set met4_paths {}
+    set missed 0
+    foreach root [array names part_landings] {
+        if {![info exists part_pins($root)]} {
+            set part_pins($root) {}
+        }
+    }
+    set parts [array names part_pins]
+    foreach entry $loose {
+        set root "loose [llength $parts]"
+        lappend parts $root
+        set part_pins($root) [list $entry]
+    }
+    set kept_segments {}
+    set kept_vias {}
+    set junctions {}
+    set free_nodes {}
+    set free_roots {}
+    set free_stacks {}
+    foreach root $parts {
+        set landings [expr {[info exists part_landings($root)] ? $part_landings($root) : {}}]
+        set nodes $landings
+        set part_stacks {}
+        set part_paths {}
+        set part_missed 0
+        foreach entry $part_pins($root) {
+            lassign $entry pin shapes
+            lassign $pin kind term
+            if {$kind eq "bterm"} {
+                # Land on the port's own met3 shape
+                set best {}
+                foreach shape $shapes {
+                    lassign $shape level x1 y1 x2 y2
+                    if {$level != $trunk_met3_level} continue
+                    set best [list [expr {($x1 + $x2) / 2 / 5 * 5}] [expr {($y1 + $y2) / 2 / 5 * 5}]]
+                    foreach landing $landings {
+                        lassign $landing lx ly
+                        if {$lx >= $x1 && $lx <= $x2 && $ly >= $y1 && $ly <= $y2} {
+                            set best $landing
+                        }
+                    }
+                }
+                if {$best eq ""} {
+                    incr part_missed
+                    continue
+                }
+                lappend part_stacks [list $trunk_met3_level $best]
+                lappend nodes $best
+                continue
+            }
+            set box [$term getBBox]
+            set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            # Aim at the met4 that the part's landings stand on, or for a lone pin at the net's nearest met4
+            set anchors {}
+            if {[llength $landings]} {
+                foreach segment $upper_segments {
+                    lassign $segment level x1 y1 x2 y2
+                    if {$level != $trunk_met4_level} continue
+                    foreach landing $landings {
+                        lassign $landing lx ly
+                        if {$lx >= min($x1, $x2) && $lx <= max($x1, $x2) && $ly >= min($y1, $y2) && $ly <= max($y1, $y2)} {
+                            lappend anchors $segment
+                            break
+                        }
+                    }
+                }
+                if {![llength $anchors]} {
+                    set anchors [lmap landing $landings { list $trunk_met4_level {*}$landing {*}$landing }]
+                }
+            } elseif {[llength $part_pins($root)] == 1} {
+                set anchors [lsearch -all -inline -index 0 $upper_segments $trunk_met4_level]
+                if {![llength $anchors]} {
+                    foreach via $upper_vias {
+                        lassign $via object x y level
+                        lappend anchors [list $trunk_met4_level $x $y $x $y]
+                    }
+                }
+            }
+            set target [expr {[llength $anchors] ? [trunk_nearest_on $anchors $center] : $center}]
+            set point [trunk_stack_point $term $target]
+            if {$point eq ""} {
+                puts "trunk_wires: no stack point on [[$term getInst] getName]/[[$term getMTerm] getName] of [$net getName]"
+                incr part_missed
+                continue
+            }
+
+            # Run met4 from the stack to the nearest point of the trunk
+            if {[llength $anchors]} {
+                set stack_xy [lrange $point 1 2]
+                set nearest [trunk_nearest_on $anchors $stack_xy]
+                set route [trunk_clear_path $stack_xy $nearest]
+                if {$route eq ""} {
+                    set nearest $target
+                    set route [trunk_clear_path $stack_xy $nearest]
+                }
+                # End at the corner where it already stands on the trunk, so that no two wires overlap
+                if {[llength $route] == 1 && [llength [lindex $route 0 2]] == 3} {
+                    lassign [lindex $route 0 2 1] cx cy
+                    foreach segment $upper_segments {
+                        lassign $segment level x1 y1 x2 y2
+                        if {$level == $trunk_met4_level && $cx >= min($x1, $x2) && $cx <= max($x1, $x2) && $cy >= min($y1, $y2) && $cy <= max($y1, $y2)} {
+                            set nearest [list $cx $cy]
+                            set route [list [list path $trunk_met4_level [lrange [lindex $route 0 2] 0 1]]]
+                            break
+                        }
+                    }
+                }
+                lappend part_paths {*}$route
+                lappend junctions $nearest
+            }
+            lappend part_stacks [list [lindex $point 0] [lrange $point 1 2]]
+            if {![llength $anchors]} {
+                lappend nodes [lrange $point 1 2]
+            }
+        }
+
+        # Join the part's landings on met4, unless the grid lies between them
+        set landing_paths {}
+        if {[llength $landings] > 1 && !$part_missed} {
+            set ::trunk_join_failed 0
+            set landing_paths [trunk_join $landings [$net getName]]
+            if {$::trunk_join_failed} {
+                puts "trunk_wires: kept the router's wire under the grid on [$net getName]"
+                set part_missed 1
+            }
+        }
+
+        # Keep the router's own wiring of a part with a pin that has no free stack point
+        if {$part_missed} {
+            lappend ::trunk_missed_nets [$net getName]
+            incr missed [llength $part_pins($root)]
+            foreach segment $lower_segments {
+                lassign $segment level x1 y1 x2 y2
+                if {[trunk_find "$level $x1 $y1"] eq $root} {
+                    lappend kept_segments $segment
+                }
+            }
+            foreach via $lower_vias {
+                lassign $via object x y level
+                if {[trunk_find "$level $x $y"] eq $root} {
+                    lappend kept_vias $via
+                }
+            }
+            continue
+        }
+        lappend met4_paths {*}$part_paths
+
+        # Keep the part's stacks for one tree over the whole net where it has no landing
+        if {[llength $landings]} {
+            lappend stacks {*}$part_stacks
+            lappend met4_paths {*}$landing_paths
+        } else {
+            lappend free_nodes {*}$nodes
+            lappend free_roots $root
+            lappend free_stacks {*}$part_stacks
+        }
+    }
+
+    # Join the stacks of parts without a landing, or keep the router's wire for them if the grid is in the way
+    set ::trunk_join_failed 0
+    set free_paths [trunk_join $free_nodes [$net getName]]
+    if {$::trunk_join_failed} {
+        puts "trunk_wires: kept the router's wire between pins of [$net getName]"
+        lappend ::trunk_missed_nets [$net getName]
+        foreach root $free_roots {
+            incr missed [llength $part_pins($root)]
+            foreach segment $lower_segments {
+                lassign $segment level x1 y1 x2 y2
+                if {[info exists parent($level\ $x1\ $y1)] && [trunk_find "$level $x1 $y1"] eq $root} {
+                    lappend kept_segments $segment
+                }
+            }
+            foreach via $lower_vias {
+                lassign $via object x y level
+                if {[info exists parent($level\ $x\ $y)] && [trunk_find "$level $x $y"] eq $root} {
+                    lappend kept_vias $via
+                }
+            }
+        }
+    } else {
+        lappend stacks {*}$free_stacks
+        lappend met4_paths {*}$free_paths
+    }
+
+    # Split trunk segments where new met4 meets them inside, so that every joint is at the ends of segments
+    set split {}
+    foreach segment $upper_segments {
+        lassign $segment level x1 y1 x2 y2
+        set cuts {}
+        if {$level == $trunk_met4_level} {
+            foreach junction $junctions {
+                lassign $junction jx jy
+                if {$jx >= min($x1, $x2) && $jx <= max($x1, $x2) && $jy >= min($y1, $y2) && $jy <= max($y1, $y2) \
+                    && [list $jx $jy] ne [list $x1 $y1] && [list $jx $jy] ne [list $x2 $y2]} {
+                    lappend cuts [list [expr {abs($jx - $x1) + abs($jy - $y1)}] $jx $jy]
+                }
+            }
+        }
+        set last [list $x1 $y1]
+        foreach cut [lsort -unique -integer -index 0 $cuts] {
+            lappend split [list $level {*}$last {*}[lrange $cut 1 2]]
+            set last [lrange $cut 1 2]
+        }
+        lappend split [list $level {*}$last $x2 $y2]
+    }
+    set upper_segments $split
+
+    # Drop met4 stubs that lead only to a landing that the new wire no longer uses
+    while 1 {
+        array unset ends
+        foreach segment $upper_segments {
+            lassign $segment level x1 y1 x2 y2
+            if {$level != $trunk_met4_level} continue
+            incr ends($x1,$y1)
+            incr ends($x2,$y2)
+        }
+        foreach via [concat $upper_vias $kept_vias] {
+            lassign $via object x y
+            incr ends($x,$y) 2
+        }
+        foreach stack $stacks {
+            lassign [lindex $stack 1] x y
+            incr ends($x,$y) 2
+        }
+        foreach item $met4_paths {
+            if {[lindex $item 0] eq "via"} {
+                set points [list [lrange $item 2 3]]
+            } else {
+                set points [lindex $item 2]
+            }
+            foreach point $points {
+                lassign $point x y
+                incr ends($x,$y) 2
+            }
+        }
+        set kept {}
+        foreach segment $upper_segments {
+            lassign $segment level x1 y1 x2 y2
+            if {$level == $trunk_met4_level && ($ends($x1,$y1) == 1 || $ends($x2,$y2) == 1)} continue
+            lappend kept $segment
+        }
+        if {[llength $kept] == [llength $upper_segments]} break
+        set upper_segments $kept
+    }
+
+    # Keep the plan of the new wire, and write it
+    set plan {}
+    foreach segment [concat $upper_segments $kept_segments] {
+        lassign $segment level x1 y1 x2 y2
+        lappend plan [list path $level [list [list $x1 $y1] [list $x2 $y2]]]
+    }
+    foreach via [concat $upper_vias $kept_vias] {
+        lassign $via object x y level
+        lappend plan [list via $level $x $y [$object getName]]
+    }
+
+    # Pad met3 to its least area at each via of kept wire, since the router's own pads are not read back
+    foreach via $kept_vias {
+        lassign $via object x y level
+        if {$level == $trunk_met2_level || $level == $trunk_met3_level} {
+            lappend plan [list rect $trunk_met3_level $x $y]
+        }
+    }
+    foreach stack $stacks {
+        lassign $stack level point
+        lappend plan [list stack $level {*}$point]
+    }
+    foreach item $met4_paths {
+        if {[lindex $item 0] eq "via"} {
+            lappend plan $item
+            continue
+        }
+        set path {}
+        foreach point [lindex $item 2] {
+            if {$point ne [lindex $path end]} {
+                lappend path $point
+            }
+        }
+        if {[llength $path] > 1} {
+            lappend plan [list path [lindex $item 1] $path]
+        }
+    }
+    lappend plan {*}[trunk_notch_patches $plan]
+    set ::trunk_plans([$net getName]) $plan
+    trunk_write_wire $net $plan
+    return $missed
+}
+
+# Return the vias of a stack from a level up to met4
+proc trunk_stack {level} {
+    global trunk_stack_vias trunk_li1_level
+    return [lrange $trunk_stack_vias [expr {$level - $trunk_li1_level}] end]
+}
+
+# Write a plan as the net's routed wire, at the rule's widths
+proc trunk_write_wire {net plan} {
+    global trunk_rule_object trunk_met3_level
+    set tech [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach item $plan {
+        lassign $item kind level
+        set layer [$tech findRoutingLayer $level]
+        $encoder newPath $layer ROUTED [$trunk_rule_object getLayerRule $layer]
+        switch $kind {
+            path {
+                foreach point [lindex $item 2] {
+                    $encoder addPoint {*}$point
+                }
+            }
+            via {
+                $encoder addPoint [lindex $item 2] [lindex $item 3]
+                $encoder addTechVia [$tech findVia [lindex $item 4]]
+            }
+            rect {
+                $encoder addPoint [lindex $item 2] [lindex $item 3]
+                $encoder addRect -365 -165 365 165
+            }
+            patch {
+                lassign $item kind level x1 y1 x2 y2
+                set x [expr {($x1 + $x2) / 10 * 5}]
+                set y [expr {($y1 + $y2) / 10 * 5}]
+                $encoder addPoint $x $y
+                $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+            }
+            stack {
+                $encoder addPoint [lindex $item 2] [lindex $item 3]
+                foreach via [trunk_stack $level] {
+                    # Pad met3 to its least area, since the two vias' pads alone cover 0.125 um2 of the 0.24 needed
+                    if {[[$via getBottomLayer] getRoutingLevel] == $trunk_met3_level && $level != $trunk_met3_level} {
+                        $encoder addRect -365 -165 365 165
+                    }
+                    $encoder addTechVia $via
+                }
+            }
+        }
+    }
+    $encoder end
+}
+
+# Write a plan as special wires of the net, the same shapes that trunk_write_wire draws
+proc trunk_write_special {net plan} {
+    global trunk_rule_object trunk_met3_level
+    set tech [ord::get_db_tech]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $plan {
+        lassign $item kind level
+        set layer [$tech findRoutingLayer $level]
+        switch $kind {
+            path {
+                set half [expr {[[$trunk_rule_object getLayerRule $layer] getWidth] / 2}]
+                foreach a [lrange [lindex $item 2] 0 end-1] b [lrange [lindex $item 2] 1 end] {
+                    lassign $a ax ay
+                    lassign $b bx by
+                    odb::dbSBox_create $swire $layer [expr {min($ax, $bx) - $half}] [expr {min($ay, $by) - $half}] \
+                        [expr {max($ax, $bx) + $half}] [expr {max($ay, $by) + $half}] NONE
+                }
+            }
+            via {
+                odb::dbSBox_create $swire [$tech findVia [lindex $item 4]] [lindex $item 2] [lindex $item 3] NONE
+            }
+            rect {
+                lassign $item kind level x y
+                odb::dbSBox_create $swire $layer [expr {$x - 365}] [expr {$y - 165}] [expr {$x + 365}] [expr {$y + 165}] NONE
+            }
+            patch {
+                lassign $item kind level x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            }
+            stack {
+                lassign $item kind level x y
+                foreach via [trunk_stack $level] {
+                    if {[[$via getBottomLayer] getRoutingLevel] == $trunk_met3_level && $level != $trunk_met3_level} {
+                        odb::dbSBox_create $swire [$via getBottomLayer] [expr {$x - 365}] [expr {$y - 165}] \
+                            [expr {$x + 365}] [expr {$y + 165}] NONE
+                    }
+                    odb::dbSBox_create $swire $via $x $y NONE
+                }
+            }
+        }
+    }
+}
+
+# Save the trunk plans for a later stage, which holds the trunks again while it routes
+proc write_trunk_plans {file_name} {
+    set channel [open $file_name w]
+    foreach name [lsort [array names ::trunk_plans]] {
+        puts $channel [list set ::trunk_plans($name) $::trunk_plans($name)]
+    }
+    close $channel
+}
+
+# Hold the trunks as special wires while the router works round them
+# The router moves routed trunk wires to make way for other nets, dont_touch or not, but never special wires.
+proc hold_trunk_wires {trunks} {
+    if {![info exists ::trunk_rule_object]} {
+        trunk_setup $trunks
+    }
+    foreach net $trunks {
+        if {![info exists ::trunk_plans([$net getName])]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net setSpecial
+        trunk_write_special $net $::trunk_plans([$net getName])
+    }
+}
+
+# Give the held trunks back their routed wires
+proc release_trunk_wires {trunks} {
+    foreach net $trunks {
+        if {![info exists ::trunk_plans([$net getName])]} continue
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        trunk_write_wire $net $::trunk_plans([$net getName])
+    }
+}
+
+# Read the rule, the vias and the grid's shapes that the trunk wires need
+proc trunk_setup {trunks} {
+    global trunk_li1_level trunk_met1_level trunk_met2_level trunk_met3_level trunk_met4_level
+    global trunk_met4_half trunk_met4_spacing trunk_stack_vias trunk_rule_object trunk_obstacle_bins
+    global trunk_rule trunk_bridge_via
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set trunk_li1_level [[$tech findLayer li1] getRoutingLevel]
+    set trunk_met1_level [[$tech findLayer met1] getRoutingLevel]
+    set trunk_met2_level [[$tech findLayer met2] getRoutingLevel]
+    set trunk_met3_level [[$tech findLayer met3] getRoutingLevel]
+    set trunk_met4_level [[$tech findLayer met4] getRoutingLevel]
+    set trunk_rule_object [$block findNonDefaultRule $trunk_rule]
+    set met4_rule [$trunk_rule_object getLayerRule [$tech findLayer met4]]
+    set trunk_met4_half [expr {[$met4_rule getWidth] / 2}]
+    set trunk_met4_spacing [$met4_rule getSpacing]
+    set trunk_stack_vias [lmap name {L1M1_PR M1M2_PR M2M3_PR M3M4_PR} { $tech findVia $name }]
+    set trunk_bridge_via [$tech findVia M4M5_PR]
+    set ::trunk_current_net ""
+
+    # Sort the grid's shapes, and the trunks' own met4 and met5, into bins of 20 um
+    array unset trunk_obstacle_bins
+    array unset ::trunk_owner_bins
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    if {[$sbox getTechVia] ne "NULL"} {
+                        set via [$sbox getTechVia]
+                    } else {
+                        set via [$sbox getBlockVia]
+                    }
+                    set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+                } else {
+                    set levels [list [[$sbox getTechLayer] getRoutingLevel]]
+                }
+                foreach level $levels {
+                    trunk_add_obstacle $level [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] grid
+                }
+            }
+        }
+    }
+    foreach net $trunks {
+        if {![info exists ::trunk_routes([$net getName])] && [$net getWire] ne "NULL"} {
+            set ::trunk_routes([$net getName]) [trunk_route [$net getWire]]
+        }
+        if {![info exists ::trunk_routes([$net getName])]} continue
+        foreach segment [lindex $::trunk_routes([$net getName]) 0] {
+            lassign $segment level x1 y1 x2 y2
+            if {$level < $trunk_met4_level} continue
+            set half [expr {[[$trunk_rule_object getLayerRule [$tech findRoutingLayer $level]] getWidth] / 2}]
+            trunk_add_obstacle $level [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]] [$net getName]
+        }
+    }
+
+}
+
+# Redraw every trunk net
+proc redraw_trunk_wires {trunks} {
+    trunk_setup $trunks
+
+    # Redraw each net in place of the router's wire
+    # A second pass takes the nets that missed a pin again, once every other trunk stands as redrawn, since the
+    # router's wire of nets not yet redrawn can block the first.
+    set ::trunk_missed_nets {}
+    set missed 0
+    foreach net $trunks {
+        if {![info exists ::trunk_routes([$net getName])]} {
+            puts "trunk_wires: [$net getName] has no routed wire"
+            incr missed
+            continue
+        }
+        incr missed [trunk_redraw_net $net]
+    }
+    puts "route: redrew [llength $trunks] clock trunk nets, $missed pins without a stack point"
+    set retry [lmap net $trunks { expr {[$net getName] in $::trunk_missed_nets ? $net : [continue]} }]
+    if {![llength $retry]} {
+        return 0
+    }
+    set ::trunk_missed_nets {}
+    set missed 0
+    foreach net $retry {
+        incr missed [trunk_redraw_net $net]
+    }
+    puts "route: redrew [llength $retry] of them again, $missed pins without a stack point"
+    return $missed
+}
+
+# Redraw one net, with its own boxes out of the bins, and return the count of pins that it missed
+proc trunk_redraw_net {net} {
+    set ::trunk_current_net [$net getName]
+    trunk_remove_obstacles [$net getName]
+    set missed [trunk_redraw $net]
+    trunk_add_plan_obstacles [$net getName]
+    return $missed
+}
+
+# Return the count of the router's markers in a check of the whole layout
+proc trunk_route_markers {report} {
+    detailed_route -check_only -output_drc $report -verbose 0
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $markers
+}
+
+# Route with the trunks held as drawn in their plans, then release them
+# Where a fault is left once the trunks are released, the trunks that it names are routed again with the
+# others held, and may get a jog again. Their plans are dropped, so that later stages leave them to the router.
+proc route_with_trunks_held {trunks route_args report} {
+    hold_trunk_wires $trunks
+    detailed_route {*}$route_args
+    release_trunk_wires $trunks
+    set markers [trunk_route_markers [file rootname $report]_drawn.rpt]
+    puts "route: $markers router violations with the trunks as drawn"
+    if {!$markers} return
+
+    # Route again the trunks that a fault names, with the others still held
+    set channel [open [file rootname $report]_drawn.rpt]
+    set named [regexp -all -inline {net:(\S+)} [read $channel]]
+    close $channel
+    set named [lsort -unique [lmap {match name} $named { set name }]]
+    set free [lmap net $trunks { expr {[$net getName] in $named ? $net : [continue]} }]
+    set held [lmap net $trunks { expr {[$net getName] in $named ? [continue] : $net} }]
+    hold_trunk_wires $held
+    detailed_route {*}$route_args
+    release_trunk_wires $held
+    puts "route: [trunk_route_markers $report] router violations after routing [llength $free] trunks again"
+
+    # Drop the plans of the trunks routed again
+    foreach net $free {
+        unset -nocomplain ::trunk_plans([$net getName])
+    }
+}
+
+# Run the whole stage on a routed design: redraw the trunks, and route their neighbours again round them
+# The trunk cells were placed clear of the met4 straps at the clock tree stage, and stay locked there.
+proc finish_trunk_wires {trunks route_args report} {
+    redraw_trunk_wires $trunks
+    route_with_trunks_held $trunks $route_args $report
+}
