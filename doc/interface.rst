@@ -2,8 +2,8 @@ BALASORE-BDET interface
 =======================
 
 This is what you see at the ports and registers of ``bdet``. It is written so
-that the block can be verified from it alone. The arithmetic behind the
-descriptor fields is in the specification (doc/plan.rst).
+that you can verify the block from it, together with the arithmetic behind the
+descriptor fields, which the specification gives in its Arithmetic section.
 
 Ports
 -----
@@ -15,7 +15,7 @@ clk                    in   1                 core clock, 80 MHz, high time 45% 
 rst_n                  in   1      async      core reset, active low
 ring_clk               in   1                 ring clock, 25 MHz, asynchronous to clk
 ring_rst_n             in   1      async      ring reset, active low
-hop_tdata              in   32     clk        sample: I in [11:0], Q in [27:16], sign-extended to 16 bits each
+hop_tdata              in   32     clk        sample, I in [11:0] and Q in [27:16], each sign-extended to 16 bits
 hop_tuser              in   4      clk        carrier index
 hop_tlast              in   1      clk        last sample of a hop
 hop_tvalid             in   1      clk        AXI4-Stream valid
@@ -29,7 +29,7 @@ ring_out_data          out  8      ring_clk   ring byte to the next node
 ring_out_valid         out  1      ring_clk   ring byte valid
 scan_en                in   1                 scan shift enable
 scan_mode              in   1                 test mode, holds internal resets inactive
-scan_in                in   9                 chain inputs: 0 to 7 on clk, 8 on ring_clk
+scan_in                in   9                 chain inputs, 0 to 7 on clk and 8 on ring_clk
 scan_out               out  9                 chain outputs, same order
 =====================  ===  =====  =========  ===================================================
 
@@ -69,20 +69,25 @@ processed takes a slot from its first transfer until its forward frame has read
 it, so ``hop_tready`` falls only when both slots hold hops that wait for the
 engine.
 
-================================================  =================================================================
-case                                              outcome
-================================================  =================================================================
-128 transfers, ``hop_tlast`` on the 128th,        the hop is queued and processed in arrival order
-carrier enabled
-carrier index at or above CARRIERS, or carrier    all transfers are accepted and the hop is discarded; the
-disabled when ``hop_tlast`` arrives               carrier's state is unchanged
-``hop_tlast`` before the 128th transfer           the hop is dropped at ``hop_tlast``; an enabled carrier loses its
-                                                  history, so its next hop sends no descriptor
-no ``hop_tlast`` on the 128th transfer            transfers are accepted and discarded up to and including the next
-                                                  one with ``hop_tlast``; the hop is dropped as above
-carrier disabled between ``hop_tlast`` and the    the hop is discarded when the sequencer reaches it
-hop's start
-================================================  =================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - 128 transfers, ``hop_tlast`` on the 128th, carrier enabled
+     - The hop is queued and processed in arrival order.
+   * - carrier index at or above CARRIERS, or carrier disabled when ``hop_tlast``
+       arrives
+     - All transfers are accepted and the hop is discarded. The carrier's state
+       is unchanged.
+   * - ``hop_tlast`` before the 128th transfer
+     - The hop is dropped at ``hop_tlast``. An enabled carrier loses its history,
+       so its next hop sends no descriptor.
+   * - no ``hop_tlast`` on the 128th transfer
+     - Transfers are accepted and discarded up to and including the next one with
+       ``hop_tlast``, and the hop is dropped as above.
+   * - carrier disabled between ``hop_tlast`` and the hop's start
+     - The hop is discarded when the sequencer reaches it.
 
 Descriptor output
 -----------------
@@ -100,8 +105,8 @@ bits       width  field
 [43:38]    6      delay fraction, signed, in 1/64 sample
 [37:34]    4      Doppler hypothesis h*, signed (-7 to +7)
 [33:28]    6      Doppler fraction, signed, in 1/64 of a hypothesis step
-[27]       1      Doppler edge: h* is -7 or +7 and the Doppler fraction is 0
-[26]       1      delay edge: t* is 0 with no known left neighbour and the delay fraction is 0
+[27]       1      Doppler edge, set when h* is -7 or +7 and the Doppler fraction is 0
+[26]       1      delay edge, set when t* is 0 with no known left neighbour and the delay fraction is 0
 [25:13]    13     peak I, the correlation's real part divided by 8
 [12:0]     13     peak Q, the correlation's imaginary part divided by 8
 =========  =====  ================================================================
@@ -134,7 +139,7 @@ command   meaning             data
 00        none                passed on unchanged
 01        register write      the new register value
 10        register read       replaced by the register value when done
-11        preamble write      C[k]: I in [15:0], Q in [31:16]
+11        preamble write      C[k], with I in [15:0] and Q in [31:16]
 ========  ==================  ===============================================
 
 The status is 00 (open) when the host sends a packet. A node acts on a packet
@@ -168,12 +173,12 @@ Registers
 =======  ===========  ======  ===========  ====================================================
 address  name         bits    reset value  function
 =======  ===========  ======  ===========  ====================================================
-0x00     CARRIER_EN   [7:0]   0            one enable per carrier; bits at or above CARRIERS read 0
+0x00     CARRIER_EN   [7:0]   0            one enable per carrier, and bits at or above CARRIERS read 0
 0x01     THRESHOLD    [7:0]   64           floor multiple in eighths (64 = 8.0)
-0x02     PEAK_MEAN    [7:0]   0            map-mean multiple in eighths; 0 switches the test off
+0x02     PEAK_MEAN    [7:0]   0            map-mean multiple in eighths, and 0 switches the test off
 0x03     MIN_FLOOR    [15:0]  16           least floor, in magnitude units
 0x04     SPAN         [4:0]   1            hypothesis spacing in bins
-0x05     CONTROL      [0]     0            PRE_UPDATE: set while the preamble is being replaced
+0x05     CONTROL      [0]     0            PRE_UPDATE, set while the preamble is being replaced
 0x06     STATUS       [1:0]   read only    [0] core ready (link reset released), [1] every queued write applied
 =======  ===========  ======  ===========  ====================================================
 
@@ -206,8 +211,8 @@ reset                   effect
                         packet addressed to this node until the link reset is released in the
                         ring domain. The preamble memory keeps its contents, and a preamble
                         write in flight is applied whole or not at all.
-``ring_rst_n`` alone    Clears the ring node: ``ring_out_valid`` is low and ``ring_in_*`` is
-                        ignored. The link reset clears both register copies and the crossing
+``ring_rst_n`` alone    Clears the ring node, so ``ring_out_valid`` is low and ``ring_in_*``
+                        is ignored. The link reset clears both register copies and the crossing
                         FIFO, so every carrier is disabled. Hops already started finish with
                         their latched settings. Hops that arrive later are discarded.
 both                    both of the above
@@ -238,6 +243,6 @@ two writes in one packet stream                applied in the order sent
 ``desc_tready`` low                            hops wait in the hop buffer, then ``hop_tready`` falls
 hop on a disabled or out-of-range carrier      discarded, with no effect on any carrier
 malformed hop                                  dropped, and the carrier's history becomes invalid
-core reset during a ring packet                the packet fails if its header arrived during the reset; one
-                                               acted on before the reset keeps its status and may be lost
+core reset during a ring packet                the packet fails if its header arrived during the reset, and a
+                                               packet acted on before the reset keeps its status and may be lost
 =============================================  ================================================================

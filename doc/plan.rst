@@ -12,11 +12,10 @@ mean. A detection leaves the block as one 64-bit descriptor.
 
 The block is the flat level ``bdet`` in sky130 (sky130_fd_sc_hd and the kit's
 OpenRAM macros). It runs at 80 MHz on ``clk`` with a register ring on its own
-25 MHz ``ring_clk``, and it is signed off at the long-life grade. The ports,
-registers, ring protocol and descriptor are specified in the interface
-specification (doc/interface.rst). This document gives the data path, the
-arithmetic that the reference model and the RTL share bit for bit, the schedule,
-the memories, clocking, resets, test and the floorplan.
+25 MHz ``ring_clk``, and it must be signed off at the long-life grade. The
+ports, registers, ring protocol and descriptor are specified in the interface
+specification. The reference model and the RTL must follow the arithmetic below
+bit for bit.
 
 Data path
 ---------
@@ -46,8 +45,7 @@ Sizing
 
 ``CARRIERS`` is a parameter of ``bdet``. The nine-macro build takes 6 to 8
 carriers, because each 512 x 32 history macro holds four carriers of 128 words.
-The value in the RTL is the one chosen at the first synthesis (see the run
-table in runs/).
+The RTL sets it to 8, the value chosen at the first synthesis (run r02).
 
 Arithmetic
 ----------
@@ -98,9 +96,9 @@ The operations are:
 ``bf(s)``       s is the exact sum or difference (17 bits). At a scaled stage
                 bf(s) = sat16((s + 1) >>> 1), which matters only for s = 65535.
                 At an unscaled stage bf(s) = sat16(s).
-scaled stages   forward frames: stages 4 to 8; inverse frames: stages 5 to 8
-``rot(c)``      forward: (I, Q) -> (Q, sat16(-I)), which is c times -j;
-                inverse: (I, Q) -> (sat16(-Q), I), which is c times +j
+scaled stages   stages 4 to 8 of a forward frame and stages 5 to 8 of an inverse frame
+``rot(c)``      (I, Q) -> (Q, sat16(-I)) in a forward frame, which is c times -j, and
+                (I, Q) -> (sat16(-Q), I) in an inverse frame, which is c times +j
 twiddle         W(e) = (C(e), -S(e)) forward and (C(e), S(e)) inverse, where
                 C(e) = round(16384 cos(2 pi e / 256)) and S(e) = round(16384 sin(2 pi e / 256)),
                 rounded half away from zero
@@ -387,11 +385,11 @@ assert against it and the control avoids it.
 ==============  ====================================  =====  ======================================================
 memory          macro                                 count  use
 ==============  ====================================  =====  ======================================================
-hop buffer      sky130_sram_1kbyte_1rw1r_32x256_8     1      two slots of 128 words; port 0 written by the hop input, port 1 read by the feeder
-delay lines     sky130_sram_1kbyte_1rw1r_32x256_8     2      delays of 128 and 64 words; port 0 writes and port 1 reads every cycle, the read address 3 ahead of the write address
+hop buffer      sky130_sram_1kbyte_1rw1r_32x256_8     1      two slots of 128 words, port 0 written by the hop input and port 1 read by the feeder
+delay lines     sky130_sram_1kbyte_1rw1r_32x256_8     2      delays of 128 and 64 words, written on port 0 and read on port 1 every cycle, the read address 3 ahead of the write address
 spectrum        sky130_sram_1kbyte_1rw1r_32x256_8     1      port 0 only, written by forward frames, read by the multiply
 preamble        sky130_sram_1kbyte_1rw1r_32x256_8     1      port 0 written from the ring, port 1 read by the multiply
-history         sky130_sram_2kbyte_1rw1r_32x512_8     2      port 0 only; carrier c in macro c / 4, words 128 (c mod 4) to 128 (c mod 4) + 127
+history         sky130_sram_2kbyte_1rw1r_32x512_8     2      port 0 only, carrier c in macro c / 4 at words 128 (c mod 4) to 128 (c mod 4) + 127
 map             sky130_sram_2kbyte_1rw1r_32x512_8     2      port 0 only, half-word writes by byte mask, read for refinement
 ==============  ====================================  =====  ======================================================
 
@@ -416,17 +414,17 @@ The macros have a typical timing view only. The grade applies a late derate of
 about 1.31 at the slow corner (10% process, about 12% for 1.60 V from the kit's
 sibling 32 x 256 views, and 6% aging). The largest read-delay factor that the
 path tolerates is the measured slack divided by the typical read delay, plus the
-applied derate, and is recorded in the run records with each placed or routed
-run. Every SRAM timing figure in this project is an estimate, because it rests
-on that derated typical view. The kit's 100 C sibling view gives a read about 13
-times its 25 C view and disagrees with its other views, so it is not used, and
-it stands as an open risk.
+applied derate. Run r02 gives it for the first placement, and the later placed
+and routed runs do not record it. Every SRAM timing figure in this project is an
+estimate, because it rests on that derated typical view. The kit's 100 C sibling
+view gives a read about 13 times its 25 C view and disagrees with its other
+views, so it is not used, and it stands as an open risk.
 
-Address, write-mask and chip-select pins carry a 0.04 ns slew limit in the
-kit's Liberty that no sky130_fd_sc_hd cell meets at the slow corner. Each such
-pin is driven by a buffer at the pin, placed after hold fixing, and is listed in
-the sign-off configuration with that reason, so that it is held to the
-constraints' 0.75 ns.
+The address and write-mask pins (addr0, addr1 and wmask0) carry a 0.04 ns slew
+limit in the kit's Liberty that no sky130_fd_sc_hd cell meets at the slow
+corner. Each such pin is driven by a buffer at the pin, placed after hold
+fixing, and is listed in the sign-off configuration with that reason, so that it
+is held to the constraints' 0.75 ns.
 
 Clocking and resets
 -------------------
@@ -446,11 +444,12 @@ The ``clk`` pin drives a clkinv_16 at the pin, which drives the 1,300 um met5
 run to a second clkinv_16 at the root, in the macro channel nearest the core
 centre. The pair costs about 0.7 ns at the aged slow corner, where a clkbuf_16
 costs 0.4 to 0.5 ns a stage on the same loads. Below the root the tree builder
-fills in with clkinv_16, clkinv_8, clkbuf_16 and clkbuf_8, with leaves of at
-most 32 sinks within 150 um, and balances every clock gate and SRAM parent,
-each with the delay of its own branch, against the registers. The number of
-buffer levels follows from the insertion and skew targets and is reported as a
-figure, not held to a limit.
+fills in with clkinv_16 and clkbuf_16, with leaves of at most 32 sinks within
+150 um, and balances every clock gate and SRAM parent, each with the delay of
+its own branch, against the registers. The builder is not given clkinv_8 or
+clkbuf_8, because those cells stood on the latest clock paths of layouts L8 and
+L9 (runs r12 and r13). The number of buffer levels follows from the insertion
+and skew targets and is reported as a figure, not held to a limit.
 
 Each SRAM port's clock pin and capture flip-flops hang on clkinv_16 leaves of at
 most 12 pins under one clkinv_16 parent beside that face. A dual-port macro's
@@ -512,32 +511,21 @@ that shift is not disturbed by the synchronizers. Until the chains are stitched,
 Units
 -----
 
-=================  =====================================================================
-unit (instance)    job
-=================  =====================================================================
-hop input          AXI4-Stream slave, hop length and carrier checks, two-slot hop buffer
-(u_hop_input)
-window feeder      history read and write, window stream into the engine
-(u_feeder)
-transform engine   radix-2\ :sup:`2` single-path delay-feedback transform, three twiddle multipliers,
-(u_fft)            delay lines of 128 and 64 words in macros
-spectrum store     forward spectrum in natural bin order
-(u_spectrum)
-spectral multiply  rotated spectrum read, preamble memory, complex multiply
-(u_specmul)
-magnitude and map  magnitudes, map writes, running peak, noise sum
-(u_map)
-peak refine        floor, thresholds, seam rule, neighbour reads, fractions
-(u_refine)
-descriptor output  AXI4-Stream master with a 4-entry FIFO
-(u_desc_out)
-sequencer          hop start, frame order, hop contexts, carrier state, taint
-(u_seq)
-ring node          ring protocol, register copy, Gray FIFO write side
-(u_ring)
-core registers     Gray FIFO read side, core register copy, preamble writes
-(u_core_regs)
-=================  =====================================================================
+=================  ===============  =====================================================================
+unit               instance         job
+=================  ===============  =====================================================================
+hop input          ``u_hop_input``  AXI4-Stream slave, hop length and carrier checks, two-slot hop buffer
+window feeder      ``u_feeder``     history read and write, window stream into the engine
+transform engine   ``u_fft``        radix-2\ :sup:`2` single-path delay-feedback transform, three twiddle multipliers, delay lines of 128 and 64 words in macros
+spectrum store     ``u_spectrum``   forward spectrum in natural bin order
+spectral multiply  ``u_specmul``    rotated spectrum read, preamble memory, complex multiply
+magnitude and map  ``u_map``        magnitudes, map writes, running peak, noise sum
+peak refine        ``u_refine``     floor, thresholds, seam rule, neighbour reads, fractions
+descriptor output  ``u_desc_out``   AXI4-Stream master with a 4-entry FIFO
+sequencer          ``u_seq``        hop start, frame order, hop contexts, carrier state, taint
+ring node          ``u_ring``       ring protocol, register copy, Gray FIFO write side
+core registers     ``u_core_regs``  Gray FIFO read side, core register copy, preamble writes
+=================  ===============  =====================================================================
 
 Floorplan
 ---------

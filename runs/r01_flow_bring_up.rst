@@ -9,8 +9,8 @@ three things that the real runs kept.
 Scan ports in functional mode
 -----------------------------
 
-The limits give the scan ports a budget in shift mode only. The first early
-sign-off refused a functional-mode delay on them::
+The specification's limits give the scan ports a budget in shift mode only. The
+first early sign-off refused a functional-mode delay on them::
 
    fail input_delay/func: scan_in[0] ... : no [[timing.port]] gives input_ns (the SDC has [0, 2.5] ns)
 
@@ -43,17 +43,15 @@ under the same name on the same nets instead, with its scan enable on
 Checks seen to fail
 -------------------
 
-Each flow check was run once on a bad input, and each stopped the flow:
+Six of the flow's checks were run once on a bad input, and each stopped the flow:
 
-=========================  ==========================================================
-bad input                  result
-=========================  ==========================================================
-output delay of            ``There is 1 unconstrained endpoint. hop_tready``
-hop_tready removed
-port name misspelt         ``port 'hop_last' not found``, then the stage stops on the warning
-macro moved 20 um          ``20.0 um apart``, ``off the placement grid``
-one cell's VPWR cut        ``_39112_/VPWR is not on VDD``
-hop buffer turned R180     ``FAIL macro u_hopbuf.u_sram: turned R180, so port 0 does not face south``
-one gate changed in the    equivalence check exits 1 (not equivalent)
-placed netlist
-=========================  ==========================================================
+======================================  ==========================================================================
+bad input                               result
+======================================  ==========================================================================
+output delay of ``hop_tready`` removed  ``There is 1 unconstrained endpoint. hop_tready``
+port name misspelt                      ``port 'hop_last' not found``, then the stage stops on the warning
+macro moved 20 um                       ``20.0 um apart``, ``off the placement grid``
+one cell's VPWR cut                     ``_39112_/VPWR is not on VDD``
+hop buffer turned R180                  ``FAIL macro u_hopbuf.u_sram: turned R180, so port 0 does not face south``
+one gate changed in the placed netlist  equivalence check exits 1 (not equivalent)
+======================================  ==========================================================================

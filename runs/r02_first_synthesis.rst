@@ -6,12 +6,13 @@ The first synthesis of the full RTL, with CARRIERS at 8, gave 28,384 cells and
 was still being finished, and its committed version gives 27,999 cells and 7,233
 registers (run r06).
 
-The plan sized the block at about 39,000 cells. CARRIERS may take 6 to 8 in the
-nine-macro build, and each carrier below 8 removes per-carrier state, so 8 gives
-the most cells and is the value nearest 39,000. No logic was added or removed
-to move the count. The planned size is therefore corrected to about 28,000
-synthesized cells, which is about 36,000 after placement, clock tree and repair
-(run r04). The locked ceiling of 78,000 cells is far above either figure.
+The specification sized the block at about 39,000 cells. CARRIERS may take 6
+to 8 in the nine-macro build, and each carrier below 8 removes per-carrier
+state, so 8 gives the most cells and is the value nearest 39,000. No logic was
+added or removed to move the count. The planned size is therefore corrected to
+about 28,000 synthesized cells, which is about 36,000 after placement, clock
+tree and repair (run r04). The specification's ceiling of 78,000 cells is far
+above either figure.
 
 =============================  ============  ================
 figure                         r02           r06

@@ -10,8 +10,9 @@ Building the clock tree on the placement of r02 showed two placement faults.
   Left in the database, it pushed the clock port buffers 93 um off their pins.
 * The wrappers' launch and capture flip-flops were spread up to 1.5 mm from their
   macros (the preamble macro's port-1 capture flops over x 1602 to 3095 um),
-  against the plan, which places them beside the pins. The 742 flip-flops are now
-  placed beside their pins and held there through global placement.
+  against the specification, which places them beside the pins. The 742
+  flip-flops are now placed beside their pins and held there through global
+  placement.
 
 ==============================  ============  ================  ===========
 figure (ideal clocks)           before        ring region only  both fixes

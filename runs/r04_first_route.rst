@@ -56,9 +56,9 @@ typical   1.512 ns          0.336 ns           met
 fast      1.024 ns          0.222 ns           met
 ========  ================  =================  =====================
 
-The clk tree has 11 buffer levels against the plan's 7, because the trees
-behind the clock gates are 2 to 5 levels deep (one gate's 46 registers spread
-over 2.8 mm) and the builder pads the ungated branches to match. The trunk
+The clk tree has 11 buffer levels against the specification's 7, because the
+trees behind the clock gates are 2 to 5 levels deep (one gate's 46 registers
+spread over 2.8 mm) and the builder pads the ungated branches to match. The trunk
 report found 548 faults: short met1 to met3 landing wires at buffer pins and
 single-width met4 and met5 segments. 16 signal nets still ran on met5. The
 typical slew at the SRAM capture flops comes from one leaf driving both clock

@@ -20,7 +20,7 @@ specification, not of the RTL.
 After the changes all twelve runs passed in sign-off's bench check (22 s):
 
 ============================================  ========  ==========================================
-run                                           result    covers
+run                                           result    exercises
 ============================================  ========  ==========================================
 test=workload                                 PASS      FIGURE hop_cycles 4375, latency_cycles 4687
 test=cases, frame_gaps and first_hop          PASS      engine gaps 0, 1, 9, 285, first hops
@@ -29,5 +29,8 @@ test=cases, preamble_reload and settings      PASS      taint, floors seeded aga
 test=cases, backpressure, malformed, payload  PASS      back-pressure, malformed hops, map-mean test
 test=reset_traffic                            PASS      each reset alone in traffic, first access after
 test=reset_min (random start)                 PASS      minimum-length resets alone and together
-test=reset_crossing (5 runs)                  PASS      each reset in every cycle of a crossing
+test=reset_crossing (5 runs)                  PASS      a reset just before byte 5 of a ring write
+                                                        and in each of the next 8 clk cycles, with
+                                                        ring or core reset for a register write and
+                                                        ring, core or both for a preamble write
 ============================================  ========  ==========================================

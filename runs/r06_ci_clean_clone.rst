@@ -8,7 +8,7 @@ and no HOME. All eight steps passed in 3 min 10 s:
 step                 time    result
 ===================  ======  =======================================================
 model-test           5 s     17 passed, 0 failed
-bench                28 s    lock, design, bench PASS; hop_cycles 4375, latency_cycles 4687
+bench                28 s    lock, design and bench PASS, hop_cycles 4375, latency_cycles 4687
 grade-check          8 s     constraints/grade.sdc matches the kit
 place                20 s    27,999 cells, 7,233 registers, core 3259.56 x 1629.28 um,
                              47.0% with taps, WNS +0.34 ns, TNS 0 (ideal clocks)

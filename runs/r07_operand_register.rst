@@ -26,9 +26,10 @@ Mutants
 
 The first mutant run (``--only mutants,coverage``, 4 cores, 433 s) ran on the
 working tree while this change was being made, so its RTL may differ from the
-commit in these two units. Coverage passed its three items. The draw gave 26 caught of 30 over all modules (bar 26) and 17 of 20 in
-control logic (bar 14), with 4 proved equivalent and replaced, so both bars are
-met. The survivors, each of which gets a better test:
+commit in these two units. Coverage passed its three items. The draw caught 26
+of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14), with 4
+proved equivalent and replaced, so both bars are met. Run r08 follows up the
+survivors:
 
 =====  ============================================================================
 #      mutant

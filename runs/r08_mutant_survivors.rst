@@ -9,15 +9,15 @@ log to see why no bench run failed.
 =====  =================================================  ========================================
 14     ``overflow`` inverted in the late-TLAST branch     caught in run 5 by a 200-beat hop followed
                                                           by a hop whose window holds a burst
-28     ``head_waiting`` stuck at 0 in the drop logic      the drop rule is now tested: a hop cut
-                                                          short while a hop of its carrier waits;
-                                                          the RTL of 382e61e fails it, the current
-                                                          RTL passes
+28     ``head_waiting`` stuck at 0 in the drop logic      the drop rule is now tested by cutting a
+                                                          hop short while a hop of its carrier
+                                                          waits, which the RTL of 382e61e fails and
+                                                          the current RTL passes
 31     floor bit inverted in the floor update (new in     caught in run 2 by a quiet carrier whose
        the draw)                                          floor stays at zero before a clean burst
-110    feeder ``start`` stuck at 0 for the hop context    dead logic: nothing read the context of a
-                                                          forward frame, so the register was removed
-                                                          (bd37bc6)
+110    feeder ``start`` stuck at 0 for the hop context    dead logic, because nothing read the
+                                                          context of a forward frame, so the register
+                                                          was removed (bd37bc6)
 17     ``product_valid`` stuck at 1 in the engine's       not observable, argued below
        input valid
 22     write-pointer synchronizer's second stage never    not observable, argued below

@@ -36,11 +36,11 @@ slew at the SRAM port leaves.
 
 Insertion at the slow corner stays far over 3.5 ns. Each of the seven clkbuf_16
 stages costs 0.4 to 0.9 ns at the slow corner with the 1.113 derate, on nets of
-0.1 to 0.45 pF, many of them double-width met4 and met5 trunk wire. The plan
-estimated about 3.26 ns for seven levels. With three different trees (r04: 11
-levels, 2.89 ns; r09: 7 levels, 6.01 ns; L7: 7 levels, 5.07 ns) none met both the
-level limit and the insertion, so both stand in signoff/pending with these
-figures.
+0.1 to 0.45 pF, many of them double-width met4 and met5 trunk wire. The
+specification estimated about 3.26 ns for seven levels. None of three different
+trees met both the level limit and the insertion (11 levels and 2.89 ns in r04,
+7 levels and 6.01 ns in r09, 7 levels and 5.07 ns in L7), so both stand in
+signoff/pending with these figures.
 
 The trunk report counts routed wire on met1 to met3 at buffer pins (about 600 um
 in all) and single-width tapers that the router leaves near pins

@@ -3,8 +3,8 @@ r11: whole sign-off of layout L7
 
 ``signoff run signoff/bdet.toml -j 8 --record`` on layout L7, built by ``make``
 from the frozen RTL with the flow of commit 4209505 (28 minutes, DRC most of
-it). Verdict: ``SIGNOFF FAIL``, 27 checks passed, clocks open on its pending
-rows, rtl failed. The figures went into runs/signoff.csv.
+it). The verdict was ``SIGNOFF FAIL``. 27 checks passed, clocks stayed open on
+its pending rows and rtl failed. The figures went into runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ rows, rtl failed. The figures went into runs/signoff.csv.
      - 0 DRC markers, LVS clean, 0 router violations
    * - gatesim, bench, coverage, mutants
      - PASS
-     - 24 of 24; lines 99.9%, branches 99.8%; mutants 28 of 30 and 18 of 20
+     - 24 of 24, lines 99.9%, branches 99.8%, mutants 28 of 30 and 18 of 20
    * - equiv, structure, crossings
      - PASS
      -
@@ -40,16 +40,24 @@ rows, rtl failed. The figures went into runs/signoff.csv.
      - 412 of 7262 registers' next states differ, first u_fft.line[3].u_delay.line[0][0];
        12 registers of the first butterfly stage have no partner in the netlist
 
-The rtl check pairs registers by name. Synthesis joined registers of the first
-butterfly stage that are equal or complementary from reset on, so 12 of them
-have no partner, and every register they feed is then compared against the
-wrong state. The equivalence checker proves the placed netlist of the same RTL
-equal to the RTL in CI, and sign-off's equiv check passed on the final netlist
-against the synthesized one. Listing the first stage alone as retimed left 469
-registers differing in a rerun, so the whole transform engine (``u_fft.*``) is
-listed, with that reason. The rerun of the rtl check alone then passed, with 769
-of 22,627 compare points resting on 20,000 random cycles (the multipliers'
-partial-product registers), as the check notes.
+The rtl check pairs registers by name. The failure was put down at the time to
+synthesis joining registers of the first butterfly stage that are equal or
+complementary from reset on, so that 12 of them had no partner and every
+register they feed was compared against the wrong state. CI runs the
+equivalence checker on the placed netlist against the RTL, and sign-off's equiv
+check passed on the final netlist against the synthesized one. Listing the
+first stage alone as retimed left 469 registers differing in a rerun, so the
+whole transform engine (``u_fft.*``) was listed, with that reason. The rerun of
+the rtl check alone then passed, with 769 of 22,627 compare points resting on
+20,000 random cycles (the multipliers' partial-product registers), as the check
+notes.
+
+That diagnosis was later found to be wrong. Synthesis had joined no registers.
+The rtl check numbers a one-bit unpacked array with an ascending range from its
+last element, while synthesis names each flop by its declared index, so the
+check paired the wrong registers. The RTL of ca51c9c keeps those registers out
+of such arrays, the retimed entry was removed, and in run r12 the rtl check
+passed with no retimed entry.
 
 =================================  ==============================
 figure                             value
