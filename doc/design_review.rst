@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second
-set of cases was worked through later. Each row gives the failing case that was
+The first set of findings comes from a review of the plan against the
+requirements, the second from cases worked through later. Each row gives the failing case that was
 shown, its severity, what changed in the specification, and the test or run that
 covers it. A covering entry names a bench run (``test=NAME``) or a sign-off check.
 A row that says open is not yet covered by a passing run.
@@ -67,15 +67,18 @@ Plan review
      - high
      - Gray-pointer FIFO whose entries have no reset. The link reset clears both sides and
        both register copies. Packets fail while the core is in reset.
-     - ``test=reset_crossing`` (five runs: each reset in every cycle of a register and a
-       preamble crossing) and ``test=reset_traffic`` (core reset alone in traffic).
+     - ``test=reset_crossing`` in five runs, each with a reset just before byte 5 of a ring
+       write and in each of the next 8 clk cycles (ring or core reset with a register write,
+       ring, core or both with a preamble write), and ``test=reset_traffic`` (core reset alone
+       in traffic).
    * - 8
      - Per-bit synchronizers can show a span change from 3 to 4 as 7 or 0.
      - medium
      - Each register crosses as one FIFO word and is latched per hop at the forward frame.
      - ``test=cases`` with settings (SPAN, THRESHOLD and MIN_FLOOR changed in traffic).
    * - 9
-     - The SRAM address, mask and select pins carry a 0.04 ns slew limit that no cell meets.
+     - The SRAM address and write-mask pins (addr0, addr1, wmask0) carry a 0.04 ns slew
+       limit that no cell meets.
      - high
      - A buffer at each pin after hold fixing. The pins are listed with that reason and held
        to the constraints' 0.75 ns.
@@ -87,7 +90,7 @@ Plan review
      - Root near the core centre fed by one met5 run, skew and insertion measured at every
        corner with the derates. The seven-level cap was withdrawn in the revised clock plan
        (rows 19 to 21).
-     - Sign-off clocks check and ``make clock-report`` at three corners (r12).
+     - Sign-off clocks check and ``make clock-report`` at three corners (r12 to r14).
    * - 11
      - 20% of the shift period gives the ring ports 10 ns, below their 16 ns.
      - medium
@@ -98,7 +101,7 @@ Plan review
        suspect 100 C read, which would break the half-cycle read.
      - medium
      - The grade adds the voltage factor and aging (about 1.31 late). The tolerated factor is
-       recorded with each run, and SRAM figures are estimates.
+       given by r02, and SRAM figures are estimates.
      - Read-path slack at the slow corner: 3.14 ns, a tolerated factor of about 8.4 (r02).
    * - 13
      - met5 runs east to west, so supply cannot enter on met5 at the north and south edges.
@@ -159,8 +162,8 @@ Review of the revised clock plan
 --------------------------------
 
 The revised clocking was worked through against the measured figures of the
-seven-level trees, and the first case was checked against the kit's slow-corner
-Liberty.
+seven-level trees. The stage delays of the first case come from the kit's
+slow-corner Liberty tables with the aged derate.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +184,7 @@ Liberty.
        built of clkinv_16 and clkbuf_16 with inverter SRAM and gate leaves (Clocking and
        resets).
      - ``make clock-report`` at three corners after the tree stage and after routing, with a
-       per-stage table in r12.
+       per-stage table in r12, and the release run r14.
    * - 20
      - A clock gate's CLK pin is a clock pin, and a clkbuf_16 stage at 0.15 pF gives 0.166 ns
        at the typical corner.
@@ -189,7 +192,7 @@ Liberty.
      - Every stage that drives a clock pin stays at or below about 0.13 pF, and the tree's
        leaves aim at 0.16 ns edges at the slow corner.
      - Sign-off clocks check (clock-pin slew at the typical corner) and ``make clock-report``
-       (r12).
+       (r14).
    * - 21
      - A dual-port macro's write port and read port have their clock pins on opposite faces
        about 400 um apart, with met4 blocked over the macro, so one parent net runs about
@@ -197,10 +200,10 @@ Liberty.
      - low
      - One parent for each port, beside that port's face, with the port's own leaves.
      - Sign-off clocks check, the half-cycle read slack at the slow corner in sign-off slack,
-       and the SRAM leaf check of the layout flow (r12).
+       and the SRAM leaf check of the layout flow (r14).
 
-The same review held the half-cycle read margin with the skew between sibling
-leaves, hold at the slow corner across the root, wire resistance on double-width
-met4 and met5, met5 over the macros, the enable setup of the gates, shift mode
-and ``ring_clk`` to be sound. They are covered by sign-off slack in both modes
-at every corner and by the clock report.
+The same review found no failing case in the half-cycle read margin with the
+skew between sibling leaves, hold at the slow corner across the root, wire
+resistance on double-width met4 and met5, met5 over the macros, the enable
+setup of the gates, shift mode or ``ring_clk``. Sign-off slack in both modes at
+every corner and the clock report measure the timing they rest on (r14).

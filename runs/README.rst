@@ -12,7 +12,7 @@ area is the placed design area with macros (for r04, the cell area of
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 run                         commit       stage reached    WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC (count)  area (um2)
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
-r01_flow_bring_up           (stub)       early sign-off   n/a        n/a       n/a        n/a       n/a          n/a
+r01_flow_bring_up           (stand-in)   early sign-off   n/a        n/a       n/a        n/a       n/a          n/a
 r02_first_synthesis         2a8b712*     placement        +0.51      0.00      not run    n/a       n/a          2,537,508
 r03_sram_flops_ring_region  d5b4ed3*     placement        +0.95      0.00      not run    n/a       n/a          not recorded
 r04_first_route             d5b4ed3*     routed, GDS      +1.120     0.00      +0.073     0         0            2,514,917
@@ -24,12 +24,13 @@ r09_first_whole_signoff     f220640      sign-off         +0.507     0.00      +
 r10_clock_tree_levels       4209505      routed, GDS      +0.433     0.00      +0.059     0         0            not recorded
 r11_whole_signoff_l7        4209505      sign-off         +0.919     0.00      +0.077     0         0            2,514,425
 r12_inverter_clock_tree     5dcc89d      sign-off         +0.851     0.00      +0.016     0         0            not recorded
-r13_frozen_outline_l10      5ecd755      slack, clocks    +1.018     0.00      +0.081     0         not run      not recorded
+r13_frozen_outline_l10      5ecd755      part sign-off    +1.018     0.00      +0.081     0         not run      not recorded
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
 before the RTL's own commit (27,918 to 28,384 synthesized cells, against
 27,999 at f220640). The placement rows use ideal clocks and estimated wires. Row r04 gives sign-off's
-own extraction in a partial run (slack, electrical, clocks and the layout group);
-it is not a whole sign-off run. Row r10 gives sign-off's slack on layout L5 of
-that record.
+own extraction in a partial run (slack, electrical, clocks and the layout group).
+It is not a whole sign-off run. Row r10 gives sign-off's slack on layout L5 of
+that record. Row r13 gives a partial
+run of slack, electrical and clocks.

@@ -3,8 +3,8 @@ r12: inverter clock tree, layout L8
 
 The seven-level trees of r09 to r11 missed insertion (5.07 ns) and skew
 (0.78 ns) at the slow corner, and every SRAM port leaf missed the 0.15 ns
-typical slew. Each clkbuf_16 stage there cost 0.4 to 0.8 ns at the aged slow
-corner on 0.14 to 0.47 pF. The tree was rebuilt with the level cap withdrawn.
+typical slew. Each clkbuf_16 stage there cost 0.4 to 0.9 ns at the aged slow
+corner on 0.14 to 0.47 pF (r10). The tree was rebuilt with the level cap withdrawn.
 
 * The ``clk`` pin drives a clkinv_16, which drives the 1,318 um met5 run to a
   second clkinv_16 at the root. The pair replaces the port buffer and the root
@@ -82,4 +82,4 @@ failed because the run was not recorded. The rtl check passed with no retimed
 entry (7 of 7 items). Setup slack was +0.851 ns and hold slack +0.016 ns, power
 124.9 mW. The hold slack is thin, so the routed repair now aims at 0.08 ns
 instead of 0.05 ns. The project's check_routing passed after the ECO stage, and
-the trunk report still found 410 faults (r13).
+the trunk report still found 410 faults on L8.

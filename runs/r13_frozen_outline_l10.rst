@@ -21,7 +21,7 @@ wires, insertion and late skew at ss):
 =====  ========================================================  ===============
 trial  change from the tree of r12                               ss ins / skew
 =====  ========================================================  ===============
-v1     no trunk inverters: the builder starts at a port buffer   4.073 / 0.361
+v1     no trunk inverters, the builder starting at a port buffer   4.073 / 0.361
 v3     clock nets not held to 0.30 ns                            3.429 / 0.355
 v4     clkinv_16 and clkbuf_16 only                              3.008 / 0.239
 v5     as v1, with clkbuf_16 only                                4.427 / 0.247
@@ -31,7 +31,7 @@ v8     v4, clock nets not held to 0.30 ns                        3.244 / 0.352
 v9     v4 with leaves within 130 um                              3.329 / 0.281
 =====  ========================================================  ===============
 
-v1 and v5 show the inverter pair from the pin earning about 1 ns. v4 became the
+v1 and v5 show the inverter pair from the pin saving about 1 ns. v4 became the
 flow's setting. The spread of v6 to v9 (3.0 to 3.5 ns) shows that the builder
 stays sensitive to its inputs, so each layout is judged at the tree stage
 before routing.
@@ -53,3 +53,4 @@ quick extraction for most nets, had seen none. The repair now extracts every
 net exactly. A partial sign-off run on L10
 (``signoff run signoff/bdet.toml --only slack,electrical,clocks``) passed all
 three checks, with setup slack +1.018 ns and hold slack +0.081 ns.
+No whole sign-off, DRC, LVS, trunk report or routing check was run on L10.
