@@ -32,5 +32,4 @@ before the RTL's own commit (27,918 to 28,384 synthesized cells, against
 27,999 at f220640). The placement rows use ideal clocks and estimated wires. Row r04 gives sign-off's
 own extraction in a partial run (slack, electrical, clocks and the layout group).
 It is not a whole sign-off run. Row r10 gives sign-off's slack on layout L5 of
-that record. Row r13 gives a partial
-run of slack, electrical and clocks.
+that record. Row r13 gives a partial run of slack, electrical and clocks.

@@ -21,7 +21,7 @@ wires, insertion and late skew at ss):
 =====  ========================================================  ===============
 trial  change from the tree of r12                               ss ins / skew
 =====  ========================================================  ===============
-v1     no trunk inverters, the builder starting at a port buffer   4.073 / 0.361
+v1     no trunk inverters, builder starting at a port buffer     4.073 / 0.361
 v3     clock nets not held to 0.30 ns                            3.429 / 0.355
 v4     clkinv_16 and clkbuf_16 only                              3.008 / 0.239
 v5     as v1, with clkbuf_16 only                                4.427 / 0.247
