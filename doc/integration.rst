@@ -33,12 +33,12 @@ abstract.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session of its own from the routed layout, the
+Each model is written in a separate run of the timing tool from the routed layout, the
 corner's parasitics and the mode's model constraints. The models carry the
 grade's derates, so the slow-corner models are the aged ones. Setup and hold
 checks come out of the writer with the derates. Its clock-to-output arcs come
 out without them, so each of those tables is scaled by the ratio of its port's
-derated to underated arrival, measured in the same session. The log of each
+derated to underated arrival, measured in the same run. The log of each
 model step lists these factors. Clock tree path arcs stay underated, because
 the chip's tree builder balances against underated delays. Where the chip is
 timed with ideal clocks, OpenSTA takes the clock tree path off each
@@ -88,16 +88,34 @@ Clocks and resets
 -----------------
 
 * Drive ``clk`` at 80 MHz with a high time of 45% to 55% of the period. The SRAM
-  read paths are half-cycle paths and are timed with the latest permitted falling
-  edge.
+  read paths are half-cycle paths from the falling edge, and the constraints time
+  them with the latest permitted falling edge (6.875 ns), so a clock inside that
+  range needs no further check at the chip.
 * ``ring_clk`` runs at 25 MHz and may have any phase against ``clk``.
+* The block's clock insertion delay from the ``clk`` pin is INSERTION_CLK, and
+  from the ``ring_clk`` pin INSERTION_RING. Every budget at the ports counts from
+  the mean clock arrival at the block's registers, so the chip's tree should
+  balance the block's ``clk`` pin against its own registers with that delay.
 * Both resets may be asserted asynchronously. Hold each for at least 3
-  ``ring_clk`` cycles with both clocks running. Release a ring reset to every
-  node of the ring in the same cycle, because a node ignores ring bytes for two
-  cycles after its release.
-* Every budget at the ports counts from the mean clock arrival at the block's
-  registers. The chip's clock tree should therefore balance to the block's
-  insertion delay at ``clk``.
+  ``ring_clk`` cycles (120 ns, about 10 ``clk`` cycles) with both clocks running.
+* A core reset alone clears the core and both register copies, keeps the
+  preamble memory, and leaves the ring passing packets, which fail at this node
+  until the reset has passed the ring-side synchronizer. A ring reset alone
+  clears the ring node and both register copies, which disables every carrier.
+  The interface specification gives each case in its Resets section.
+* Release a ring reset to every node of the ring in the same cycle, because a
+  node ignores ring bytes for two cycles after its release.
+
+Pins
+----
+
+The data interfaces sit on the south edge, west to east in the order of the
+channelizer and the demodulator bank: the hop input (positions 1 to 39), then
+the descriptor output (40 to 105). Clocks, resets, the register ring and the
+scan ports sit on the west edge, south to north, starting with ``clk`` near the
+middle of the edge. The interface specification lists the order in its Pin
+order section, and build/handoff/bdet_pins.csv gives each pin's edge, position
+and layer (met2 on the south edge, met3 on the west edge).
 
 Register ring
 -------------
@@ -110,27 +128,60 @@ no node.
 Power
 -----
 
-The supply enters at both ends of every met5 strap on the west and east edges.
-Connect the chip's grid there. The block's static IR-drop limit is 2% of the
-supply on each rail, counting 5 mW in each SRAM. In the chip, the drop across
-the chip's own grid adds to the block's, so the chip must share its IR budget
-out between the levels.
+The supply enters at both ends of every met5 strap, on the west and east edges
+(signoff/bdet.power.toml lists the points). Connect the chip's grid there.
+
+=================================  =====================================================
+figure                             value
+=================================  =====================================================
+power at the workload, ss          POWER_MW mW, of which the SRAMs SRAM_MW mW (an estimate)
+static IR drop, VDD and VSS        IR_VDD and IR_VSS of the supply
+block's share of the drop budget   2% on each rail, counting 5 mW in each SRAM
+=================================  =====================================================
+
+The drop is the block's own, from its feed points. The drop across the chip's
+grid up to those points adds to it, so the chip must keep its own share within
+what its budget leaves after the block's 2%. The power figure takes its
+switching activity from the testbench's sustained workload, all eight carriers
+at 2.3 Msps. The SRAM figures come from the kit's typical view and are estimates.
 
 Test
 ----
 
-Nine scan chains run from ``scan_in`` to ``scan_out``: chains 0 to 7 on ``clk``
-and chain 8 on ``ring_clk``. Hold ``scan_mode`` high during test, which keeps
-every internal reset inactive. ``scan_en`` selects shift. Both clocks run at
-20 MHz in shift mode.
+Every flip-flop is a scan flip-flop. Nine scan chains run from ``scan_in`` to
+``scan_out``: chains 0 to 7 on ``clk`` (878 or 879 flip-flops each) and chain 8
+on ``ring_clk`` (273 flip-flops). Hold ``scan_mode`` high during test, which
+keeps every internal reset inactive. ``scan_en`` selects shift, and the clock
+gates pass the clock while it is high. Both clocks run at 20 MHz in shift mode.
+Use the shift-mode models for the chip's shift timing.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every view into build/handoff from the routed design
+that the sign-off run judged (build/flow/final.def and final.odb), and
+``make signoff`` rebuilds that design from the committed files. Run both from
+the same commit.
+
+=======================  ================================================================
+file                     written from
+=======================  ================================================================
+bdet.gds                 the final GDS of ``make signoff``, with pin labels
+bdet.lef                 an abstract of the routed design
+bdet.v                   the routed netlist
+bdet_CORNER.spef         extraction of the routed design with the kit's rules for the corner
+bdet_MODE_CORNER.sdc     the project's constraints for the mode and corner
+bdet_CORNER.lib          a timing model per corner and mode, each in a separate tool run
+bdet_pins.csv            flow/pins.csv
+bdet.sha256              checksums of the views and of the layout they were written from
+=======================  ================================================================
 
 Known risks
 -----------
 
 * The SRAM timing rests on the kit's typical view with a derate of about 1.31 at
   the slow corner. The kit's 100 C sibling view is not used, because it gives a
-  read about 13 times its 25 C view and disagrees with the other views. The
-  largest read-delay factor that the half-cycle path tolerates is recorded with
-  each run.
-* Each SRAM port's clock pin and its read-data capture flip-flops are fed from
-  one leaf buffer, so their skew stays small whatever the chip's tree does.
+  read about 13 times its 25 C view and disagrees with the other views.
+* Each SRAM port's clock pin and its read-data capture flip-flops hang on
+  sibling leaves of one parent beside that face, so their skew stays small
+  whatever the chip's tree does.

@@ -1,16 +1,16 @@
 name,figure,value
 bdet,bench_hop_cycles,4376
 bdet,bench_latency_cycles,4688
-bdet,cell_area_um2,422708
+bdet,cell_area_um2,421155
 bdet,core_area_um2,5.31523e+06
 bdet,die_area_um2,5.41964e+06
-bdet,excepted_endpoints,268
+bdet,excepted_endpoints,276
 bdet,exceptions,20
-bdet,hold_slack_ns,0.07667
+bdet,hold_slack_ns,0.083428
 bdet,max_delays_ns,102.5
 bdet,period_ns,12.5
-bdet,power_mw,120.062
-bdet,setup_slack_ns,0.919201
-bdet,synth_cells,28016
-bdet,timed_endpoints,31060
-bdet,wire_length_um,1.77849e+06
+bdet,power_mw,125.99
+bdet,setup_slack_ns,0.975353
+bdet,synth_cells,28227
+bdet,timed_endpoints,31064
+bdet,wire_length_um,1.85554e+06
