@@ -81,8 +81,7 @@ check. With the block's clock insertion delay, scan data must stay at
 pin at the slow corner. Only the shift model shows this to the chip, so use it
 in the chip's shift mode.
 
-The block is not signed off yet. The runs table in runs/ gives the run that
-each figure comes from.
+The figures on this page come from release 1.0 (run r14).
 
 Clocks and resets
 -----------------
@@ -92,8 +91,9 @@ Clocks and resets
   them with the latest permitted falling edge (6.875 ns), so a clock inside that
   range needs no further check at the chip.
 * ``ring_clk`` runs at 25 MHz and may have any phase against ``clk``.
-* The block's clock insertion delay from the ``clk`` pin is INSERTION_CLK, and
-  from the ``ring_clk`` pin INSERTION_RING. Every budget at the ports counts from
+* The block's clock insertion delay from the ``clk`` pin is at most 3.340 ns at
+  ss_100C_1v60, 1.800 ns at tt_025C_1v80 and 1.243 ns at ff_n40C_1v95, and from the
+  ``ring_clk`` pin 1.763 ns at ss_100C_1v60, with the grade's derates (run r14). Every budget at the ports counts from
   the mean clock arrival at the block's registers, so the chip's tree should
   balance the block's ``clk`` pin against its own registers with that delay.
 * Both resets may be asserted asynchronously. Hold each for at least 3
@@ -129,13 +129,14 @@ Power
 -----
 
 The supply enters at both ends of every met5 strap, on the west and east edges
-(signoff/bdet.power.toml lists the points). Connect the chip's grid there.
+(signoff/bdet.power.toml lists the points). Connect the chip's grid there. The
+figures below are from run r14.
 
 =================================  =====================================================
 figure                             value
 =================================  =====================================================
-power at the workload, ss          POWER_MW mW, of which the SRAMs SRAM_MW mW (an estimate)
-static IR drop, VDD and VSS        IR_VDD and IR_VSS of the supply
+power at the workload, tt          126.0 mW, of which the SRAMs 67.8 mW (an estimate)
+static IR drop, VDD and VSS        0.718% (12.9 mV) and 0.706% (12.7 mV) of the supply
 block's share of the drop budget   2% on each rail, counting 5 mW in each SRAM
 =================================  =====================================================
 
