@@ -26,7 +26,7 @@ CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_COMMON := flow/settings/common.tcl flow/kit.tcl flow/checks.tcl flow/scan.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
 
 # Show a stage's own progress lines, and the end of its log if it fails
-STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place|cts|route|eco|timing|finish): |^worst slack|^tns|^Design area'
+STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place|cts|route|eco|trunk_eco|timing|finish): |^worst slack|^tns|^Design area'
 define run_stage
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks grade grade-check synth floorplan place cts groute droute eco finish gds power-sources power-sources-check trunk-report trunk-report-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks grade grade-check synth floorplan place cts groute droute eco trunk_eco finish gds power-sources power-sources-check trunk-report trunk-report-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -116,8 +116,15 @@ $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.def &: $(FLOW_BUILD)/eco.stamp
 	$(call run_stage,eco,$(RUN_LAYOUT) flow/eco.tcl)
 eco: $(FLOW_BUILD)/eco.odb
 
+# Clock trunks redrawn to their width and spacing, and the signal nets beside them routed again
+TRUNK_ECO_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/trunk_plans.tcl flow/trunk_eco.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+$(eval $(call stamp,trunk_eco,$(TRUNK_ECO_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/trunk_eco.odb $(FLOW_BUILD)/trunk_eco.def &: $(FLOW_BUILD)/trunk_eco.stamp
+	$(call run_stage,trunk_eco,$(RUN_LAYOUT) flow/trunk_eco.tcl)
+trunk_eco: $(FLOW_BUILD)/trunk_eco.odb
+
 # Final checks, extracted timing and the final database
-FINISH_INPUTS := $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+FINISH_INPUTS := $(FLOW_BUILD)/trunk_eco.odb flow/finish.tcl flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,finish,$(FINISH_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/finish.stamp
 	$(call run_stage,finish,$(RUN_LAYOUT) flow/finish.tcl)

@@ -9,7 +9,7 @@ source flow/checks.tcl
 source flow/scenes.tcl
 source flow/clock_tree.tcl
 
-read_db $build_dir/eco.odb
+read_db $build_dir/trunk_eco.odb
 set ::clock_tree_built 1
 read_scenes $constraints $build_dir/finish_constraints.log
 source $platform_dir/setRC.tcl

@@ -192,6 +192,9 @@ proc trunk_route {wire} {
 set trunk_grid_spacing 400
 set trunk_grid_met5_spacing 1600
 
+# A search of met4 and met5 for pins that no corner or offset reaches, off by default
+set trunk_maze 0
+
 # Return the boxes of the grid and the trunks on one routing level near a box
 proc trunk_obstacles_near {level box} {
     global trunk_obstacle_bins
@@ -533,7 +536,7 @@ proc trunk_notch_patches {plan} {
 # A pin that has its own mcon and met1 takes the stack on one of its mcons, from met1 up. Elsewhere a new mcon
 # must lie inside one li1 shape of the pin, 0.19 um from the cell's mcons, and the met1 pad keeps 0.14 um from
 # the rails, from met1 of the cell's other pins and from its obstructions.
-proc trunk_stack_point {iterm target} {
+proc trunk_stack_point {iterm target {all 0}} {
     global trunk_li1_level trunk_met1_level trunk_met2_level trunk_met3_level
     set inst [$iterm getInst]
     set cell_box [$inst getBBox]
@@ -595,22 +598,30 @@ proc trunk_stack_point {iterm target} {
         }
     }
 
-    # Take the nearest candidate that fits
+    # Take the nearest candidate that fits, or list every one whose pads fit, nearest first
     set best {}
     set best_score {}
+    set fitting {}
     foreach candidate $candidates {
         lassign $candidate level x y
         set score [expr {abs($x - $tx) + abs($y - $ty)}]
-        if {$best_score ne "" && $score >= $best_score} continue
+        if {!$all && $best_score ne "" && $score >= $best_score} continue
         if {$level == $trunk_li1_level && [trunk_box_near [list [expr {$x - 85}] [expr {$y - 85}] [expr {$x + 85}] [expr {$y + 85}]] $cuts 190]} continue
         set pad [list [expr {$x - 160}] [expr {$y - 130}] [expr {$x + 160}] [expr {$y + 130}]]
         if {[trunk_box_near $pad $foreign_met1 140]} continue
         if {[trunk_box_blocked $trunk_met1_level $pad 140]} continue
         if {[trunk_box_blocked $trunk_met2_level [list [expr {$x - 140}] [expr {$y - 185}] [expr {$x + 140}] [expr {$y + 185}]] 140]} continue
         if {[trunk_box_blocked $trunk_met3_level [list [expr {$x - 365}] [expr {$y - 165}] [expr {$x + 365}] [expr {$y + 165}]] 300]} continue
+        if {$all} {
+            lappend fitting [list $score $candidate]
+            continue
+        }
         if {![llength [trunk_clear_path [list $x $y] $target]]} continue
         set best $candidate
         set best_score $score
+    }
+    if {$all} {
+        return [lmap entry [lsort -integer -index 0 $fitting] { lindex $entry 1 }]
     }
     return $best
 }
@@ -864,8 +875,13 @@ proc trunk_redraw {net} {
             }
             set target [expr {[llength $anchors] ? [trunk_nearest_on $anchors $center] : $center}]
             set point [trunk_stack_point $term $target]
+            set maze_route {}
+            if {$point eq "" && $::trunk_maze && [llength $anchors]} {
+                lassign [trunk_maze_stack $term $target $anchors] point maze_route maze_landing
+            }
             if {$point eq ""} {
                 puts "trunk_wires: no stack point on [[$term getInst] getName]/[[$term getMTerm] getName] of [$net getName]"
+                lappend ::trunk_missed_pins $term
                 incr part_missed
                 continue
             }
@@ -875,7 +891,10 @@ proc trunk_redraw {net} {
                 set stack_xy [lrange $point 1 2]
                 set nearest [trunk_nearest_on $anchors $stack_xy]
                 set route [trunk_clear_path $stack_xy $nearest]
-                if {$route eq ""} {
+                if {[llength $maze_route]} {
+                    set nearest $maze_landing
+                    set route $maze_route
+                } elseif {$route eq ""} {
                     set nearest $target
                     set route [trunk_clear_path $stack_xy $nearest]
                 }

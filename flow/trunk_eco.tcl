@@ -1,0 +1,144 @@
+# Clock trunk ECO stage
+
+source flow/settings/common.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/checks.tcl
+source flow/scenes.tcl
+source flow/trunks.tcl
+source flow/trunk_wires.tcl
+source flow/trunk_spacing.tcl
+
+read_db $build_dir/eco.odb
+source $build_dir/trunk_plans.tcl
+set ::clock_tree_built 1
+read_scenes $constraints $build_dir/trunk_eco_constraints.log
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# Read the trunks as routed
+set trunks [trunk_nets]
+trunk_setup $trunks
+
+# Hold new trunk metal to the rule's spacing from the grid and the macros too
+set trunk_grid_spacing [trunk_least_spacing $trunk_met4_level]
+set trunk_grid_met5_spacing [trunk_least_spacing [expr {$trunk_met4_level + 1}]]
+set trunk_maze 1
+trunk_add_strict_obstacles $trunks
+
+# Find the trunks with width or spacing faults against the grid, the macros and each other
+set faulty {}
+foreach net $trunks {
+    set width_faults [trunk_width_faults $net]
+    lassign [trunk_blocked_parts [$net getName]] blocked_segments blocked_vias
+    if {[llength $width_faults] || [llength $blocked_segments] || [llength $blocked_vias]} {
+        lappend faulty $net
+        puts "trunk_eco: [$net getName] has [llength $width_faults] width faults, [llength $blocked_segments] segments\
+            and [llength $blocked_vias] vias too near the grid or another trunk"
+    }
+}
+puts "trunk_eco: [llength $faulty] of [llength $trunks] trunk nets have faults"
+
+# Redraw them
+set trunk_missed_pins {}
+set missed 0
+foreach net $faulty {
+    incr missed [trunk_mend_net $net]
+}
+puts "trunk_eco: redrew [llength $faulty] trunk nets, $missed pins or parts left"
+
+# Move each cell with a pin that still has no stack to the nearest place where all its pins take one
+# A pin beside a strap, or under another trunk's met4 that its neighbours need, has no room for a stack, and
+# the cell moves instead. Its signal nets are routed again with the others.
+set stuck [lsort -unique [lmap iterm $trunk_missed_pins { $iterm getInst }]]
+set trunk_removed_fillers {}
+set moved_nets {}
+trunk_row_setup
+foreach inst $stuck {
+    set shift [trunk_move_cell $inst $trunks]
+    if {$shift eq ""} {
+        puts "trunk_eco: no place within reach gives [$inst getName] a stack at every trunk pin"
+        continue
+    }
+    puts [format "trunk_eco: moved %s by %.2f um" [$inst getName] [ord::dbu_to_microns $shift]]
+    foreach net [trunk_cell_nets $inst $trunks] {
+        trunk_mend_net $net 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ni $trunks && [$net getSigType] ni {POWER GROUND}} {
+            lappend moved_nets [$net getName]
+        }
+    }
+}
+puts "trunk_eco: [llength $trunk_removed_fillers] filler cells removed: $trunk_removed_fillers"
+if {[llength $trunk_removed_fillers]} {
+    filler_placement -prefix TRUNK_FILL_ [concat $decap_cells $narrow_fill_cells]
+    global_connect
+}
+
+# Find the signal nets too near the trunks: on met4 and met5 by their spacing, and below by the router's check
+spacing_setup $trunks
+set near {}
+foreach net $trunks {
+    foreach fault [trunk_spacing_faults $net] {
+        lassign $fault level box neighbour kind
+        if {$kind eq "signal"} {
+            lappend near $neighbour
+        }
+    }
+}
+set held 0
+foreach net $trunks {
+    incr held [trunk_hold_grown $net]
+}
+puts "trunk_eco: $held of [llength $trunks] trunk nets held as drawn, the others as the router left them"
+detailed_route -check_only -output_drc $build_dir/trunk_eco_held.rpt -verbose 0
+trunk_release_grown $trunks
+set near [lsort -unique [concat $near $moved_nets [trunk_marker_nets $build_dir/trunk_eco_held.rpt $trunks]]]
+puts "trunk_eco: [llength $near] signal nets to route again clear of the trunks"
+
+# Route them again with the trunks held grown
+for {set round 1} {$round <= $eco_rounds && [llength $near]} {incr round} {
+    global_route -start_incremental
+    foreach name $near {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    foreach net $trunks {
+        trunk_hold_grown $net
+    }
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    detailed_route -check_only -output_drc $build_dir/trunk_eco_round$round.rpt -verbose 0
+    trunk_release_grown $trunks
+    set near [trunk_marker_nets $build_dir/trunk_eco_round$round.rpt $trunks]
+    puts "trunk_eco: round $round left [llength $near] signal nets in the router's faults"
+}
+
+# Count what is left
+set width_left 0
+foreach net $trunks {
+    incr width_left [llength [trunk_width_faults $net]]
+}
+spacing_setup $trunks
+array set neighbour_kinds {}
+set spacing_left 0
+foreach net $trunks {
+    foreach fault [trunk_spacing_faults $net] {
+        lassign $fault level box neighbour kind
+        incr spacing_left
+        incr neighbour_kinds($kind)
+    }
+}
+puts "trunk_eco: $width_left width faults and $spacing_left spacing faults left ([array get neighbour_kinds])"
+set markers [trunk_route_markers $build_dir/trunk_eco_check.rpt]
+puts "trunk_eco: $markers router violations left"
+check_placement
+check_supplies $power_net $ground_net
+
+write_db $build_dir/trunk_eco.odb
+write_def $build_dir/trunk_eco.def
