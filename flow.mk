@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks grade grade-check synth floorplan place cts groute droute eco trunk_eco finish gds power-sources power-sources-check trunk-report trunk-report-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks grade grade-check synth floorplan place cts groute droute eco trunk_eco finish gds power-sources power-sources-check trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -163,6 +163,34 @@ trunk-report-bad: $(FLOW_BUILD)/final.def
 	@grep -q 'FAIL .* does not carry rule' $(FLOW_BUILD)/bad/trunk_report.log
 	@echo "flow: the trunk report rejects trunks without their rule, as it must"
 
+# Show that the report rejects a signal wire too close beside a trunk
+# The seeded wire lies on met4 halfway between the layer spacing and twice it, beside a trunk that the real
+# layout does not already fail, so that it is that trunk's closest neighbour, and clear of every other shape. The
+# report must then find exactly one more fault, on that trunk and wire.
+TRUNK_SPACING_DEF ?= $(FLOW_BUILD)/final.def
+TRUNK_SPACING_LOG ?= $(FLOW_BUILD)/trunk_report.log
+trunk-spacing-bad: $(TRUNK_SPACING_DEF)
+	@mkdir -p $(FLOW_BUILD)/bad
+	@test -f $(TRUNK_SPACING_LOG) || { echo "flow: run make trunk-report first"; exit 1; }
+	@grep -qxF 'trunk_report: reading $(TRUNK_SPACING_DEF)' $(TRUNK_SPACING_LOG) || { echo "flow: $(TRUNK_SPACING_LOG) is not the report of $(TRUNK_SPACING_DEF)"; exit 1; }
+	@grep -qE '^trunk_report: ([0-9]+ spacing faults|every trunk shape)' $(TRUNK_SPACING_LOG) || { echo "flow: $(TRUNK_SPACING_LOG) has no spacing summary"; exit 1; }
+	@rm -f $(FLOW_BUILD)/bad/trunk_spacing.def $(FLOW_BUILD)/bad/trunk_spacing_seed.txt
+	@TRUNK_DEF=$(TRUNK_SPACING_DEF) TRUNK_SPACING_LOG=$(TRUNK_SPACING_LOG) TRUNK_SPACING_COPY=$(FLOW_BUILD)/bad/trunk_spacing.def \
+		TRUNK_SPACING_SEED=$(FLOW_BUILD)/bad/trunk_spacing_seed.txt $(OPENROAD) scripts/trunk_spacing_seed.tcl > $(FLOW_BUILD)/bad/trunk_spacing_seed.log 2>&1 || \
+		{ tail -5 $(FLOW_BUILD)/bad/trunk_spacing_seed.log; echo "flow: could not seed a spacing fault"; exit 1; }
+	@grep '^trunk_spacing_seed: laid' $(FLOW_BUILD)/bad/trunk_spacing_seed.log
+	@read neighbour trunk < $(FLOW_BUILD)/bad/trunk_spacing_seed.txt; \
+	! grep -qE "^trunk_report: FAIL .* to $$neighbour " $(TRUNK_SPACING_LOG) || { echo "flow: the real layout already fails beside $$neighbour"; exit 1; }
+	@if TRUNK_DEF=$(FLOW_BUILD)/bad/trunk_spacing.def $(OPENROAD) scripts/trunk_report.tcl > $(FLOW_BUILD)/bad/trunk_spacing_report.log 2>&1; then \
+		echo "flow: the trunk report passed a wire too close to a trunk"; exit 1; fi
+	@read neighbour trunk < $(FLOW_BUILD)/bad/trunk_spacing_seed.txt; \
+	grep -E "^trunk_report: FAIL $$trunk spacing [0-9.]+ um to $$neighbour \(signal\) on met4 " $(FLOW_BUILD)/bad/trunk_spacing_report.log || \
+		{ echo "flow: the trunk report failed, but not on the seeded wire"; tail -5 $(FLOW_BUILD)/bad/trunk_spacing_report.log; exit 1; }
+	@before=$$(sed -nE 's/^trunk_report: ([0-9]+) spacing faults.*/\1/p' $(TRUNK_SPACING_LOG)); \
+	after=$$(sed -nE 's/^trunk_report: ([0-9]+) spacing faults.*/\1/p' $(FLOW_BUILD)/bad/trunk_spacing_report.log); \
+	test "$$after" = "$$(( $${before:-0} + 1 ))" || { echo "flow: the seeded layout has $$after spacing faults, not one more than $${before:-0}"; exit 1; }
+	@echo "flow: the trunk report rejects a signal wire too close to a trunk, as it must"
+
 # Measure skew, insertion, clock pin slew and buffer levels at every corner
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 clock-report: $(FLOW_BUILD)/final.def
@@ -243,7 +271,7 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
-LAYOUT_CHECKS := check-floorplan check-floorplan-bad power-sources-check clock-report clock-report-bad trunk-report trunk-report-bad check-routing check-routing-bad
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad power-sources-check clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
