@@ -25,6 +25,7 @@ trunk_setup $trunks
 set trunk_grid_spacing [trunk_least_spacing $trunk_met4_level]
 set trunk_grid_met5_spacing [trunk_least_spacing [expr {$trunk_met4_level + 1}]]
 set trunk_maze 1
+set trunk_own_via_check 1
 trunk_add_strict_obstacles $trunks
 
 # Find the trunks with width or spacing faults against the grid, the macros and each other
@@ -48,29 +49,64 @@ foreach net $faulty {
 }
 puts "trunk_eco: redrew [llength $faulty] trunk nets, $missed pins or parts left"
 
-# Move each cell with a pin that still has no stack to the nearest place where all its pins take one
+# Move each cell with a pin that still has no stack to the nearest place where all its own pins take one
 # A pin beside a strap, or under another trunk's met4 that its neighbours need, has no room for a stack, and
 # the cell moves instead. Its signal nets are routed again with the others.
 set stuck [lsort -unique [lmap iterm $trunk_missed_pins { $iterm getInst }]]
-set trunk_removed_fillers {}
-set moved_nets {}
+array set trunk_moves {}
+set trunk_taken_fillers {}
 trunk_row_setup
 foreach inst $stuck {
-    set shift [trunk_move_cell $inst $trunks]
-    if {$shift eq ""} {
+    if {[info exists trunk_moves($inst)]} continue
+    set nets [trunk_cell_nets $inst $trunks]
+    lassign [trunk_mend_trial $nets] missed_before pins
+    if {![llength $pins]} continue
+    if {[trunk_move_cell $inst $trunks] eq ""} {
         puts "trunk_eco: no place within reach gives [$inst getName] a stack at every trunk pin"
         continue
     }
-    puts [format "trunk_eco: moved %s by %.2f um" [$inst getName] [ord::dbu_to_microns $shift]]
-    foreach net [trunk_cell_nets $inst $trunks] {
-        trunk_mend_net $net 1
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && $net ni $trunks && [$net getSigType] ni {POWER GROUND}} {
-            lappend moved_nets [$net getName]
+    set trunk_taken_fillers [trunk_taken]
+
+    # Move the cells at the other ends of its trunks too, where their pins still have no stack
+    set partners {}
+    lassign [trunk_mend_trial $nets] missed pins
+    foreach partner [lsort -unique [lmap iterm $pins { $iterm getInst }]] {
+        if {$partner eq $inst || [info exists trunk_moves($partner)]} continue
+        if {[trunk_move_cell $partner $trunks] ne ""} {
+            lappend partners $partner
+            set trunk_taken_fillers [trunk_taken]
         }
     }
+    lassign [trunk_mend_trial $nets] missed pins
+    if {[llength $pins] || $missed > $missed_before} {
+        foreach cell [concat $partners [list $inst]] {
+            trunk_undo_move $cell
+        }
+        set trunk_taken_fillers [trunk_taken]
+        puts "trunk_eco: no place within reach gives [$inst getName] and the cells at its trunks' other ends a stack at every pin"
+        continue
+    }
+    foreach cell [concat [list $inst] $partners] {
+        lassign [$cell getLocation] x y
+        lassign $trunk_moves($cell) home_x home_y
+        puts [format "trunk_eco: moved %s by %.2f um across and %.2f um up" [$cell getName] \
+            [ord::dbu_to_microns [expr {$x - $home_x}]] [ord::dbu_to_microns [expr {$y - $home_y}]]]
+        foreach net [trunk_cell_nets $cell $trunks] {
+            trunk_mend_net $net 1
+        }
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ni $trunks && [$net getSigType] ni {POWER GROUND}} {
+                lappend moved_nets [$net getName]
+            }
+        }
+    }
+}
+
+# Take out the fillers where the moved cells now stand, and fill the places that they left
+set trunk_removed_fillers [lmap filler [trunk_taken] { $filler getName }]
+foreach filler [trunk_taken] {
+    odb::dbInst_destroy $filler
 }
 puts "trunk_eco: [llength $trunk_removed_fillers] filler cells removed: $trunk_removed_fillers"
 if {[llength $trunk_removed_fillers]} {

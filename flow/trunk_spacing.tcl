@@ -201,6 +201,37 @@ proc trunk_add_strict_obstacles {trunks} {
     }
 }
 
+# Return 1 if a via4 at a point would come too near another via4 cut of the net being drawn
+# The drawing bins hold no cuts and skip the net's own shapes, and two cuts 0.9 um apart break the cut spacing.
+proc trunk_via_crowded {x y} {
+    global trunk_met4_level
+    set name $::trunk_current_net
+    set points {}
+    if {[info exists ::trunk_routes($name)]} {
+        foreach via [lindex $::trunk_routes($name) 1] {
+            lassign $via object vx vy level
+            if {$level == $trunk_met4_level} {
+                lappend points [list $vx $vy]
+            }
+        }
+    }
+    if {[info exists ::trunk_plans($name)]} {
+        foreach item $::trunk_plans($name) {
+            lassign $item kind level vx vy
+            if {$kind eq "via" && $level == $trunk_met4_level} {
+                lappend points [list $vx $vy]
+            }
+        }
+    }
+    foreach point $points {
+        lassign $point vx vy
+        if {($vx != $x || $vy != $y) && abs($vx - $x) < 1600 && abs($vy - $y) < 1600} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Add a route's met4 and met5 wire and via pads to the drawing bins
 proc trunk_add_route_obstacles {name} {
     global trunk_met4_level trunk_rule_object
@@ -631,6 +662,7 @@ proc trunk_maze_path {source targets {margin 15000} {budget 60000}} {
                 if {$nlevel == $met4 && !$free(4,$ni,$nj)} continue
                 if {$nlevel == $met5 && !$free(5,$ni,$nj)} continue
                 if {$ndirection in {up down} && !($free(pad,$ni,$nj) && $free(5,$ni,$nj) && $free(4,$ni,$nj))} continue
+                if {$ndirection in {up down} && [trunk_via_crowded $nx $ny]} continue
                 if {$direction ne "none" && $ndirection ne $direction && $ndirection ni {up down} && $direction ni {up down}} {
                     incr price 3
                 }
@@ -960,8 +992,13 @@ proc trunk_filler {inst} {
 
 # Sort the cells of every row by their left edge, for the search for room
 proc trunk_row_setup {} {
-    global trunk_row_cells
+    global trunk_row_cells trunk_rows
     array unset trunk_row_cells
+    array unset trunk_rows
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        lappend trunk_rows([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
@@ -969,29 +1006,32 @@ proc trunk_row_setup {} {
     }
 }
 
-# Return the fillers that a cell moved to x would cover, or -1 if another cell or the row's end is in the way
-proc trunk_room {inst x} {
-    global trunk_row_cells
-    set block [ord::get_db_block]
+# Return the fillers that a cell moved to x in a row at y would cover, or -1 if another cell or the row's end is
+# in the way
+proc trunk_room {inst x y} {
+    global trunk_row_cells trunk_rows
     set box [$inst getBBox]
     lassign [$inst getLocation] home_x
     set x1 [expr {[$box xMin] + $x - $home_x}]
     set x2 [expr {[$box xMax] + $x - $home_x}]
+    if {![info exists trunk_rows($y)]} {
+        return -1
+    }
     set inside 0
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box yMin] == [$box yMin] && $x1 >= [$row_box xMin] && $x2 <= [$row_box xMax]} {
+    foreach row $trunk_rows($y) {
+        lassign $row row_x1 row_x2
+        if {$x1 >= $row_x1 && $x2 <= $row_x2} {
             set inside 1
         }
     }
-    if {!$inside} {
+    if {!$inside || ![info exists trunk_row_cells($y)]} {
         return -1
     }
     set fillers {}
-    foreach entry $trunk_row_cells([$box yMin]) {
+    foreach entry $trunk_row_cells($y) {
         lassign $entry cx1 cx2 other
         if {$other eq $inst || $cx2 <= $x1 || $cx1 >= $x2} continue
-        if {![trunk_filler $other]} {
+        if {![trunk_filler $other] || $other in $::trunk_taken_fillers} {
             return -1
         }
         lappend fillers $other
@@ -1046,38 +1086,77 @@ proc trunk_mend_trial {nets} {
     return [list $missed $trial_pins]
 }
 
-# Move a trunk cell along its row to the nearest place where each of its own trunk pins takes a stack
-# Only filler and decap may stand in the new place, and they are removed. Returns the move in dbu, or nothing.
-proc trunk_move_cell {inst trunks {reach_um 30}} {
-    global trunk_row_cells
-    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+# Move a trunk cell to the nearest place in its row or the rows next to it where each of its own trunk pins
+# takes a stack
+# Only filler and decap may stand in the new place, and trunk_moves keeps them for removal, with the cell's old
+# place. Returns the move {dx dy} in dbu, or nothing.
+proc trunk_move_cell {inst trunks {reach_um 30} {row_reach 2}} {
+    global trunk_rows
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
     set reach [expr {int([ord::microns_to_dbu $reach_um] / $site)}]
     set nets [trunk_cell_nets $inst $trunks]
     lassign [$inst getLocation] home_x home_y
+    set home_orient [$inst getOrient]
+    set row_y [[$inst getBBox] yMin]
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
     lassign [trunk_mend_trial $nets] missed_here pins_here
     set others_here [llength [lmap iterm $pins_here { expr {[$iterm getInst] eq $inst ? [continue] : $iterm} }]]
-    for {set step 1} {$step <= $reach} {incr step} {
-        foreach direction {-1 1} {
-            set x [expr {$home_x + $direction * $step * $site}]
-            set fillers [trunk_room $inst $x]
-            if {$fillers eq "-1"} continue
-            $inst setLocation $x $home_y
-            lassign [trunk_mend_trial $nets] missed pins
-            set own [llength [lmap iterm $pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]]
-            if {!$own && [llength $pins] - $own <= $others_here && $missed <= $missed_here} {
-                foreach filler $fillers {
-                    lappend ::trunk_removed_fillers [$filler getName]
-                    odb::dbInst_destroy $filler
-                }
-                trunk_row_setup
-                $inst setPlacementStatus $status
-                return [expr {$x - $home_x}]
-            }
-            $inst setLocation $home_x $home_y
+
+    # Try places nearest first
+    set places {}
+    for {set row -$row_reach} {$row <= $row_reach} {incr row} {
+        for {set step -$reach} {$step <= $reach} {incr step} {
+            if {!$row && !$step} continue
+            lappend places [list [expr {abs($step) * $site + abs($row) * $height}] $step $row]
         }
+    }
+    foreach place [lsort -integer -index 0 $places] {
+        lassign $place distance step row
+        set y [expr {$row_y + $row * $height}]
+        set x [expr {$home_x + $step * $site}]
+        set fillers [trunk_room $inst $x $y]
+        if {$fillers eq "-1"} continue
+        if {[lindex $trunk_rows($y) 0 2] eq [lindex $trunk_rows($row_y) 0 2]} {
+            $inst setOrient $home_orient
+        } else {
+            $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $home_orient]
+        }
+        $inst setLocation $x [expr {$home_y + $row * $height}]
+        lassign [trunk_mend_trial $nets] missed pins
+        set own [llength [lmap iterm $pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]]
+        if {!$own && [llength $pins] - $own <= $others_here && $missed <= $missed_here} {
+            set ::trunk_moves($inst) [list $home_x $home_y $home_orient $fillers]
+            trunk_row_setup
+            $inst setPlacementStatus $status
+            return [list [expr {$x - $home_x}] [expr {$row * $height}]]
+        }
+        $inst setOrient $home_orient
+        $inst setLocation $home_x $home_y
     }
     $inst setPlacementStatus $status
     return {}
+}
+
+# Put a moved cell back where it was
+proc trunk_undo_move {inst} {
+    lassign $::trunk_moves($inst) x y orient
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    unset ::trunk_moves($inst)
+    trunk_row_setup
+}
+
+# Return the fillers that the moves take
+proc trunk_taken {} {
+    set taken {}
+    foreach inst [array names ::trunk_moves] {
+        lappend taken {*}[lindex $::trunk_moves($inst) 3]
+    }
+    return $taken
 }

@@ -192,8 +192,10 @@ proc trunk_route {wire} {
 set trunk_grid_spacing 400
 set trunk_grid_met5_spacing 1600
 
-# A search of met4 and met5 for pins that no corner or offset reaches, off by default
+# A search of met4 and met5 for pins that no corner or offset reaches, and a check of new via4 cuts against the
+# net's own, both off by default
 set trunk_maze 0
+set trunk_own_via_check 0
 
 # Return the boxes of the grid and the trunks on one routing level near a box
 proc trunk_obstacles_near {level box} {
@@ -340,6 +342,9 @@ proc trunk_clear_path {a b} {
             if {[trunk_box_blocked $trunk_met4_level [list [expr {$x - 590}] [expr {$y - 590}] [expr {$x + 590}] [expr {$y + 590}]] $trunk_met4_spacing]} {
                 set clear 0
             }
+            if {$::trunk_own_via_check && [trunk_via_crowded $x $y]} {
+                set clear 0
+            }
         }
         if {!$clear} continue
         set items [list [list path $met5_level $across]]
@@ -375,6 +380,9 @@ proc trunk_offset_path {a b} {
                 lassign $point x y
                 set pad [list [expr {$x - 590}] [expr {$y - 590}] [expr {$x + 590}] [expr {$y + 590}]]
                 if {[trunk_box_blocked $trunk_met4_level $pad $trunk_met4_spacing]} {
+                    set clear 0
+                }
+                if {$::trunk_own_via_check && [trunk_via_crowded $x $y]} {
                     set clear 0
                 }
             }
