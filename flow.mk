@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks grade grade-check synth floorplan place cts groute droute eco trunk_eco finish gds power-sources power-sources-check trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks grade grade-check synth floorplan place cts groute droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -147,6 +147,15 @@ power-sources: $(FLOW_BUILD)/floorplan.odb
 # Check that the committed feed points are the floorplan's
 power-sources-check: $(FLOW_BUILD)/floorplan.odb
 	@cmp $(POWER_SOURCES) $(FLOW_BUILD)/power_sources.toml && echo "flow: $(POWER_SOURCES) matches the floorplan"
+
+# Commit the trunk ECO's frozen group, which names the cells that it moved
+FROZEN_GROUP := signoff/bdet.frozen.toml
+frozen-group: $(FLOW_BUILD)/trunk_eco.odb
+	cp $(FLOW_BUILD)/trunk_eco_frozen.toml $(FROZEN_GROUP)
+
+# Check that the committed frozen group is the trunk ECO's
+frozen-group-check: $(FLOW_BUILD)/trunk_eco.odb
+	@cmp $(FROZEN_GROUP) $(FLOW_BUILD)/trunk_eco_frozen.toml && echo "flow: $(FROZEN_GROUP) matches the trunk ECO"
 
 # Report every clock trunk wire by layer and width
 trunk-report: $(FLOW_BUILD)/final.def
@@ -271,7 +280,7 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
-LAYOUT_CHECKS := check-floorplan check-floorplan-bad power-sources-check clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad power-sources-check frozen-group-check clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \

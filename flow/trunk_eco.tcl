@@ -176,5 +176,16 @@ puts "trunk_eco: $markers router violations left"
 check_placement
 check_supplies $power_net $ground_net
 
+# Write the frozen group for sign-off: the moved cells and the fillers that they replaced may differ
+set moved_cells [lsort [lmap inst [array names trunk_moves] { string map {\\ {}} [$inst getName] }]]
+set channel [open $build_dir/trunk_eco_frozen.toml w]
+puts $channel "# Frozen group of the trunk ECO, written by flow/trunk_eco.tcl; make frozen-group copies it to signoff/"
+puts $channel "\[frozen\]"
+puts $channel "start = \"build/flow/eco.def\""
+puts $channel "keep = \[\"ports\", \"netlist\", \"clock_tree\", \"logic\", \"placement\", \"base_layers\", \"pins\", \"pin_order\", \"outline\"\]"
+puts $channel "except = \[[join [lmap name [concat $moved_cells [lsort $trunk_removed_fillers] TRUNK_FILL_*] { format {"%s"} $name }] {, }]\]"
+puts $channel "reason = \"release 1.1 changes only metal, but for [llength $moved_cells] clock trunk cells moved where a pin had no room for a stack to met4 (listed first), the [llength $trunk_removed_fillers] filler cells that stood where they now stand, and the fillers (TRUNK_FILL_) put where they stood\""
+close $channel
+
 write_db $build_dir/trunk_eco.odb
 write_def $build_dir/trunk_eco.def

@@ -1,5 +1,5 @@
 # bdet sign-off configuration
-include = ["signoff/bdet.limits.toml", "signoff/bdet.power.toml"]
+include = ["signoff/bdet.limits.toml", "signoff/bdet.power.toml", "signoff/bdet.frozen.toml"]
 design = "design.json"
 
 [files]
@@ -62,8 +62,3 @@ name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
 reason = "the kit's Liberty sets 0.04 ns on addr0, addr1 and wmask0, which no sky130_fd_sc_hd cell meets at the slow corner; each switching pin is driven by a buffer placed at the pin after hold repair and is held to the constraints' 0.75 ns"
 
 
-# The trunk ECO starts from the routed layout of release 1.0
-[frozen]
-start = "build/flow/eco.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes only the metal of the clock trunks and of the signal nets routed again beside them"
