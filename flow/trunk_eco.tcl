@@ -59,7 +59,7 @@ trunk_row_setup
 foreach inst $stuck {
     if {[info exists trunk_moves($inst)]} continue
     set nets [trunk_cell_nets $inst $trunks]
-    lassign [trunk_mend_trial $nets] missed_before pins
+    lassign [trunk_mend_trial $nets] missed pins
     if {![llength $pins]} continue
     if {[trunk_move_cell $inst $trunks] eq ""} {
         puts "trunk_eco: no place within reach gives [$inst getName] a stack at every trunk pin"
@@ -78,7 +78,7 @@ foreach inst $stuck {
         }
     }
     lassign [trunk_mend_trial $nets] missed pins
-    if {[llength $pins] || $missed > $missed_before} {
+    if {$missed} {
         foreach cell [concat $partners [list $inst]] {
             trunk_undo_move $cell
         }
@@ -86,20 +86,22 @@ foreach inst $stuck {
         puts "trunk_eco: no place within reach gives [$inst getName] and the cells at its trunks' other ends a stack at every pin"
         continue
     }
+    set group_nets {}
     foreach cell [concat [list $inst] $partners] {
         lassign [$cell getLocation] x y
         lassign $trunk_moves($cell) home_x home_y
         puts [format "trunk_eco: moved %s by %.2f um across and %.2f um up" [$cell getName] \
             [ord::dbu_to_microns [expr {$x - $home_x}]] [ord::dbu_to_microns [expr {$y - $home_y}]]]
-        foreach net [trunk_cell_nets $cell $trunks] {
-            trunk_mend_net $net 1
-        }
+        lappend group_nets {*}[trunk_cell_nets $cell $trunks]
         foreach iterm [$cell getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && $net ni $trunks && [$net getSigType] ni {POWER GROUND}} {
                 lappend moved_nets [$net getName]
             }
         }
+    }
+    foreach net [lsort -unique $group_nets] {
+        trunk_mend_net $net 1
     }
 }
 

@@ -557,6 +557,9 @@ proc trunk_mend_net {net {moved 0}} {
     }
     set ::trunk_plans($name) $plan
     trunk_write_wire $net $plan
+    if {[$net getWire] ne "NULL"} {
+        set ::trunk_routes($name) [trunk_route [$net getWire]]
+    }
     trunk_add_plan_obstacles $name
     trunk_add_plan_met5_pads $name
     puts "trunk_eco: $name dropped [llength $blocked_segments] segments and [llength $blocked_vias] vias,\
@@ -1086,11 +1089,11 @@ proc trunk_mend_trial {nets} {
     return [list $missed $trial_pins]
 }
 
-# Move a trunk cell to the nearest place in its row or the rows next to it where each of its own trunk pins
-# takes a stack
+# Move a trunk cell to the place in its row or the rows next to it where each of its own trunk pins takes a
+# stack and the fewest pins of its trunks are left without one, nearest first
 # Only filler and decap may stand in the new place, and trunk_moves keeps them for removal, with the cell's old
 # place. Returns the move {dx dy} in dbu, or nothing.
-proc trunk_move_cell {inst trunks {reach_um 30} {row_reach 2}} {
+proc trunk_move_cell {inst trunks {reach_um 40} {row_reach 3} {trials 200}} {
     global trunk_rows
     set block [ord::get_db_block]
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -1113,6 +1116,8 @@ proc trunk_move_cell {inst trunks {reach_um 30} {row_reach 2}} {
             lappend places [list [expr {abs($step) * $site + abs($row) * $height}] $step $row]
         }
     }
+    set best {}
+    set tried 0
     foreach place [lsort -integer -index 0 $places] {
         lassign $place distance step row
         set y [expr {$row_y + $row * $height}]
@@ -1120,24 +1125,35 @@ proc trunk_move_cell {inst trunks {reach_um 30} {row_reach 2}} {
         set fillers [trunk_room $inst $x $y]
         if {$fillers eq "-1"} continue
         if {[lindex $trunk_rows($y) 0 2] eq [lindex $trunk_rows($row_y) 0 2]} {
-            $inst setOrient $home_orient
+            set orient $home_orient
         } else {
-            $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $home_orient]
+            set orient [dict get {R0 MX MX R0 MY R180 R180 MY} $home_orient]
         }
+        $inst setOrient $orient
         $inst setLocation $x [expr {$home_y + $row * $height}]
         lassign [trunk_mend_trial $nets] missed pins
-        set own [llength [lmap iterm $pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]]
-        if {!$own && [llength $pins] - $own <= $others_here && $missed <= $missed_here} {
-            set ::trunk_moves($inst) [list $home_x $home_y $home_orient $fillers]
-            trunk_row_setup
-            $inst setPlacementStatus $status
-            return [list [expr {$x - $home_x}] [expr {$row * $height}]]
-        }
         $inst setOrient $home_orient
         $inst setLocation $home_x $home_y
+        set own [llength [lmap iterm $pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]]
+        if {!$own && [llength $pins] <= $others_here && $missed <= [llength $pins] && ($best eq "" || $missed < [lindex $best 0])} {
+            set best [list $missed $x [expr {$home_y + $row * $height}] $orient $fillers]
+            if {!$missed} break
+        }
+        if {[incr tried] >= $trials} break
     }
+
+    # Take the place that leaves the fewest pins and parts apart, nearest first
+    if {$best eq ""} {
+        $inst setPlacementStatus $status
+        return {}
+    }
+    lassign $best missed x y orient fillers
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set ::trunk_moves($inst) [list $home_x $home_y $home_orient $fillers]
+    trunk_row_setup
     $inst setPlacementStatus $status
-    return {}
+    return [list [expr {$x - $home_x}] [expr {$y - $home_y}]]
 }
 
 # Put a moved cell back where it was

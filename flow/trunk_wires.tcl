@@ -670,6 +670,9 @@ proc trunk_join {nodes name} {
         }
         lassign $best distance a b
         set route [trunk_clear_path $b $a]
+        if {$route eq "" && $::trunk_maze} {
+            set route [lindex [trunk_maze_path $b [list [list $::trunk_met4_level {*}$a {*}$a]]] 0]
+        }
         if {$route eq ""} {
             set ::trunk_join_failed 1
             puts "trunk_wires: no clear wire from $b to $a of $name"
