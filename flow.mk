@@ -162,6 +162,10 @@ trunk-report: $(FLOW_BUILD)/final.def
 	@$(OPENROAD) scripts/trunk_report.tcl > $(FLOW_BUILD)/trunk_report.log 2>&1; status=$$?; \
 	grep '^trunk_report:' $(FLOW_BUILD)/trunk_report.log; test $$status -eq 0
 
+# Write the trunk report's log for the seeded test, whatever its verdict, which trunk-report judges
+$(FLOW_BUILD)/trunk_report.log: $(FLOW_BUILD)/final.def scripts/trunk_report.tcl scripts/layer_shapes.tcl
+	-@$(OPENROAD) scripts/trunk_report.tcl > $@ 2>&1
+
 # Show that the report rejects trunks without their double-width rule
 trunk-report-bad: $(FLOW_BUILD)/final.def
 	@mkdir -p $(FLOW_BUILD)/bad
@@ -178,7 +182,7 @@ trunk-report-bad: $(FLOW_BUILD)/final.def
 # report must then find exactly one more fault, on that trunk and wire.
 TRUNK_SPACING_DEF ?= $(FLOW_BUILD)/final.def
 TRUNK_SPACING_LOG ?= $(FLOW_BUILD)/trunk_report.log
-trunk-spacing-bad: $(TRUNK_SPACING_DEF)
+trunk-spacing-bad: $(TRUNK_SPACING_DEF) $(TRUNK_SPACING_LOG)
 	@mkdir -p $(FLOW_BUILD)/bad
 	@test -f $(TRUNK_SPACING_LOG) || { echo "flow: run make trunk-report first"; exit 1; }
 	@grep -qxF 'trunk_report: reading $(TRUNK_SPACING_DEF)' $(TRUNK_SPACING_LOG) || { echo "flow: $(TRUNK_SPACING_LOG) is not the report of $(TRUNK_SPACING_DEF)"; exit 1; }

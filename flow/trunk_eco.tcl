@@ -138,6 +138,7 @@ set near [lsort -unique [concat $near $moved_nets [trunk_marker_nets $build_dir/
 puts "trunk_eco: [llength $near] signal nets to route again clear of the trunks"
 
 # Route them again with the trunks held grown
+# Every trunk is held as special wire here, so the router may stop at met4, and it then leaves met5 alone.
 for {set round 1} {$round <= $eco_rounds && [llength $near]} {incr round} {
     global_route -start_incremental
     foreach name $near {
@@ -146,15 +147,18 @@ for {set round 1} {$round <= $eco_rounds && [llength $near]} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set_net_routing -layers $signal_layers $near
     global_route -end_incremental
     foreach net $trunks {
         trunk_hold_grown $net
     }
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
     detailed_route -check_only -output_drc $build_dir/trunk_eco_round$round.rpt -verbose 0
     trunk_release_grown $trunks
     set near [trunk_marker_nets $build_dir/trunk_eco_round$round.rpt $trunks]
-    puts "trunk_eco: round $round left [llength $near] signal nets in the router's faults"
+    set lifted [lmap net [nets_on_layer $top_layer] { $net getName }]
+    puts "trunk_eco: round $round left [llength $near] signal nets in the router's faults and [llength $lifted] on $top_layer"
+    set near [lsort -unique [concat $near $lifted]]
 }
 
 # Count what is left

@@ -38,6 +38,8 @@ step xcheck-bad-detect make --no-print-directory xcheck-bad-detect
 step xcheck-bad-read make --no-print-directory xcheck-bad-read
 step scan-check make --no-print-directory scan-check
 step scan-check-bad make --no-print-directory scan-check-bad
+step layout make --no-print-directory gds
+step trunk-spacing-bad make --no-print-directory -f flow.mk trunk-spacing-bad
 
 if [ $failed -ne 0 ]; then
     echo "ci: failed steps: ${failed_steps[*]}"
