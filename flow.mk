@@ -103,21 +103,21 @@ $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute.def &: $(FLOW_BUILD)/groute.stamp
 groute: $(FLOW_BUILD)/groute.odb
 
 # Detailed routes
-DROUTE_INPUTS := $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunks.tcl flow/trunk_wires.tcl $(wildcard $(LAYOUT_HOOKS)/droute.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+DROUTE_INPUTS := $(FLOW_BUILD)/groute.odb flow/droute.tcl flow/trunks.tcl flow/trunk_wires.tcl $(wildcard $(LAYOUT_HOOKS)/droute.tcl $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,droute,$(DROUTE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute.def $(FLOW_BUILD)/trunk_plans.tcl &: $(FLOW_BUILD)/droute.stamp
 	$(call run_stage,droute,$(RUN_LAYOUT) flow/droute.tcl)
 droute: $(FLOW_BUILD)/droute.odb
 
 # Timing repair of the routed design, and signal nets routed again off met5
-ECO_INPUTS := $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/trunk_plans.tcl flow/eco.tcl flow/trunks.tcl flow/trunk_wires.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+ECO_INPUTS := $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/trunk_plans.tcl flow/eco.tcl flow/trunks.tcl flow/trunk_wires.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.def &: $(FLOW_BUILD)/eco.stamp
 	$(call run_stage,eco,$(RUN_LAYOUT) flow/eco.tcl)
 eco: $(FLOW_BUILD)/eco.odb
 
 # Clock trunks redrawn to their width and spacing, and the signal nets beside them routed again
-TRUNK_ECO_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/trunk_plans.tcl flow/trunk_eco.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
+TRUNK_ECO_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/trunk_plans.tcl flow/trunk_eco.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,trunk_eco,$(TRUNK_ECO_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/trunk_eco.odb $(FLOW_BUILD)/trunk_eco.def &: $(FLOW_BUILD)/trunk_eco.stamp
 	$(call run_stage,trunk_eco,$(RUN_LAYOUT) flow/trunk_eco.tcl)

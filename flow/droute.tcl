@@ -15,6 +15,16 @@ read_scenes $constraints $build_dir/droute_constraints.log
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
+# Read the layout tool's route check and its way of holding a net to its layers
+# A router without them leaves nets to its own layer choice, and a stage that needs the check stops.
+proc hold_net_layers {layers names} {}
+proc check_routes {report} {
+    error "no route check for this layout tool"
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/routes.tcl]} {
+    source $::env(LAYOUT_HOOKS)/routes.tcl
+}
+
 # Run the layout tool's own settings for this stage, if it has any
 set trunk_names [lmap net [trunk_nets] { $net getName }]
 set route_options {}
@@ -42,7 +52,7 @@ set lifted [nets_on_layer $top_layer]
 puts "route: [llength $lifted] signal nets on $top_layer, first: [lindex [lmap net $lifted { $net getName }] 0]"
 
 # Count what the router left
-detailed_route -check_only -output_drc $build_dir/droute_check.rpt -verbose 0
+check_routes $build_dir/droute_check.rpt
 set channel [open $build_dir/droute_check.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel

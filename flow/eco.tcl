@@ -15,6 +15,16 @@ set ::clock_tree_built 1
 read_scenes $constraints $build_dir/eco_constraints.log
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# Read the layout tool's route check and its way of holding a net to its layers
+# A router without them leaves nets to its own layer choice, and a stage that needs the check stops.
+proc hold_net_layers {layers names} {}
+proc check_routes {report} {
+    error "no route check for this layout tool"
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/routes.tcl]} {
+    source $::env(LAYOUT_HOOKS)/routes.tcl
+}
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Run the layout tool's own repair of the routed design, if it has one
@@ -63,7 +73,7 @@ while {[llength $lifted] && $round < $eco_rounds} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    set_net_routing -layers $signal_layers [lmap net $touched { $net getName }]
+    hold_net_layers $signal_layers [lmap net $touched { $net getName }]
     global_route -end_incremental
     filler_placement -prefix FILL_ [concat $decap_cells $narrow_fill_cells]
     global_connect
@@ -79,7 +89,7 @@ route_with_trunks_held [trunk_nets] [list -bottom_routing_layer $bottom_layer -t
     $build_dir/eco_trunk_check.rpt
 
 # Count what the router left
-detailed_route -check_only -output_drc $build_dir/eco_check.rpt -verbose 0
+check_routes $build_dir/eco_check.rpt
 set channel [open $build_dir/eco_check.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel

@@ -17,6 +17,16 @@ read_scenes $constraints $build_dir/trunk_eco_constraints.log
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
+# Read the layout tool's route check and its way of holding a net to its layers
+# A router without them leaves nets to its own layer choice, and a stage that needs the check stops.
+proc hold_net_layers {layers names} {}
+proc check_routes {report} {
+    error "no route check for this layout tool"
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/routes.tcl]} {
+    source $::env(LAYOUT_HOOKS)/routes.tcl
+}
+
 # Read the trunks as routed
 set trunks [trunk_nets]
 trunk_setup $trunks
@@ -132,7 +142,7 @@ foreach net $trunks {
     incr held [trunk_hold_grown $net]
 }
 puts "trunk_eco: $held of [llength $trunks] trunk nets held as drawn, the others as the router left them"
-detailed_route -check_only -output_drc $build_dir/trunk_eco_held.rpt -verbose 0
+check_routes $build_dir/trunk_eco_held.rpt
 trunk_release_grown $trunks
 set near [lsort -unique [concat $near $moved_nets [trunk_marker_nets $build_dir/trunk_eco_held.rpt $trunks]]]
 puts "trunk_eco: [llength $near] signal nets to route again clear of the trunks"
@@ -147,13 +157,13 @@ for {set round 1} {$round <= $eco_rounds && [llength $near]} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    set_net_routing -layers $signal_layers $near
+    hold_net_layers $signal_layers $near
     global_route -end_incremental
     foreach net $trunks {
         trunk_hold_grown $net
     }
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
-    detailed_route -check_only -output_drc $build_dir/trunk_eco_round$round.rpt -verbose 0
+    check_routes $build_dir/trunk_eco_round$round.rpt
     trunk_release_grown $trunks
     set near [trunk_marker_nets $build_dir/trunk_eco_round$round.rpt $trunks]
     set lifted [lmap net [nets_on_layer $top_layer] { $net getName }]

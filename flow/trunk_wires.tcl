@@ -1338,7 +1338,7 @@ proc trunk_redraw_net {net} {
 
 # Return the count of the router's markers in a check of the whole layout
 proc trunk_route_markers {report} {
-    detailed_route -check_only -output_drc $report -verbose 0
+    check_routes $report
     set channel [open $report]
     set markers [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
