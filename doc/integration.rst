@@ -81,7 +81,31 @@ check. With the block's clock insertion delay, scan data must stay at
 pin at the slow corner. Only the shift model shows this to the chip, so use it
 in the chip's shift mode.
 
-The figures on this page come from release 1.0 (run r14).
+The figures on this page come from release 1.1 (run r15) unless a line names release 1.0 (run r14).
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the clock trunks of the routed layout and nothing that the
+chip connects to. The abstract's pin shapes, its size and origin, the pin order
+file and the outline are those of release 1.0, and so are the logic, the netlist's
+connections and the clock tree's cells. The changes are:
+
+* Clock trunk metal. Trunk wire that came nearer than twice the layer's spacing
+  to the grid, a macro or another trunk was redrawn, and 46 signal nets beside the
+  trunks were routed again on met1 to met4. Every trunk shape on met4 and met5 now
+  keeps twice the layer's spacing from every other net.
+* Nine clock cells (four clock gates, three inverters, an SRAM leaf and a clock
+  buffer) moved by up to 16.1 um along their rows or up to three rows across, and
+  the filler and decap cells around them changed. Run r15 lists them.
+* The obstructions of the abstract, the GDS, the netlist (its filler and decap
+  cells), the parasitics and the timing models follow from that. Each constraints
+  view differs from release 1.0 only in the register named as the reference pin
+  of the port budgets, which is chosen near the mean clock arrival.
+
+The timing model check passes on all six models of release 1.1, with the worst
+difference at the slow corner 0.076 ns pessimistic (hold at ``desc_tready``), as
+in release 1.0.
 
 Clocks and resets
 -----------------
@@ -91,9 +115,9 @@ Clocks and resets
   them with the latest permitted falling edge (6.875 ns), so a clock inside that
   range needs no further check at the chip.
 * ``ring_clk`` runs at 25 MHz and may have any phase against ``clk``.
-* The block's clock insertion delay from the ``clk`` pin is at most 3.340 ns at
-  ss_100C_1v60, 1.800 ns at tt_025C_1v80 and 1.243 ns at ff_n40C_1v95, and from the
-  ``ring_clk`` pin 1.763 ns at ss_100C_1v60, with the grade's derates (run r14). Every budget at the ports counts from
+* The block's clock insertion delay from the ``clk`` pin is at most 3.271 ns at
+  ss_100C_1v60, 1.761 ns at tt_025C_1v80 and 1.219 ns at ff_n40C_1v95, and from the
+  ``ring_clk`` pin 1.769 ns at ss_100C_1v60, with the grade's derates (run r15). Every budget at the ports counts from
   the mean clock arrival at the block's registers, so the chip's tree should
   balance the block's ``clk`` pin against its own registers with that delay.
 * Both resets may be asserted asynchronously. Hold each for at least 3
@@ -130,7 +154,7 @@ Power
 
 The supply enters at both ends of every met5 strap, on the west and east edges
 (signoff/bdet.power.toml lists the points). Connect the chip's grid there. The
-figures below are from run r14.
+figures below are from run r15.
 
 =================================  =====================================================
 figure                             value

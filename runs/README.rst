@@ -26,6 +26,7 @@ r11_whole_signoff_l7        4209505      sign-off         +0.919     0.00      +
 r12_inverter_clock_tree     5dcc89d      sign-off         +0.851     0.00      +0.016     0         0            not recorded
 r13_frozen_outline_l10      5ecd755      part sign-off    +1.018     0.00      +0.081     0         not run      not recorded
 r14_release_l11             240735f      sign-off         +0.975     0.00      +0.083     0         0            2,512,877
+r15_trunk_eco_l12           d684da9      sign-off         +0.972     0.00      +0.083     0         0            2,512,872
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
