@@ -144,6 +144,13 @@ and skew 0.324, 0.164 and 0.118 ns at ss, tt and ff (3.340, 1.800 and 1.243 ns,
 0.331, 0.175 and 0.125 ns on L11 with the same script). check_routing finds every
 signal wire on met1 to met4.
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on commit b039598 in
+the same clone and build, reran the stages from the clock tree to the trunk ECO
+for the changed flow files, which wrote the same final.def (a5ea281b), and gave
+``SIGNOFF PASS`` with the release bars, 31 checks passed, lock, record and
+frozen among them (35 minutes). The layout checks failed on the trunk report
+alone, as above.
+
 ``make handoff`` on commit 7274a2d with the same layout passed. The timing model
 check held all six models within tolerance, the worst at ss 0.076 ns pessimistic
 (hold at ``desc_tready``). Against the views that commit 77fdaf9 rebuilds for
