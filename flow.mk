@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks grade grade-check synth floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks unconstrained-bad grade grade-check synth floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -80,7 +80,7 @@ $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def &: $(FLOW_BUILD)/floorpl
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # Global placement, scan chains, repair and detailed placement
-PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/ring_region.tcl flow/macro_flops.tcl flow/clock_gates.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/spares.tcl flow/clock_tree.tcl flow/ring_region.tcl flow/macro_flops.tcl flow/clock_gates.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_BUILD)/place.stamp
 	$(call run_stage,place,$(RUN_LAYOUT) flow/place.tcl)
@@ -88,7 +88,7 @@ place: $(FLOW_BUILD)/place.odb
 
 # Clock trees, timing repair and the SRAM pin buffers
 SCENE_INPUTS := flow/scenes.tcl flow/settings/cts.tcl
-CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_place.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
+CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/spares.tcl flow/clock_tree.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_place.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/cts.stamp
 	$(call run_stage,cts,$(RUN_LAYOUT) flow/cts.tcl)
@@ -163,6 +163,14 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py $(MACRO_VIEW_FILES)
 	@mv -f $(FLOW_BUILD)/final.part.gds $@
 	@grep '^gds:' $(FLOW_BUILD)/gds.log
 gds: $(FLOW_BUILD)/final.gds
+
+# Show that the unconstrained endpoint check passes the placed design with its spare flip-flops, and fails on a
+# functional flip-flop whose clock pin is cut
+unconstrained-bad: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	@$(RUN_LAYOUT) scripts/unconstrained_seed.tcl > $(FLOW_BUILD)/bad/unconstrained.log 2>&1; status=$$?; \
+	grep -E '^(unconstrained_seed|checks):' $(FLOW_BUILD)/bad/unconstrained.log; \
+	test $$status -eq 0 && grep -q 'unconstrained_seed: the check fails as it must' $(FLOW_BUILD)/bad/unconstrained.log
 
 # Commit the floorplan's supply feed points for the drop analysis
 POWER_SOURCES := signoff/bdet.power.toml
@@ -359,7 +367,7 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
-LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad power-sources-check frozen-group-check frozen-group-empty-bad trunk-drawn-check clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad trunk-drawn-check clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
@@ -371,3 +379,5 @@ flow-ci: grade-check synth floorplan place check-floorplan check-floorplan-bad e
 
 flow-clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/kit $(FLOW_BUILD)/bad $(FLOW_BUILD)/equivalence
+
+include spares.mk

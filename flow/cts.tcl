@@ -13,6 +13,7 @@ source flow/ports.tcl
 source flow/trunks.tcl
 source flow/trunk_wires.tcl
 source flow/trunk_place.tcl
+source flow/spares.tcl
 
 read_db $build_dir/place.odb
 read_scenes $constraints $build_dir/cts_constraints.log
@@ -53,11 +54,14 @@ set gate_leaves [gate_leaves $gate_leaf_cell $gate_cell]
 # Leaves aim at 4/5 of the sink slew, which keeps clock pins under 0.15 ns at the typical corner.
 # Every clock net of the tree is held to 0.30 ns, below the 0.40 ns limit, because the builder otherwise let
 # one inverter drive 0.41 pF with 0.40 ns edges and the routed wire then decided the skew.
+set stand_ins [add_leaf_room $root_net]
 puts "cts: building the tree on [$root_net getName]"
 set_max_transition $tree_max_clock_slew -clock_path [all_clocks]
 clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $tree_cells \
     -max_slew $tree_max_slew -max_sink_slew $tree_max_sink_slew -max_skew $tree_max_skew \
     -sink_clustering_size $leaf_most -sink_clustering_max_diameter $leaf_span -apply_ndr none
+remove_leaf_room $stand_ins
+add_spare_leaves $root_net $tree_buffer_cell $spare_leaf_reach
 
 # Build the ring_clk tree from its port buffer
 # The builder balances the gate leaves, each with the delay of its own branch, against the registers.

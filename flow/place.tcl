@@ -7,6 +7,8 @@ source flow/checks.tcl
 source flow/scan.tcl
 source flow/kit.tcl
 source flow/clock_gates.tcl
+source flow/clock_tree.tcl
+source flow/spares.tcl
 
 read_db $build_dir/floorplan.odb
 read_constraints $constraints $build_dir/place_constraints.log
@@ -35,8 +37,16 @@ check_constrained
 # Repair slew, load and the scan enable tree
 estimate_parasitics -placement
 repair_design
+
+# Insert the spare groups ahead of legalization
+# They come after repair, whose buffers on long nets from ports and reset synchronizers stood up to 327 um from
+# the nearest group when the groups came first, and the reach takes the port pins too, where the tree stage puts
+# port buffers. The chains leave spare flip-flops out by name.
+insert_spare_groups
+check_constrained
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
+fix_spares
 check_placement
 check_macros $macro_spacing
 check_supplies $power_net $ground_net

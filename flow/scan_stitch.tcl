@@ -8,6 +8,8 @@ set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
+    # Leave the spare flip-flops out, since a metal-only change must be able to take one without breaking a chain
+    if {[is_spare $inst]} continue
     set port [clock_port $inst]
     lassign [$inst getLocation] x y
     switch -- $port {

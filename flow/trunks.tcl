@@ -2,7 +2,8 @@
 
 # Return the clock nets above the last buffer level: those whose loads are all buffers, inverters or clock gates,
 # and the nets from the clock ports
-# Antenna diodes on a net are not loads here, or a trunk with a diode would count as a leaf.
+# Antenna diodes on a net are not loads here, or a trunk with a diode would count as a leaf. A net that drives
+# nothing is a leaf kept for spare flip-flops, not a trunk.
 proc trunk_nets {} {
     set block [ord::get_db_block]
     set trunks {}
@@ -27,7 +28,7 @@ proc trunk_nets {} {
                     set leaf 1
                 }
             }
-            if {!$leaf} {
+            if {!$leaf && [llength $next]} {
                 lappend trunks $net
             }
             lappend nets {*}$next

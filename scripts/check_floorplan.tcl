@@ -486,21 +486,27 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 # Check that every flip-flop is a scan flip-flop
+# Spare flip-flops (spare_ by name) stay out of the chains, so that a metal-only change can take one without
+# breaking a chain, and are counted apart.
 set plain 0
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__(df|edf)} $name]} {
         incr plain
     }
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         lappend scan_flops $inst
     }
 }
 if {$plain} {
     fail "$plain flip-flops have no scan input"
 } else {
-    pass "all [llength $scan_flops] flip-flops are scan flip-flops"
+    pass "all [llength $scan_flops] flip-flops are scan flip-flops, besides $spare_flops spare flip-flops"
 }
 
 # Trace each chain from its scan_in port to its scan_out port

@@ -30,6 +30,9 @@ step place make --no-print-directory place
 step check-floorplan make --no-print-directory check-floorplan
 step check-floorplan-bad make --no-print-directory check-floorplan-bad
 step check-floorplan-straps-bad make --no-print-directory check-floorplan-straps-bad
+step spare-map-placed make --no-print-directory spare-map-placed
+step spare-map-bad make --no-print-directory spare-map-bad
+step unconstrained-bad make --no-print-directory unconstrained-bad
 step power-sources-check make --no-print-directory power-sources-check
 step equivalence make --no-print-directory equivalence
 step early make --no-print-directory early

@@ -12,6 +12,7 @@ BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)\w*")
 OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "GCLK")
+SPARE = re.compile(r"\\?spare_")
 
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^(){}]*?)\s*\)")
@@ -25,7 +26,8 @@ def read_netlist(path):
     cells = Counter()
     for match in INSTANCE.finditer(text):
         cell, name, body = match.group(1), match.group(2).strip(), match.group(3)
-        cells[cell] += 1
+        # Count spare flip-flops apart: they stay out of the chains, so that a metal-only change can take one
+        cells["spare " + cell if SPARE.match(name) else cell] += 1
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
         for pin in OUTPUT_PINS:
             if pin in pins and pins[pin]:
@@ -118,8 +120,9 @@ def main():
         return 1
     scan_flops = sum(count for cell, count in cells.items() if SCAN_FLOP.fullmatch(cell))
     plain_flops = sum(count for cell, count in cells.items() if PLAIN_FLOP.fullmatch(cell))
+    spare_flops = sum(count for cell, count in cells.items() if cell.startswith("spare ") and SCAN_FLOP.fullmatch(cell[6:]))
     print(f"scan: {args.netlist}: {sum(cells.values())} cells, {scan_flops} scan flip-flops, "
-          f"{plain_flops} other flip-flops")
+          f"{plain_flops} other flip-flops, {spare_flops} spare flip-flops out of the chains")
     if scan_flops == 0:
         print("scan: FAIL: no scan flip-flop found, the netlist was not parsed")
         return 1

@@ -73,3 +73,17 @@ set trunk_column_gap 1.8
 set trunk_column_rows 3
 set trunk_place_reach 40
 set trunk_place_rows 3
+# Trunk cells keep out of rows whose centre lies within this many um of a met5 strap's centre where they can,
+# since the drawing climbs a pin's pad that far along its column.
+set trunk_place_band 6.4
+# A join between two landings of the router's wire may slide this far along their met4 segments
+set trunk_join_slide 8.0
+# Trunks keep this far from the macros' clock pins on met4 and the pin's own layer
+set trunk_macro_pin_room 2.0
+
+# Room for the spare flip-flops' clocks
+# A group whose nearest clk leaf pin lies further than the leaf reach gets a leaf of its own. The reach is 40 um
+# short of the rule's 100 um, since the trunk cell placement still moves leaf drivers up to 40 um.
+set spare_room_cell sky130_fd_sc_hd__sdfrtp_1
+set spare_leaf_reach 60
+

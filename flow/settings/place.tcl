@@ -25,3 +25,30 @@ set ring_region_least_width 60.0
 # SRAM port flip-flops
 set port_flop_gap 4.0
 set port_flop_rows 3
+
+# Spare cell groups
+# One group for each 150 um tile with at least 50 logic cells, at their centroid, and more groups until every
+# logic cell lies within 200 um of one. The reach is planned 20 um short, because repair, the clock tree and the
+# port and SRAM pin buffers still add cells after the groups are placed: planned so from L14's placement, every
+# cell of its routed layout came within 176 um of a group.
+set spare_prefix spare_
+# The groups stay out of the layout until the clock trunks draw clean on the tree that they bring (run r17).
+set spare_groups 1
+set spare_tile 150.0
+set spare_tile_least 50
+set spare_reach 200.0
+set spare_reach_margin 20.0
+set spare_row_width 24.0
+set spare_mix {
+    dff sky130_fd_sc_hd__sdfrtp_1 2
+    nand sky130_fd_sc_hd__nand2_2 2
+    nor sky130_fd_sc_hd__nor2_4 2
+    inv sky130_fd_sc_hd__inv_2 2
+    mux sky130_fd_sc_hd__mux2_2 1
+    xor sky130_fd_sc_hd__xor2_4 1
+    xnor sky130_fd_sc_hd__xnor2_4 1
+    aoi sky130_fd_sc_hd__a21oi_4 1
+    oai sky130_fd_sc_hd__o21ai_4 1
+    buf sky130_fd_sc_hd__buf_4 1
+    tie sky130_fd_sc_hd__conb_1 1
+}
