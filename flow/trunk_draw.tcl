@@ -174,10 +174,10 @@ proc trunk_draw_markers {report trunks} {
     set channel [open $report]
     set found {}
     set trunk_names [lmap net $trunks { $net getName }]
-    foreach {match type sources} [regexp -all -inline -line {violation type: (.*)\n\s*srcs: (.*)} [read $channel]] {
+    foreach {match type sources x y} [regexp -all -inline -line {violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)} [read $channel]] {
         foreach source $sources {
             if {[string range $source 4 end] in $trunk_names} {
-                lappend found [list $type [string range $source 4 end]]
+                lappend found [list $type [string range $source 4 end] [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
                 break
             }
         }
@@ -186,6 +186,51 @@ proc trunk_draw_markers {report trunks} {
     return $found
 }
 set found [trunk_draw_markers $build_dir/trunk_draw_check.rpt $trunks]
+
+# Take out the patches that the router's check finds loose, and check again
+# A notch patch whose shapes the router already counts as one is loose to its check.
+for {set round 1} {$round <= 3} {incr round} {
+    set loose 0
+    foreach marker $found {
+        lassign $marker type name x y
+        if {$type ne "LoosePatch"} continue
+        set plan $::trunk_plans($name)
+        set index [lsearch -exact -index 0 $plan patch]
+        while {$index >= 0} {
+            lassign [lindex $plan $index] kind level x1 y1 x2 y2
+            if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} break
+            set index [lsearch -start [expr {$index + 1}] -exact -index 0 $plan patch]
+        }
+        if {$index < 0} continue
+        set ::trunk_plans($name) [lreplace $plan $index $index]
+        trunk_write_wire [$block findNet $name] $::trunk_plans($name)
+        puts "trunk_draw: took the loose patch at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] off $name"
+        incr loose
+    }
+    if {!$loose} break
+    set found [trunk_draw_markers $build_dir/trunk_draw_check.rpt $trunks]
+}
+
+# Bridge on met5 the met4 that stands alone on a trunk pin over the antenna rule, and check again
+# The router mends the signal nets' antennas itself, but leaves the drawn trunks as they are.
+set trunk_names [lmap net $trunks { $net getName }]
+for {set round 1} {$round <= 3} {incr round} {
+    check_antennas -report_file $build_dir/trunk_draw_antennas.rpt
+    set over [trunk_antenna_pins $build_dir/trunk_draw_antennas.rpt $trunk_names]
+    puts "trunk_draw: [llength $over] trunk pins over the antenna rule"
+    set bridged 0
+    foreach entry $over {
+        lassign $entry name pin
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]}]
+        if {$iterm eq "NULL"} {
+            error "trunk_draw: no pin $pin on $name"
+        }
+        incr bridged [trunk_antenna_jumper [$block findNet $name] $iterm]
+    }
+    if {!$bridged} break
+    set found [trunk_draw_markers $build_dir/trunk_draw_check.rpt $trunks]
+}
 
 set markers [llength $found]
 foreach marker $found {

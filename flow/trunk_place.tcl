@@ -81,6 +81,9 @@ proc trunk_place_setup {} {
     global trunk_place_straps trunk_place_macros trunk_place_row_spans trunk_place_row_height trunk_place_site
     set block [ord::get_db_block]
     set trunk_place_straps [grid_met4_boxes]
+    set ::trunk_place_bands [lsort -integer -unique [lmap box [grid_layer_boxes met5] {
+        expr {([lindex $box 1] + [lindex $box 3]) / 2}
+    }]]
     set trunk_place_macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -216,19 +219,28 @@ proc trunk_cell_pins {inst trunks} {
 
 # Return the places to try for a cell, nearest first, as {x y}: sites along its row within reach, and in the
 # rows above and below
-# A move by one row counts as much as reach/rows um along the row.
+# A move by one row counts as much as reach/rows um along the row. Rows within the band of a met5 strap come
+# after all others, because a pin there climbs its pad out of the band and so fences the row for other trunks.
 proc trunk_place_candidates {inst reach rows} {
     global trunk_place_row_height trunk_place_site
     lassign [$inst getLocation] home_x home_y
     set row_y [[$inst getBBox] yMin]
     set row_cost [expr {$reach / max($rows, 1)}]
+    set band [ord::microns_to_dbu $::trunk_place_band]
     set candidates {}
     for {set step -$rows} {$step <= $rows} {incr step} {
         set y [expr {$row_y + $step * $trunk_place_row_height}]
         if {![info exists ::trunk_place_row_spans($y)]} continue
+        set centre [expr {$y + $trunk_place_row_height / 2}]
+        set penalty 0
+        foreach strap $::trunk_place_bands {
+            if {abs($centre - $strap) < $band} {
+                set penalty [expr {2 * $reach + $rows * $row_cost}]
+            }
+        }
         for {set dx 0} {$dx <= $reach} {incr dx $trunk_place_site} {
             foreach x [lsort -unique [list [expr {$home_x - $dx}] [expr {$home_x + $dx}]]] {
-                lappend candidates [list [expr {$dx + abs($step) * $row_cost}] $x $y]
+                lappend candidates [list [expr {$dx + abs($step) * $row_cost + $penalty}] $x $y]
             }
         }
     }

@@ -182,13 +182,25 @@ proc trunk_add_strict_obstacles {trunks} {
             }
         }
     }
+    # Keep room round the macros' clock pins, whose leaf nets reach them by the router after the trunks
+    # A trunk drawn 0.3 um from the delay buffer's clk0 pin left its leaf no way in.
+    set room [ord::microns_to_dbu $::trunk_macro_pin_room]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach mterm [[$inst getMaster] getMTerms] {
+            set iterm [$inst findITerm [$mterm getName]]
+            set clock [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"}]
             foreach mpin [$mterm getMPins] {
                 foreach box [$mpin getGeometry] {
                     if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getRoutingLevel] < $trunk_met1_level} continue
-                    trunk_add_obstacle [[$box getTechLayer] getRoutingLevel] [macro_box $inst $box] grid
+                    set level [[$box getTechLayer] getRoutingLevel]
+                    trunk_add_obstacle $level [macro_box $inst $box] grid
+                    if {$clock} {
+                        lassign [macro_box $inst $box] x1 y1 x2 y2
+                        foreach room_level [list $level $trunk_met4_level] {
+                            trunk_add_obstacle $room_level [list [expr {$x1 - $room}] [expr {$y1 - $room}] [expr {$x2 + $room}] [expr {$y2 + $room}]] grid
+                        }
+                    }
                 }
             }
         }

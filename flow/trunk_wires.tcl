@@ -2,13 +2,17 @@
 
 # Return the met4 shapes of the power grid, as {x1 y1 x2 y2} in dbu
 proc grid_met4_boxes {} {
-    set met4 [[ord::get_db_tech] findLayer met4]
+    return [grid_layer_boxes met4]
+}
+
+proc grid_layer_boxes {layer_name} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
     set boxes {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
-                if {[$sbox isVia] || [$sbox getTechLayer] ne $met4} continue
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
                 lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             }
         }
@@ -134,6 +138,10 @@ proc trunk_add_plan_obstacles {name} {
                 if {$level != $trunk_met4_level} continue
                 trunk_add_obstacle $level [list [expr {$x - 590}] [expr {$y - 590}] [expr {$x + 590}] [expr {$y + 590}]] $name
             }
+            patch {
+                if {$level < $trunk_met4_level} continue
+                trunk_add_obstacle $level [lrange $item 2 5] $name
+            }
         }
     }
 }
@@ -153,6 +161,28 @@ proc trunk_box_blocked {level box spacing} {
         }
     }
     return 0
+}
+
+# Return what stands within a spacing of the straight met4 and met5 runs from A to B, as owner and layer
+proc trunk_blockers {a b} {
+    set found {}
+    foreach level [list $::trunk_met4_level [expr {$::trunk_met4_level + 1}]] {
+        set rule [$::trunk_rule_object getLayerRule [[ord::get_db_tech] findRoutingLayer $level]]
+        set spacing [$rule getSpacing]
+        foreach points [trunk_corner_paths $a $b] {
+            foreach box [trunk_path_boxes $points [expr {[$rule getWidth] / 2}]] {
+                lassign $box x1 y1 x2 y2
+                foreach obstacle [trunk_obstacles_near $level [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]] {
+                    lassign $obstacle ox1 oy1 ox2 oy2 owner
+                    if {$owner eq $::trunk_current_net} continue
+                    if {$ox1 < $x2 + $spacing && $ox2 > $x1 - $spacing && $oy1 < $y2 + $spacing && $oy2 > $y1 - $spacing} {
+                        lappend found "$owner/$level\[$ox1 $oy1 $ox2 $oy2\]"
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
 }
 
 # Return the boxes of a met4 path through points at a half width
@@ -354,7 +384,8 @@ proc trunk_via_boxes {via layer x y} {
 # slot as a spacing fault of the net with itself. Each patch is at least the rule width on both sides, so that
 # it passes as trunk wire, and one that lies inside a single shape is left out, since the router rejects it as
 # a loose patch.
-# On met5 the same holds for two runs of one net side by side, which the search can leave 0.08 um apart.
+# On met5 the same holds for two runs of one net side by side, which the search can leave 0.08 um apart. On met3
+# two stacks of one net in neighbouring rows can stand 0.28 um apart, and one pad then covers both.
 proc trunk_notch_patches {plan} {
     global trunk_met4_level trunk_met4_half trunk_rule_object
     set patches [trunk_level_notch_patches $trunk_met4_level [lsort -unique [trunk_met4_boxes $plan]] [expr {2 * $trunk_met4_half}]]
@@ -374,8 +405,138 @@ proc trunk_notch_patches {plan} {
             }
         }
     }
-    lappend patches {*}[trunk_level_notch_patches $met5_level [lsort -unique $met5_boxes] [expr {2 * $half5}]]
+    foreach patch [trunk_level_notch_patches $met5_level [lsort -unique $met5_boxes] [expr {2 * $half5}]] {
+        set bridge [trunk_bridge_patch [concat $plan $patches] $patch $half5]
+        if {[llength $bridge] && $bridge ni $patches} {
+            lappend patches $bridge
+        }
+    }
+    set met3_boxes {}
+    foreach item $plan {
+        lassign $item kind level x y
+        if {$kind eq "stack" && $level < $::trunk_met3_level || $kind eq "rect" && $level == $::trunk_met3_level} {
+            lappend met3_boxes [list [expr {$x - 365}] [expr {$y - 165}] [expr {$x + 365}] [expr {$y + 165}]]
+        }
+    }
+    set spacing [[[ord::get_db_tech] findRoutingLayer $::trunk_met3_level] getSpacing]
+    foreach a [lsort -unique $met3_boxes] {
+        lassign $a ax1 ay1 ax2 ay2
+        foreach b [lsort -unique $met3_boxes] {
+            lassign $b bx1 by1 bx2 by2
+            if {[string compare $a $b] >= 0} continue
+            set apart [expr {max($bx1 - $ax2, $ax1 - $bx2, $by1 - $ay2, $ay1 - $by2)}]
+            if {$apart <= 0 || $apart >= $spacing} continue
+            lappend patches [list patch $::trunk_met3_level [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] \
+                [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+        }
+    }
     return $patches
+}
+
+# Return the least distance, corner to corner where they lie diagonally, from a box to the grid and the other
+# trunks within a spacing of it
+proc trunk_box_clearance {level box spacing} {
+    lassign $box x1 y1 x2 y2
+    set least $spacing
+    foreach obstacle [trunk_obstacles_near $level [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]] {
+        lassign $obstacle ox1 oy1 ox2 oy2 owner
+        if {$owner eq $::trunk_current_net || $owner eq "$::trunk_current_net column"} continue
+        set dx [expr {max($ox1 - $x2, $x1 - $ox2, 0)}]
+        set dy [expr {max($oy1 - $y2, $y1 - $oy2, 0)}]
+        set gap [expr {$owner eq "grid" ? min($spacing, $level > $::trunk_met4_level ? $::trunk_grid_met5_spacing : $::trunk_grid_spacing) : $spacing}]
+        set distance [expr {hypot($dx, $dy) * $spacing / double($gap)}]
+        set least [expr {min($least, $distance)}]
+    }
+    return $least
+}
+
+# Return a patch box moved, by whole steps and still over the gap that it fills, to where it keeps the rule's
+# spacing from the grid and the other trunks, or as it was where no move does
+# A patch the rule's width on both sides reaches past the notch, and on met5 it came within 3.07 um of another
+# trunk where the rule asks 3.2.
+proc trunk_patch_clear {level box gap} {
+    if {![info exists ::trunk_current_net] || $level < $::trunk_met4_level} {
+        return $box
+    }
+    set spacing [[$::trunk_rule_object getLayerRule [[ord::get_db_tech] findRoutingLayer $level]] getSpacing]
+    if {[trunk_box_clearance $level $box $spacing] >= $spacing} {
+        return $box
+    }
+    lassign $box x1 y1 x2 y2
+    lassign $gap gx1 gy1 gx2 gy2
+    set moves {}
+    for {set dx [expr {$gx2 - $x2}]} {$dx <= $gx1 - $x1} {incr dx 100} {
+        for {set dy [expr {$gy2 - $y2}]} {$dy <= $gy1 - $y1} {incr dy 100} {
+            lappend moves [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+        }
+    }
+    foreach move [lsort -integer -index 0 $moves] {
+        lassign $move -> dx dy
+        set moved [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+        if {[trunk_box_clearance $level $moved $spacing] >= $spacing} {
+            return $moved
+        }
+    }
+    return $box
+}
+
+# Return a met5 run between two vias or corners of the net in line, whose metal covers a patch and keeps clear of
+# the grid and the other trunks, in place of the patch, or the patch where none does
+# The router's check finds some notch patches loose, while a run between two points of the wire is joined.
+proc trunk_bridge_patch {plan patch half} {
+    lassign $patch kind level x1 y1 x2 y2
+    set points {}
+    foreach item $plan {
+        lassign $item item_kind item_level
+        if {$item_kind eq "via" && $item_level + 1 == $level} {
+            lappend points [lrange $item 2 3]
+        } elseif {$item_kind eq "path" && $item_level == $level} {
+            lappend points {*}[lindex $item 2]
+        }
+    }
+    set best {}
+    foreach a [lsort -unique $points] {
+        lassign $a ax ay
+        foreach b [lsort -unique $points] {
+            lassign $b bx by
+            if {[string compare $a $b] >= 0 || ($ax != $bx && $ay != $by)} continue
+            if {min($ax, $bx) - $half > $x1 || max($ax, $bx) + $half < $x2 || min($ay, $by) - $half > $y1 || max($ay, $by) + $half < $y2} continue
+            set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+            if {[info exists ::trunk_current_net] && ![trunk_run_clear $level [list $a $b]]} continue
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $a $b]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return $patch
+    }
+
+    # Leave out a run that lies along a path of the net already, which covers the patch as it is
+    lassign $best length a b
+    foreach item $plan {
+        lassign $item item_kind item_level
+        if {$item_kind ne "path" || $item_level != $level} continue
+        foreach c [lrange [lindex $item 2] 0 end-1] d [lrange [lindex $item 2] 1 end] {
+            if {[trunk_segment_covers $c $d $a $b]} {
+                return {}
+            }
+        }
+    }
+    return [list path $level [list $a $b]]
+}
+
+# Return 1 if the straight segment from C to D holds the segment from A to B
+proc trunk_segment_covers {c d a b} {
+    lassign $c cx cy
+    lassign $d dx dy
+    foreach point [list $a $b] {
+        lassign $point x y
+        if {$x < min($cx, $dx) || $x > max($cx, $dx) || $y < min($cy, $dy) || $y > max($cy, $dy)} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Return patches on one level that fill the gaps under the layer's spacing between boxes of one net
@@ -401,6 +562,7 @@ proc trunk_level_notch_patches {level boxes least} {
                 continue
             }
             if {$x1 == $x2 && $y1 == $y2} continue
+            set gap_box [list $x1 $y1 $x2 $y2]
             if {$x2 - $x1 < $least} {
                 set middle [expr {($x1 + $x2) / 2}]
                 set x1 [expr {$middle - $least / 2}]
@@ -424,7 +586,7 @@ proc trunk_level_notch_patches {level boxes least} {
                 }
             }
             if {!$covered} {
-                lappend patches [list patch $level $x1 $y1 $x2 $y2]
+                lappend patches [list patch $level {*}[trunk_patch_clear $level [list $x1 $y1 $x2 $y2] $gap_box]]
             }
         }
     }
@@ -615,8 +777,30 @@ proc trunk_nearest_on {segments point} {
     return $best
 }
 
+# Return the points along the met4 segments through a point, within reach of it, nearest first
+proc trunk_slide_points {point segments reach step} {
+    lassign $point px py
+    set found [list [list 0 $px $py]]
+    foreach segment $segments {
+        lassign $segment level x1 y1 x2 y2
+        if {$px < min($x1, $x2) || $px > max($x1, $x2) || $py < min($y1, $y2) || $py > max($y1, $y2)} continue
+        for {set offset $step} {$offset <= $reach} {incr offset $step} {
+            foreach sign {1 -1} {
+                set x [expr {$x1 == $x2 ? $px : $px + $sign * $offset}]
+                set y [expr {$x1 == $x2 ? $py + $sign * $offset : $py}]
+                if {$x < min($x1, $x2) || $x > max($x1, $x2) || $y < min($y1, $y2) || $y > max($y1, $y2)} continue
+                lappend found [list $offset $x $y]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -unique $found]] { lrange $entry 1 2 }]
+}
+
 # Return met4 paths that join points by a tree of short corners
-proc trunk_join {nodes name} {
+# Where no wire joins two points that stand on met4 segments of the net, the join may start and end elsewhere
+# along those segments: a landing of the router's wire can stand beside another trunk's column, where no new wire
+# can leave it. The points where such a join meets the segments are kept in ::trunk_join_junctions.
+proc trunk_join {nodes name {segments {}}} {
     set paths {}
     set nodes [lsort -unique $nodes]
     set joined [lrange $nodes 0 0]
@@ -636,9 +820,24 @@ proc trunk_join {nodes name} {
         if {$route eq "" && $::trunk_maze} {
             set route [lindex [trunk_maze_path $b [list [list $::trunk_met4_level {*}$a {*}$a]]] 0]
         }
+        if {$route eq "" && [llength $segments]} {
+            set slide [ord::microns_to_dbu $::trunk_join_slide]
+            set step [ord::microns_to_dbu 0.46]
+            foreach b2 [trunk_slide_points $b $segments $slide $step] {
+                foreach a2 [trunk_slide_points $a $segments $slide $step] {
+                    if {$a2 eq $a && $b2 eq $b} continue
+                    set route [trunk_clear_path $b2 $a2]
+                    if {$route ne ""} {
+                        lappend ::trunk_join_junctions $a2 $b2
+                        break
+                    }
+                }
+                if {$route ne ""} break
+            }
+        }
         if {$route eq ""} {
             set ::trunk_join_failed 1
-            puts "trunk_wires: no clear wire from $b to $a of $name"
+            puts "trunk_wires: no clear wire from $b to $a of $name, near [trunk_blockers $b $a]"
         }
         lappend paths {*}$route
         lappend joined $b
@@ -760,9 +959,25 @@ proc trunk_redraw {net} {
             lappend part_pins($root) [list $pin $shapes]
         }
     }
+    # A landing counts only where met4 of the router's kept wire, or a via up from it, still meets it
     foreach node [array names parent] {
         lassign $node level x y
-        if {$level == $trunk_met4_level} {
+        if {$level != $trunk_met4_level} continue
+        set met 0
+        foreach segment $upper_segments {
+            lassign $segment segment_level x1 y1 x2 y2
+            if {$segment_level == $level && $x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+                set met 1
+                break
+            }
+        }
+        foreach via $upper_vias {
+            lassign $via object via_x via_y via_level
+            if {$via_level == $level && $via_x == $x && $via_y == $y} {
+                set met 1
+            }
+        }
+        if {$met} {
             lappend part_landings([trunk_find $node]) [list $x $y]
         }
     }
@@ -907,7 +1122,9 @@ proc trunk_redraw {net} {
         set landing_paths {}
         if {[llength $landings] > 1 && !$part_missed} {
             set ::trunk_join_failed 0
-            set landing_paths [trunk_join $landings [$net getName]]
+            set ::trunk_join_junctions {}
+            set landing_paths [trunk_join $landings [$net getName] [lsearch -all -inline -index 0 $upper_segments $trunk_met4_level]]
+            lappend junctions {*}$::trunk_join_junctions
             if {$::trunk_join_failed} {
                 puts "trunk_wires: kept the router's wire under the grid on [$net getName]"
                 set part_missed 1
@@ -1069,16 +1286,88 @@ proc trunk_redraw {net} {
             lappend plan [list path [lindex $item 1] $path]
         }
     }
+    set plan [trunk_merge_vias $plan]
     lappend plan {*}[trunk_notch_patches $plan]
     set ::trunk_plans([$net getName]) $plan
     trunk_write_wire $net $plan
     return $missed
 }
 
+# Merge vias of one level whose pads overlap into one, joined to the other's place on both layers
+# Two joins of a net can each bridge to met5 at nearly one place, and cuts closer than their spacing are shorts
+# to the router's check.
+proc trunk_merge_vias {plan} {
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set vias [lsearch -all -index 0 $plan via]
+        foreach i $vias {
+            foreach j $vias {
+                if {$j <= $i} continue
+                lassign [lindex $plan $i] kind level ax ay
+                lassign [lindex $plan $j] kind other bx by
+                if {$other != $level || abs($ax - $bx) >= 1180 || abs($ay - $by) >= 1180} continue
+                set points [list [list $bx $by] [list $ax $by] [list $ax $ay]]
+                set plan [lreplace $plan $j $j [list path $level $points] [list path [expr {$level + 1}] $points]]
+                set changed 1
+                break
+            }
+            if {$changed} break
+        }
+    }
+    return $plan
+}
+
 # Return the vias of a stack from a level up to met4
 proc trunk_stack {level} {
     global trunk_stack_vias trunk_li1_level
     return [lrange $trunk_stack_vias [expr {$level - $trunk_li1_level}] end]
+}
+
+# Return the point at which to write a patch: a point of the net's own wire or via on its level inside the
+# patch, or else its centre
+# The router's check counts a patch written from a point off the net's wire as loose.
+proc trunk_patch_anchor {plan level x1 y1 x2 y2} {
+    set cx [expr {($x1 + $x2) / 10 * 5}]
+    set cy [expr {($y1 + $y2) / 10 * 5}]
+    foreach item $plan {
+        lassign $item kind item_level
+        if {$kind in {via stack rect}} {
+            lassign $item kind item_level x y
+            set on [expr {$kind eq "stack" || $item_level == $level || ($kind eq "via" && $item_level + 1 == $level)}]
+            if {$on && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                return [list $x $y]
+            }
+        } elseif {$kind eq "path" && $item_level == $level} {
+            foreach a [lrange [lindex $item 2] 0 end-1] b [lrange [lindex $item 2] 1 end] {
+                lassign $a ax ay
+                lassign $b bx by
+                set x [expr {min(max($cx, min($ax, $bx)), max($ax, $bx))}]
+                set y [expr {min(max($cy, min($ay, $by)), max($ay, $by))}]
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    return [list $x $y]
+                }
+            }
+        }
+    }
+
+    # Else take a point where the patch overlaps the metal of a path, off its centre line
+    foreach item $plan {
+        lassign $item kind item_level
+        if {$kind ne "path" || $item_level != $level} continue
+        set half [expr {[[$::trunk_rule_object getLayerRule [[ord::get_db_tech] findRoutingLayer $level]] getWidth] / 2}]
+        foreach box [trunk_path_boxes [lindex $item 2] $half] {
+            lassign $box bx1 by1 bx2 by2
+            set ox1 [expr {max($x1, $bx1)}]
+            set oy1 [expr {max($y1, $by1)}]
+            set ox2 [expr {min($x2, $bx2)}]
+            set oy2 [expr {min($y2, $by2)}]
+            if {$ox2 - $ox1 >= 10 && $oy2 - $oy1 >= 10} {
+                return [list [expr {($ox1 + $ox2) / 10 * 5}] [expr {($oy1 + $oy2) / 10 * 5}]]
+            }
+        }
+    }
+    return [list $cx $cy]
 }
 
 # Write a plan as the net's routed wire, at the rule's widths
@@ -1110,8 +1399,7 @@ proc trunk_write_wire {net plan} {
             }
             patch {
                 lassign $item kind level x1 y1 x2 y2
-                set x [expr {($x1 + $x2) / 10 * 5}]
-                set y [expr {($y1 + $y2) / 10 * 5}]
+                lassign [trunk_patch_anchor $plan $level $x1 $y1 $x2 $y2] x y
                 $encoder addPoint $x $y
                 $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
             }
@@ -1314,4 +1602,123 @@ proc route_with_trunks_held {trunks route_args report} {
     foreach net $free {
         unset -nocomplain ::trunk_plans([$net getName])
     }
+}
+
+# Return the trunk pins over the antenna rule in a report of check_antennas, as {net instance/pin}
+proc trunk_antenna_pins {report trunk_names} {
+    set channel [open $report]
+    set found {}
+    set net ""
+    set pin ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $net in $trunk_names && $pin ne ""} {
+            lappend found [list $net $pin]
+        }
+    }
+    close $channel
+    return [lsort -unique $found]
+}
+
+# Break the longest met4 run of a pin's met4 by a short bridge on met5, so that less met4 is joined to the
+# gate while met4 stands alone
+# Returns 1 if a bridge was drawn.
+proc trunk_antenna_jumper {net iterm} {
+    global trunk_met4_level trunk_bridge_via
+    set name [$net getName]
+    set ::trunk_current_net $name
+    set plan $::trunk_plans($name)
+    lassign [iterm_centre $iterm] px py
+
+    # Find the met4 that the pin's stack joins, by segments
+    set segments {}
+    foreach item $plan {
+        if {[lindex $item 0] ne "path" || [lindex $item 1] != $trunk_met4_level} continue
+        foreach a [lrange [lindex $item 2] 0 end-1] b [lrange [lindex $item 2] 1 end] {
+            lappend segments [list $a $b]
+        }
+    }
+    set stack ""
+    foreach item $plan {
+        if {[lindex $item 0] ne "stack"} continue
+        lassign $item kind level x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$stack eq "" || $distance < [lindex $stack 0]} {
+            set stack [list $distance $x $y]
+        }
+    }
+    if {$stack eq ""} {
+        return 0
+    }
+    set component {}
+    set points [list [lrange $stack 1 2]]
+    set seen {}
+    while {[llength $points]} {
+        set points [lassign $points point]
+        foreach segment $segments {
+            if {$segment in $seen} continue
+            lassign $segment a b
+            if {![trunk_segment_covers $a $b $point $point]} continue
+            lappend seen $segment
+            lappend component $segment
+            lappend points $a $b
+        }
+    }
+
+    # Bridge the longest run of that met4 where met5 keeps clear, nearest the pin's end first
+    set longest ""
+    foreach segment $component {
+        lassign $segment a b
+        set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        if {$longest eq "" || $length > [lindex $longest 0]} {
+            set longest [list $length $a $b]
+        }
+    }
+    lassign $longest length a b
+    set gap [ord::microns_to_dbu 4.0]
+    if {$longest eq "" || $length < 4 * $gap} {
+        return 0
+    }
+    lassign [lrange $stack 1 2] sx sy
+    if {abs([lindex $b 0] - $sx) + abs([lindex $b 1] - $sy) < abs([lindex $a 0] - $sx) + abs([lindex $a 1] - $sy)} {
+        lassign [list $b $a] a b
+    }
+    lassign $a ax ay
+    lassign $b bx by
+    set ux [expr {$bx > $ax ? 1 : ($bx < $ax ? -1 : 0)}]
+    set uy [expr {$by > $ay ? 1 : ($by < $ay ? -1 : 0)}]
+    set met5_level [expr {$trunk_met4_level + 1}]
+    for {set start $gap} {$start + 2 * $gap <= $length} {incr start [ord::microns_to_dbu 1.0]} {
+        set p [list [expr {$ax + $ux * $start}] [expr {$ay + $uy * $start}]]
+        set q [list [expr {$ax + $ux * ($start + $gap)}] [expr {$ay + $uy * ($start + $gap)}]]
+        if {![trunk_run_clear $met5_level [list $p $q]]} continue
+        set clear 1
+        foreach point [list $p $q] {
+            lassign $point x y
+            if {[trunk_via_crowded $x $y]} {
+                set clear 0
+            }
+        }
+        if {!$clear} continue
+        set kept {}
+        foreach item $plan {
+            if {[lindex $item 0] eq "path" && [lindex $item 1] == $trunk_met4_level && [lindex $item 2] in [list [list $a $b] [list $b $a]]} continue
+            lappend kept $item
+        }
+        if {[llength $kept] == [llength $plan]} {
+            return 0
+        }
+        lappend kept [list path $trunk_met4_level [list $a $p]] [list path $trunk_met4_level [list $q $b]] \
+            [list via $trunk_met4_level {*}$p [$trunk_bridge_via getName]] \
+            [list via $trunk_met4_level {*}$q [$trunk_bridge_via getName]] [list path $met5_level [list $p $q]]
+        set ::trunk_plans($name) $kept
+        trunk_remove_obstacles $name
+        trunk_add_plan_obstacles $name
+        trunk_write_wire $net $kept
+        puts "trunk_wires: bridged [format %.1f [ord::dbu_to_microns $length]] um of met4 on met5 at [ord::dbu_to_microns [lindex $p 0]] [ord::dbu_to_microns [lindex $p 1]] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of $name"
+        return 1
+    }
+    return 0
 }
