@@ -277,3 +277,83 @@ and its inverter's input on one met4 track one row apart, the insertion and skew
 cost of small moves, the drop margin of a wider met4 pitch, or keeping the pins,
 outline and macros while the tree and placement are rebuilt. The clock report and
 sign-off's slack, clocks and ir checks measure what those rest on (r16).
+
+Review of the spare cells
+-------------------------
+
+Release 1.3 adds groups of spare cells in the base layers (Spare cells). The
+cases below were worked through against the kit's Liberty files and LEF, the
+flow's wire figures and the clock plan. The drive and leaf figures come from
+``scripts/spare_reach.tcl``. The group map, ``scripts/spare_map.tcl``, checks
+the placed layout (``make spare-map-placed``) and the routed layout (``make
+spare-map-routed``), and ``make spare-map-bad`` must fail on a seeded layout.
+The group map ran on layout L15 (run r17), which is not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 26
+     - A drive-1 xor2 driving 200 um of met1 to met3 and one nand2_1 input gives
+       1.46 ns at ss_100C_1v60, and drive-2 xor2, a21oi and nor2 give 0.82 to 0.89 ns,
+       over the 0.75 ns limit. The first figures (0.47 ns for xor2_4, about 30% margin)
+       match met1's 0.172 fF/um. On met3's 0.215 fF/um the xnor2_4 keeps 21% and a
+       spare flip-flop's Q 20%.
+     - high
+     - Drive 4 for xor2, xnor2, a21oi, o21ai and nor2, and drive 2 for nand2, inv and
+       mux2. The drive table takes the highest resistance and capacitance per micron of
+       met1 to met3 and inputs at their limits, and gives each cell's margin. Taps come
+       only from drivers of nand2_1 or flip-flop strength, or from the driver's inputs.
+     - ``scripts/spare_reach.tcl``, which fails when a spare cell exceeds 0.75 ns or a
+       cell or transition table is missing from the Liberty file. Its table is in the
+       specification.
+   * - 27
+     - A clkbuf_16 leaf built to 0.13 pF gives 0.143 ns at its clock pins at
+       tt_025C_1v80. One spare flip-flop 50 um away takes them to 0.156 ns and two
+       100 um away to 0.169 ns, over sign-off's 0.15 ns. A spare clock taken from a
+       trunk moves the arrival at every leaf below it.
+     - medium
+     - A spare flip-flop takes its clock from a ``clk`` leaf only. Every group needs a
+       leaf within 100 um that stays within the limits at every corner with two more
+       flip-flops, which at the typical corner means at most about 0.110 pF of its own.
+       The tree is built with two stand-in flip-flops at each group.
+     - ``scripts/spare_reach.tcl`` (leaf cases at three corners). The group map's leaf
+       check, a ``clk`` leaf within 100 um of every group that stays within the limits
+       at every corner with two more sdfrtp_1, on the routed layout. On L15 every
+       group has one, worst headroom 0.040 ns at tt_025C_1v80 (r17).
+   * - 28
+     - A tile's centroid follows its cells, so in a tile whose cells crowd one corner it
+       sits far from the opposite corner, up to 300 um away for a 150 um tile. A tile
+       with fewer than 50 logic cells, in a channel or at a macro edge, gets no group at
+       all. The tile rule alone leaves such cells beyond 200 um.
+     - low
+     - A second pass adds a group at the centroid of the logic cells still beyond
+       200 um until none is left, and aims at 180 um over logic cells and port pins, because later stages add
+       cells.
+     - Group map reach check, every logic cell within 200 um of a group's centre on the
+       placed and routed layouts, and the seeded ``make spare-map-bad``. On L15 the
+       placed layout passes (173.5 um) and the routed one fails on two repair buffers
+       added after placement (377.4 and 245.4 um): open (r17).
+   * - 29
+     - Repair gives every tied input its own tie cell. A group's 34 tied inputs (32 low,
+       2 high) then become 34 conb_1 cells, 48 cells a group instead of 15, and the
+       group's ties are scattered.
+     - medium
+     - The conb_1 and both tie nets are dont_touch, and so are the spare gates. The
+       spare flip-flops are not, because the tree builder stops on a dont_touch
+       flip-flop.
+     - Group map tie check, each group's 34 inputs on its own two tie nets from one
+       conb_1 and none on a supply, on the placed and routed layouts. Passes on L15 (r17).
+   * - 30
+     - Every cell pin is on li1 and an open spare output has no mcon. A change that is
+       held to met1 and above cannot connect a spare output at all.
+     - low
+     - Metal only is defined as mcon and every layer above it, so the change adds the
+       output's mcon. Spare outputs stay unconnected in the layout.
+     - Group map open-output check, every spare Q, X and Y without a net on the placed
+       and routed layouts. Passes on L15 (r17).

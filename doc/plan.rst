@@ -609,3 +609,218 @@ offset. The grid lays VSS at the offset and VDD half a pitch east, so at
 strap and the MAP channel (2521 to 2577 um) no VDD strap. The floorplan check
 requires a strap of each net over every row segment in every gap between the
 north macros.
+
+Spare cells
+-----------
+
+The base layers carry groups of spare cells, so that a later functional fix
+can be made by changing metal only. Every cell pin of sky130_fd_sc_hd is on
+li1, so a metal-only change may alter mcon and every layer above it, while li1
+and every layer below it stay as they are. A spare output is left open and has
+no mcon. The change that uses it adds the mcon together with its wire.
+
+Group
+~~~~~
+
+A group holds 15 cells, tied through its own conb_1. Its cells are named
+``spare_gNNN_`` followed by their kind and an index (``spare_g012_xor0``), and
+its tie nets are ``spare_gNNN_lo`` and ``spare_gNNN_hi``. The widths come from
+the cell LEF, and every cell is one row (2.72 um) high.
+
+=========  ==========  =====  ==========  ==========
+kind       cell        count  width (um)  area (um2)
+=========  ==========  =====  ==========  ==========
+dff        sdfrtp_1    2      11.50       62.56
+nand       nand2_2     2      2.30        12.51
+nor        nor2_4      2      4.14        22.52
+inv        inv_2       2      1.38        7.51
+mux        mux2_2      1      4.14        11.26
+xor        xor2_4      1      10.12       27.53
+xnor       xnor2_4     1      10.12       27.53
+aoi        a21oi_4     1      5.98        16.27
+oai        o21ai_4     1      5.98        16.27
+buf        buf_4       1      2.76        7.51
+tie        conb_1      1      1.38        3.75
+group                  15                 215.21
+=========  ==========  =====  ==========  ==========
+
+The group is 172 sites of 0.46 x 2.72 um, which is 215.21 um\ :sup:`2`.
+
+Drive
+~~~~~
+
+Every spare output must drive 200 um of met1 to met3 and one input within the
+0.75 ns data limit at ss_100C_1v60. The table below is the output of
+``scripts/spare_reach.tcl``, which you run from the top of the repository with
+``openroad -exit -no_init scripts/spare_reach.tcl``. It writes each wire as a
+chain of 20 pi segments in a SPEF file and times it in OpenSTA with the default
+delay calculator. The wire is the worst case of any route on those layers:
+
+* 1.036 ohm/um at every micron, the highest sheet resistance over width of met1
+  to met3 in the kit's max technology LEF (met1 and met2 at 0.14 um), and a via
+  stack of mcon, via and via2 at each end (46 ohm at max).
+* 0.215 fF/um at every micron, the highest of the flow's per-layer figures
+  (met3). The kit's LEF gives only area and edge capacitance, about half of
+  this, because it leaves out the neighbouring wires.
+* One nand2_1 input (2.4 fF) at the far end.
+
+That comes to 43 fF and 299 ohm. Data inputs switch in 0.75 ns and a flip-flop's
+clock in 0.40 ns, so the figures hold for any input edge within the limits.
+Each figure is the worse of rise and fall over every arc of the cell. The
+columns give the slew at the driving pin and at the load on the distributed
+wire, at the driving pin with the wire's capacitance lumped, and at the load on
+the flow's own signal wire (met1, 0.893 ohm/um and 0.172 fF/um). The margin is
+that of the worse distributed figure against 0.75 ns.
+
+==========  ======  ==========  =========  ===========  =========  ======
+output      role    drive (ns)  load (ns)  lumped (ns)  met1 (ns)  margin
+==========  ======  ==========  =========  ===========  =========  ======
+sdfrtp_1 Q  spare   0.598       0.598      0.602        0.492      20%
+nand2_2 Y   spare   0.443       0.443      0.441        0.382      41%
+nor2_4 Y    spare   0.515       0.515      0.521        0.446      31%
+inv_2 Y     spare   0.403       0.403      0.405        0.353      46%
+mux2_2 X    spare   0.389       0.389      0.392        0.325      48%
+xor2_4 X    spare   0.555       0.556      0.569        0.476      26%
+xnor2_4 Y   spare   0.591       0.591      0.607        0.512      21%
+a21oi_4 Y   spare   0.564       0.564      0.577        0.488      25%
+o21ai_4 Y   spare   0.574       0.574      0.588        0.496      23%
+buf_4 X     spare   0.216       0.216      0.221        0.182      71%
+xor2_1 X    weaker  1.457       1.457      1.465        1.201      -94%
+xor2_2 X    weaker  0.869       0.870      0.882        0.724      -16%
+a21oi_2 Y   weaker  0.894       0.894      0.899        0.739      -19%
+nor2_2 Y    weaker  0.819       0.820      0.827        0.681      -9%
+nand2_1 Y   weaker  0.749       0.749      0.750        0.623      0%
+inv_1 Y     weaker  0.588       0.588      0.598        0.513      22%
+buf_1 X     weaker  0.842       0.842      0.847        0.688      -12%
+==========  ======  ==========  =========  ===========  =========  ======
+
+Every spare cell stays within the limit. The drive-4 xor2, xnor2, a21oi and
+o21ai keep 21 to 26% of the limit, and the flip-flop's Q keeps 20%. On the
+flow's met1 wire the same cells keep 32 to 37%. The difference is met3's
+capacitance, a quarter higher per micron than met1's. The weaker cells show why
+the group takes these sizes. A drive-1 xor2 reaches 1.46 ns, and the drive-2
+xor2, a21oi and nor2 reach 0.82 to 0.89 ns. The distributed and lumped figures
+differ by at most 0.016 ns, because 299 ohm is small against the output
+resistance of these cells at the slow corner.
+
+Taps
+~~~~
+
+A change can also take a signal from an existing net. The tap's wire then
+loads that net's driver, which a metal-only change cannot resize, so the 200 um
+reach holds for spare outputs only. Take a tap only from a driver of nand2_1 or
+flip-flop strength or stronger, or else from the driver's inputs, and rebuild
+its function in a spare gate. Note that a nand2_1 alone reaches the limit on
+200 um with one load (table above), so on a net that already has loads a tap
+from it must be much shorter. The timing of the change must show the tapped net
+within 0.75 ns.
+
+Placement
+~~~~~~~~~
+
+The placement stage inserts the groups after global placement and repair and
+before detailed placement and the clock tree, and fixes every spare cell once
+it is legalized. The groups come after repair because repair buffers long nets
+in places that held no logic at global placement, up to 327 um from the nearest
+group when the groups came first (run r17). The scan chains leave the spare
+flip-flops out by name, so their order against the stitching does not matter.
+Groups are placed by two rules:
+
+* The standard-cell area is divided into tiles of 150 um. Every tile with at
+  least 50 logic cells gets a group at the centroid of those cells.
+* A second pass adds a group at the centroid of any logic cells that still lie
+  more than 200 um from every group, until none is left. The distance is
+  Manhattan, from the cell's centre to the group's centre (the centre of the
+  bounding box of its 15 cells). The pass takes the port pins as well, where the
+  tree stage puts port buffers, and aims at 180 um, because the clock tree and
+  later repair still add cells after it.
+
+Logic cells are the standard cells other than spare, tie (conb_1), tap, fill and
+decap cells. The macros are not logic cells.
+
+The core of 3262 x 1629 um spans about 22 by 11 tiles. About 3.2 mm\ :sup:`2`
+of it lies outside the macros, which is about 143 tiles' worth, and layout L14
+placed 35,256 cells (run r16), about 250 for each such tile. Nearly every tile
+that is not mostly covered by a macro therefore gets a group, and you should
+expect about 80 to 160 groups in all:
+
+==========  ===============  ===========================  ===================
+groups      area (um2)       share of cell area (r16)     added utilization
+==========  ===============  ===========================  ===================
+80          17,217           4.1%                         0.32 points
+160         34,434           8.2%                         0.65 points
+==========  ===============  ===========================  ===================
+
+The share is taken of the 418,870 um\ :sup:`2` of cells in run r16, and the
+utilization counts the macros, as elsewhere in this document. The placement
+stage reports the number of groups, and the run records give it.
+
+Ties and dont_touch
+~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied through its own group's conb_1. D, SCD, SCE and CLK
+of the flip-flops and every gate input are on ``spare_gNNN_lo``, and RESET_B of
+the flip-flops is on ``spare_gNNN_hi``. That is 34 inputs a group, 32 low and 2
+high. No spare input is on a supply net, and every spare output (Q, X or Y) is
+unconnected.
+
+The conb_1 and both tie nets are dont_touch. Repair otherwise gives every tied
+input a tie cell of its own, which makes 48 cells of a group of 15 and scatters
+its ties. The spare gates are dont_touch too, so that repair neither resizes
+nor removes them. The spare flip-flops are left free of dont_touch, because the
+tree builder stops on a dont_touch flip-flop.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+The spare flip-flops stay out of the scan chains, so that a change can take
+one without breaking a chain. They never join the clock tree. Their CLK pins
+stay on the tie net until a change moves them to a ``clk`` leaf.
+
+A spare flip-flop takes its clock from a ``clk`` leaf, never from a trunk,
+because a load on a trunk moves the arrival at every leaf below it, and its
+wire would have to keep the trunk's layers, width and spacing. A leaf is a
+net of the ``clk`` tree at the last buffer level. It is driven by a buffer or
+inverter of the tree, every load on it is a flip-flop's CLK pin, it does not
+lie below a clock gate, and it is not an SRAM port leaf.
+
+Every group must have a leaf within 100 um whose clock pins stay within the
+limits at every corner with two more sdfrtp_1 CLK pins on it. The limits are
+0.15 ns at tt_025C_1v80 and 0.40 ns at ss_100C_1v60 and ff_n40C_1v95. The
+typical corner decides, as the table shows. ``scripts/spare_reach.tcl`` models a
+clkbuf_16 leaf as 32 sdfrtp_1 clock pins on four arms of eight around the
+buffer, with the wire of the drive table at each corner's resistance and the
+buffer's input at 0.15 ns (0.25 ns at the slow corner). The two spare
+flip-flops hang together at the end of a stub from the tip of one arm. Each
+figure is the slowest clock pin edge on the leaf, the spare flip-flops included,
+and the load counts the pins at the typical corner.
+
+==============================  =========  =======  =======  =======
+leaf                            load (pF)  tt (ns)  ss (ns)  ff (ns)
+==============================  =========  =======  =======  =======
+0.130 pF                        0.130      0.143    0.220    0.111
+0.130 pF, one more 50 um away   0.143      0.156    0.239    0.121
+0.130 pF, two more 50 um away   0.157      0.158    0.243    0.123
+0.130 pF, two more 100 um away  0.178      0.169    0.258    0.131
+0.110 pF, two more 100 um away  0.158      0.149    0.229    0.116
+==============================  =========  =======  =======  =======
+
+A leaf built up to the tree's 0.13 pF therefore has no room. One more flip-flop
+50 um away takes its clock pins over sign-off's 0.15 ns at the typical corner.
+With the load lumped at the buffer's output the same cases give 0.147 and
+0.160 ns. The distributed wire keeps part of its capacitance behind its
+resistance, which lowers the figures by about 0.004 ns but does not change the
+result. To take two flip-flops 100 um away, a leaf must carry at most about
+0.110 pF of its own.
+
+The clock tree stage keeps that room by building the ``clk`` tree with two
+stand-in sdfrtp_1 at each group's first flip-flop, so that the builder sizes a
+leaf near each group with them, and removes the stand-ins once the tree is
+built. A group far from any register thus gets a leaf of its own, which drives
+nothing until a change uses it. A group whose nearest leaf pin still lies more
+than 60 um away gets a clkbuf_16 leaf beside it on the parent of that leaf, 40
+um short of the rule because the trunk cell placement can still move leaf
+drivers by up to 40 um.
+The group map (``scripts/spare_map.tcl``) checks the placed and routed layouts
+for the reach of every logic cell, the ties, the open outputs and the leaf room
+of every group.

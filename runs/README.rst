@@ -29,6 +29,7 @@ r14_release_l11             240735f      sign-off         +0.975     0.00      +
 r15_trunk_eco_l12           d684da9      sign-off         +0.972     0.00      +0.083     0         0            2,512,872
 r16_trunk_rule_l14 (L13)    bad6d60      sign-off         +0.911     0.00      +0.074     0         0            2,510,587
 r16_trunk_rule_l14          dbe4557      sign-off         +0.911     0.00      +0.074     0         0            2,510,587
+r17_spare_groups (L15)      6641e44      sign-off, FAIL   +0.909     0.00      +0.063     0         0            not recorded
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
@@ -37,6 +38,9 @@ before the RTL's own commit (27,918 to 28,384 synthesized cells, against
 own extraction in a partial run (slack, electrical, clocks and the layout group).
 It is not a whole sign-off run. Row r10 gives sign-off's slack on layout L5 of
 that record. Row r13 gives a partial run of slack, electrical and clocks.
+
+Row r17 gives the working-build sign-off of layout L15 with spare groups, whose
+only failed check is the record of release 1.2. It is not a release.
 
 Row r16 (L13) is the first layout of release 1.2, whose whole sign-off failed
 the frozen check on an entry that matched no change. Its record is in r16 with
