@@ -32,7 +32,7 @@ set port_flop_rows 3
 # port and SRAM pin buffers still add cells after the groups are placed: planned so from L14's placement, every
 # cell of its routed layout came within 176 um of a group.
 set spare_prefix spare_
-# The groups stay out of the layout until the clock trunks draw clean on the tree that they bring (run r17).
+# Spare groups in the layout, 1 or 0
 set spare_groups 1
 set spare_tile 150.0
 set spare_tile_least 50
