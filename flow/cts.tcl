@@ -54,7 +54,7 @@ set gate_leaves [gate_leaves $gate_leaf_cell $gate_cell]
 # Leaves aim at 4/5 of the sink slew, which keeps clock pins under 0.15 ns at the typical corner.
 # Every clock net of the tree is held to 0.30 ns, below the 0.40 ns limit, because the builder otherwise let
 # one inverter drive 0.41 pF with 0.40 ns edges and the routed wire then decided the skew.
-set stand_ins [add_leaf_room $root_net]
+set stand_ins [add_leaf_room $root_net $spare_stand_in_reach]
 puts "cts: building the tree on [$root_net getName]"
 set_max_transition $tree_max_clock_slew -clock_path [all_clocks]
 clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $tree_cells \

@@ -228,12 +228,27 @@ proc spare_groups {} {
 # leaf near every group for the spare flip-flops' clocks
 # A group's stand-ins stand together at its first flip-flop, so that a group far from any register gets one leaf
 # of its own, not one for each stand-in. They are removed once the tree is built. The spare flip-flops stay tied.
-proc add_leaf_room {net} {
+# Only a group with no register clock pin on the net within reach_um gets stand-ins, or every group where reach_um
+# is 0: the leaves that the builder gives the registers beside a group kept room for two more flip-flops without
+# them (layout y of run r17), and leaves added beside groups after the tree is built unbalanced it.
+proc add_leaf_room {net reach_um} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::spare_room_cell]
+    set reach [ord::microns_to_dbu $reach_um]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_spare [$iterm getInst]]} {
+            lappend registers [iterm_centre $iterm]
+        }
+    }
     set stand_ins {}
+    set covered 0
     dict for {group cells} [spare_groups] {
         set flops [lmap inst $cells { expr {[$inst findITerm CLK] eq "NULL" ? [continue] : $inst} }]
+        if {$reach > 0 && [nearest_distance [iterm_centre [[lindex $flops 0] findITerm CLK]] $registers] <= $reach} {
+            incr covered
+            continue
+        }
         set place [[lindex $flops 0] getLocation]
         foreach flop $flops {
             set stand_in [odb::dbInst_create $block $master room_${group}_[llength $stand_ins]]
@@ -244,7 +259,7 @@ proc add_leaf_room {net} {
         }
     }
     global_connect
-    puts "cts: [llength $stand_ins] stand-in flip-flops hold room on the leaves near [dict size [spare_groups]] spare groups"
+    puts "cts: [llength $stand_ins] stand-in flip-flops hold room on the leaves near [expr {[dict size [spare_groups]] - $covered}] spare groups; $covered groups have a register within $reach_um um"
     return $stand_ins
 }
 

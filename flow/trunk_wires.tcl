@@ -1625,6 +1625,40 @@ proc trunk_antenna_pins {report trunk_names} {
 # Break the longest met4 run of a pin's met4 by a short bridge on met5, so that less met4 is joined to the
 # gate while met4 stands alone
 # Returns 1 if a bridge was drawn.
+# Return 1 where a met4 patch of a plan spans the cut of a run between two points
+proc trunk_cut_patched {plan p q} {
+    lassign $p px py
+    lassign $q qx qy
+    set x1 [expr {min($px, $qx)}]
+    set x2 [expr {max($px, $qx)}]
+    set y1 [expr {min($py, $qy)}]
+    set y2 [expr {max($py, $qy)}]
+    foreach item $plan {
+        lassign $item kind level bx1 by1 bx2 by2
+        if {$kind ne "patch" || $level != $::trunk_met4_level} continue
+        if {$bx1 <= $x1 && $bx2 >= $x2 && $by1 <= $y1 && $by2 >= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return 1 where a via's pad on a level, centred at a point, keeps the rule's spacing from the grid and the other
+# trunks
+# A bridge via's met4 pad at 0.585 um from a met4 strap failed the trunk report where its run kept 0.6 um.
+proc trunk_via_pad_clear {via x y level} {
+    set spacing [[$::trunk_rule_object getLayerRule [[ord::get_db_tech] findRoutingLayer $level]] getSpacing]
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] != $level} continue
+        set pad [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        if {[trunk_box_clearance $level $pad $spacing] < $spacing} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc trunk_antenna_jumper {net iterm} {
     global trunk_met4_level trunk_bridge_via
     set name [$net getName]
@@ -1667,58 +1701,68 @@ proc trunk_antenna_jumper {net iterm} {
         }
     }
 
-    # Bridge the longest run of that met4 where met5 keeps clear, nearest the pin's end first
-    set longest ""
+    # Bridge the longest run of that met4 where met5 keeps clear, nearest the pin's end first, or the next longest
+    # where no place on a longer run is clear
+    set runs {}
     foreach segment $component {
         lassign $segment a b
-        set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-        if {$longest eq "" || $length > [lindex $longest 0]} {
-            set longest [list $length $a $b]
-        }
+        lappend runs [list [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}] $a $b]
     }
-    lassign $longest length a b
     set gap [ord::microns_to_dbu 4.0]
-    if {$longest eq "" || $length < 4 * $gap} {
-        return 0
-    }
-    lassign [lrange $stack 1 2] sx sy
-    if {abs([lindex $b 0] - $sx) + abs([lindex $b 1] - $sy) < abs([lindex $a 0] - $sx) + abs([lindex $a 1] - $sy)} {
-        lassign [list $b $a] a b
-    }
-    lassign $a ax ay
-    lassign $b bx by
-    set ux [expr {$bx > $ax ? 1 : ($bx < $ax ? -1 : 0)}]
-    set uy [expr {$by > $ay ? 1 : ($by < $ay ? -1 : 0)}]
-    set met5_level [expr {$trunk_met4_level + 1}]
-    for {set start $gap} {$start + 2 * $gap <= $length} {incr start [ord::microns_to_dbu 1.0]} {
-        set p [list [expr {$ax + $ux * $start}] [expr {$ay + $uy * $start}]]
-        set q [list [expr {$ax + $ux * ($start + $gap)}] [expr {$ay + $uy * ($start + $gap)}]]
-        if {![trunk_run_clear $met5_level [list $p $q]]} continue
-        set clear 1
-        foreach point [list $p $q] {
-            lassign $point x y
-            if {[trunk_via_crowded $x $y]} {
-                set clear 0
-            }
-        }
-        if {!$clear} continue
-        set kept {}
-        foreach item $plan {
-            if {[lindex $item 0] eq "path" && [lindex $item 1] == $trunk_met4_level && [lindex $item 2] in [list [list $a $b] [list $b $a]]} continue
-            lappend kept $item
-        }
-        if {[llength $kept] == [llength $plan]} {
+    foreach run [lsort -integer -decreasing -index 0 $runs] {
+        lassign $run length a b
+        if {$length < 4 * $gap} {
             return 0
         }
-        lappend kept [list path $trunk_met4_level [list $a $p]] [list path $trunk_met4_level [list $q $b]] \
-            [list via $trunk_met4_level {*}$p [$trunk_bridge_via getName]] \
-            [list via $trunk_met4_level {*}$q [$trunk_bridge_via getName]] [list path $met5_level [list $p $q]]
-        set ::trunk_plans($name) $kept
-        trunk_remove_obstacles $name
-        trunk_add_plan_obstacles $name
-        trunk_write_wire $net $kept
-        puts "trunk_wires: bridged [format %.1f [ord::dbu_to_microns $length]] um of met4 on met5 at [ord::dbu_to_microns [lindex $p 0]] [ord::dbu_to_microns [lindex $p 1]] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of $name"
-        return 1
+        lassign [lrange $stack 1 2] sx sy
+        if {abs([lindex $b 0] - $sx) + abs([lindex $b 1] - $sy) < abs([lindex $a 0] - $sx) + abs([lindex $a 1] - $sy)} {
+            lassign [list $b $a] a b
+        }
+        lassign $a ax ay
+        lassign $b bx by
+        set ux [expr {$bx > $ax ? 1 : ($bx < $ax ? -1 : 0)}]
+        set uy [expr {$by > $ay ? 1 : ($by < $ay ? -1 : 0)}]
+        set met5_level [expr {$trunk_met4_level + 1}]
+        for {set start $gap} {$start + 2 * $gap <= $length} {incr start [ord::microns_to_dbu 1.0]} {
+            set p0 [list [expr {$ax + $ux * $start}] [expr {$ay + $uy * $start}]]
+            set q0 [list [expr {$ax + $ux * ($start + $gap)}] [expr {$ay + $uy * ($start + $gap)}]]
+            # A cut that a patch of the net spans joins nothing apart
+            if {[trunk_cut_patched $plan $p0 $q0]} continue
+            # The bridge vias' met4 pads, wider than the run, keep the rule's spacing from the grid and other
+            # trunks, and may stand off the run's centre line by up to 0.5 um, where their pads still cover it
+            set clear 0
+            foreach offset {0 50 -50 100 -100 150 -150 200 -200 250 -250 300 -300 350 -350 400 -400 450 -450 500 -500} {
+                set p [list [expr {[lindex $p0 0] + $uy * $offset}] [expr {[lindex $p0 1] + $ux * $offset}]]
+                set q [list [expr {[lindex $q0 0] + $uy * $offset}] [expr {[lindex $q0 1] + $ux * $offset}]]
+                if {![trunk_run_clear $met5_level [list $p $q]]} continue
+                set clear 1
+                foreach point [list $p $q] {
+                    lassign $point x y
+                    if {[trunk_via_crowded $x $y] || ![trunk_via_pad_clear $trunk_bridge_via $x $y $trunk_met4_level]} {
+                        set clear 0
+                    }
+                }
+                if {$clear} break
+            }
+            if {!$clear} continue
+            set kept {}
+            foreach item $plan {
+                if {[lindex $item 0] eq "path" && [lindex $item 1] == $trunk_met4_level && [lindex $item 2] in [list [list $a $b] [list $b $a]]} continue
+                lappend kept $item
+            }
+            if {[llength $kept] == [llength $plan]} {
+                break
+            }
+            lappend kept [list path $trunk_met4_level [list $a $p0]] [list path $trunk_met4_level [list $q0 $b]] \
+                [list via $trunk_met4_level {*}$p [$trunk_bridge_via getName]] \
+                [list via $trunk_met4_level {*}$q [$trunk_bridge_via getName]] [list path $met5_level [list $p $q]]
+            set ::trunk_plans($name) $kept
+            trunk_remove_obstacles $name
+            trunk_add_plan_obstacles $name
+            trunk_write_wire $net $kept
+            puts "trunk_wires: bridged [format %.1f [ord::dbu_to_microns $length]] um of met4 on met5 at [ord::dbu_to_microns [lindex $p 0]] [ord::dbu_to_microns [lindex $p 1]] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of $name"
+            return 1
+        }
     }
     return 0
 }

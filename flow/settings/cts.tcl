@@ -86,4 +86,9 @@ set trunk_macro_pin_room 2.0
 # short of the rule's 100 um, since the trunk cell placement still moves leaf drivers up to 40 um.
 set spare_room_cell sky130_fd_sc_hd__sdfrtp_1
 set spare_leaf_reach 60
+# Only a group with no register clock pin on clk within this many um gets two stand-in flip-flops while the tree
+# is built, 0 for every group. The leaves of the registers beside the other groups keep room for two more
+# flip-flops without them; stand-ins at every group deepened the tree by two levels (L15, 3.546 ns of insertion
+# at the slow corner), and leaves added beside groups after the tree unbalanced it (layout y of run r17).
+set spare_stand_in_reach 60
 
