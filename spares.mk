@@ -5,7 +5,7 @@ SPARE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SPARE_ROUNDS := 4
 SPARE_GROUP_LINES := '^spare_map: spare_g[0-9]+ (at|leaf) '
 
-.PHONY: spare-map-placed spare-map-tree spare-map-routed spare-map-bad
+.PHONY: spare-map-placed spare-map-tree spare-map-routed spare-map-bad spare-list
 
 # Map the spare groups of the placed layout, whose tree is not built yet
 spare-map-placed: $(FLOW_BUILD)/place.def
@@ -88,3 +88,9 @@ spare-map-bad: $(FLOW_BUILD)/place.def
 	@! grep '^spare_map: FAIL' $(FLOW_BUILD)/spare_map_bad.log | grep -v '^spare_map: FAIL logic cell out of reach' || \
 		{ echo "flow: the copy fails more than the reach"; exit 1; }
 	@echo "flow: the spare map rejects a layout without $$(cat $(FLOW_BUILD)/bad/spare_group.txt), as it must"
+
+# List the groups of the routed layout for the integration notes (a generated file, committed)
+SPARE_LIST := doc/spare_groups.csv
+spare-list: $(FLOW_BUILD)/final.def scripts/spare_list.py
+	python3 scripts/spare_list.py $(FLOW_BUILD)/final.def spare_ > $(SPARE_LIST)
+	@echo "flow: $(SPARE_LIST) lists $$(grep -c '^spare_' $(SPARE_LIST)) groups"
