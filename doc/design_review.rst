@@ -321,11 +321,13 @@ The group map ran on layout L15 (run r17), which is not released.
      - A spare flip-flop takes its clock from a ``clk`` leaf only. Every group needs a
        leaf within 100 um that stays within the limits at every corner with two more
        flip-flops, which at the typical corner means at most about 0.110 pF of its own.
-       The tree is built with two stand-in flip-flops at each group.
+       The tree is built with two stand-in flip-flops at each group that has no
+       register within 60 um, and a group still without a leaf pin within 60 um gets a
+       leaf of its own.
      - ``scripts/spare_reach.tcl`` (leaf cases at three corners). The group map's leaf
        check, a ``clk`` leaf within 100 um of every group that stays within the limits
-       at every corner with two more sdfrtp_1, on the routed layout. On L15 every
-       group has one, worst headroom 0.040 ns at tt_025C_1v80 (r17).
+       at every corner with two more sdfrtp_1, on the routed layout. On L16 every
+       group has one, worst headroom 0.036 ns at tt_025C_1v80 (r17).
    * - 28
      - A tile's centroid follows its cells, so in a tile whose cells crowd one corner it
        sits far from the opposite corner, up to 300 um away for a 150 um tile. A tile
@@ -336,9 +338,10 @@ The group map ran on layout L15 (run r17), which is not released.
        200 um until none is left, and aims at 180 um over logic cells and port pins, because later stages add
        cells.
      - Group map reach check, every logic cell within 200 um of a group's centre on the
-       placed and routed layouts, and the seeded ``make spare-map-bad``. On L15 the
-       placed layout passes (173.5 um) and the routed one fails on two repair buffers
-       added after placement (377.4 and 245.4 um): open (r17).
+       placed and routed layouts, and the seeded ``make spare-map-bad``. On L16 both
+       pass (173.5 um). On L15 the routed layout failed on two repair buffers added
+       after placement (377.4 and 245.4 um), which L16's repair does not place; no
+       rule keeps a later repair buffer in reach, so the routed map is the guard (r17).
    * - 29
      - Repair gives every tied input its own tie cell. A group's 34 tied inputs (32 low,
        2 high) then become 34 conb_1 cells, 48 cells a group instead of 15, and the
@@ -348,7 +351,7 @@ The group map ran on layout L15 (run r17), which is not released.
        spare flip-flops are not, because the tree builder stops on a dont_touch
        flip-flop.
      - Group map tie check, each group's 34 inputs on its own two tie nets from one
-       conb_1 and none on a supply, on the placed and routed layouts. Passes on L15 (r17).
+       conb_1 and none on a supply, on the placed and routed layouts. Passes on L16 (r17).
    * - 30
      - Every cell pin is on li1 and an open spare output has no mcon. A change that is
        held to met1 and above cannot connect a spare output at all.
@@ -356,4 +359,16 @@ The group map ran on layout L15 (run r17), which is not released.
      - Metal only is defined as mcon and every layer above it, so the change adds the
        output's mcon. Spare outputs stay unconnected in the layout.
      - Group map open-output check, every spare Q, X and Y without a net on the placed
-       and routed layouts. Passes on L15 (r17).
+       and routed layouts. Passes on L16 (r17).
+   * - 31
+     - Two stand-in flip-flops at every group, 230 in all, give the tree builder
+       sinks in places with no register, and it deepens the ``clk`` tree from 10 to 12
+       levels: insertion 3.546 ns at ss_100C_1v60 on L15, over 3.5 ns. Leaves added
+       beside the groups after the tree is built instead unbalance it (0.867 ns of
+       skew at the tree stage).
+     - medium
+     - Stand-ins only at the groups with no register within 60 um (30 of 115), since
+       the leaves of the registers beside the other groups keep room without them.
+     - ``make clock-report`` and the group map's leaf check on the routed layout. On
+       L16 insertion is 3.134 ns and skew 0.591 ns at ss_100C_1v60, and every group
+       has a leaf with room (r17, layouts y to ac).

@@ -205,6 +205,50 @@ keeps every internal reset inactive. ``scan_en`` selects shift, and the clock
 gates pass the clock while it is high. Both clocks run at 20 MHz in shift mode.
 Use the shift-mode models for the chip's shift timing.
 
+Spare cells
+-----------
+
+Release 1.2 has no spare cells. The layout that ``make`` builds now (L16, not
+released yet, run r17) carries them, and this section describes it. Its base
+layers carry 115 spare groups for functional changes in metal only.
+In this kit every cell pin is on li1, so a metal-only change may alter mcon and
+every layer above it; li1 and the layers below stay. A spare output has no mcon
+yet, and the change adds one.
+
+* **Names.** Every spare instance is ``spare_gNNN_<cell><n>``, with NNN from 000
+  to 114; ``spare_`` finds them all. doc/spare_groups.csv, which ``make
+  spare-list`` writes from the routed layout, gives each group's box.
+* **Mix.** A group is 15 cells, 215.2 um2: two sdfrtp_1 (``dff0``, ``dff1``), two
+  nand2_2, two nor2_4, two inv_2, one each of mux2_2, xor2_4, xnor2_4, a21oi_4,
+  o21ai_4 and buf_4, and the conb_1 ``tie0`` that ties the group's inputs. In all,
+  1,725 cells and 24,749 um2.
+* **Where.** One group stands at the centroid of the logic cells of each 150 um
+  tile that holds at least 50 of them (65 groups), and 50 more stand where logic
+  cells or port pins were still over 180 um from a group. On the routed layout
+  every logic cell, repair and clock buffers included, lies within 173.5 um
+  (Manhattan) of a group.
+* **Ties.** Each input is on the group's own tie nets (``spare_gNNN_lo`` and
+  ``spare_gNNN_hi``): D, SCD, SCE, CLK and the gate inputs low, RESET_B high.
+  Every output is open, and every spare cell is fixed. A change lifts the inputs
+  that it uses off the tie nets.
+* **Drive.** Each spare gate drives 200 um of met1 to met3 within the 0.75 ns
+  transition limit at the slow corner. That holds for spare outputs only: a tap
+  on an existing net adds its wire to that net's driver, which a metal-only
+  change cannot resize, so take taps from drivers of nand2_1 or flip-flop
+  strength or stronger, or from the driver's inputs.
+* **Clock.** A spare flip-flop takes its clock from a ``clk`` leaf net, after the
+  last buffer level, never from a trunk (the met4 and met5 nets above the
+  leaves), since a load there moves the arrival at every leaf below. Each group
+  has a ``clk`` leaf within 100 um whose clock pins stay within the limits at
+  every corner with both of its flip-flops on it; the group map
+  (``make spare-map-routed``) names that leaf for each group. 34 clkbuf_16 leaves
+  drive nothing until a change uses them: 28 that the tree builder made for the
+  groups with no register near, and 6 added beside groups (``room_leaf_gNNN``).
+  They toggle with the clock, and their power is in the block's figure. Time the change
+  again: the new flip-flop's arrival is that of its leaf.
+* **Scan.** The spare flip-flops are on no scan chain. A change that uses one
+  leaves it off the chains, or stitches it in by hand.
+
 Hand-off files
 --------------
 

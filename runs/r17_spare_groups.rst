@@ -1,16 +1,17 @@
-r17: spare cell groups, layouts L15 (not released)
-==================================================
+r17: spare cell groups, layouts L15 and L16
+===========================================
 
 Release 1.3 is to add spare cell groups to release 1.2's RTL, pins, outline,
 macros and grid (Spare cells, in the specification). This run brought up the
 insertion stage, the stand-ins that hold clock room for the spare flip-flops,
 the group map, and the fixes to the trunk drawing that the new clock trees
-needed, and built the layouts below. The best of them, layout x (L15), routes
-clean to GDS with the drawn trunks passing the trunk report, but misses two
-targets: the clk insertion at the slow corner and the 200 um reach of the
-groups over repair buffers that later stages put in corners without logic. Two
-other layouts aimed at those misses lost more than they won. Release 1.2 stays
-the release, and the misses stay open in signoff/pending.
+needed, and built the layouts below. Layout x (L15) routes clean to GDS with the
+drawn trunks passing the trunk report, but misses two targets: the clk insertion
+at the slow corner and the 200 um reach of the groups over repair buffers that
+later stages put in corners without logic. Layouts v and w, aimed at those
+misses, lost more than they won. Layouts y to ac then read where the insertion
+came from and hold the clock room with stand-ins only where no register is
+near. Layout ac (L16) meets every layout target.
 
 What the stages do
 ------------------
@@ -135,6 +136,82 @@ Layout x followed a check with the groups switched off, in which two of the new
 met5 runs on L14's tree came 2.68 and 2.78 um from other trunks. The limits are
 3.5 ns of insertion and 0.6 ns of skew. L14 had 3.156 and 0.347 ns.
 
+Layouts y to ac
+---------------
+
+On L15 the latest clock pin (u_map.u_map0.port0_data[27], 3.546 ns at the slow
+corner) sits under a level-6 buffer whose net also carries one of the leaves
+added beside a group, and clk reaches its sinks through 12 buffers where L14
+had 10. The layouts below change only the clock room of the tree stage, on L15's
+placement and groups; the clock figures of y, z and aa are those of
+``scripts/clock_report.tcl`` on the tree stage's layout with wires estimated from
+placement, where L15's tree gives 3.506 ns and 0.319 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - change
+     - clk insertion, ss
+     - clk skew, ss
+     - leaf room (spare-map-tree)
+     - what stopped it
+   * - y
+     - no stand-ins; a leaf of its own for every group whose nearest leaf pin
+       is over 60 um away (31 leaves)
+     - 3.806 ns
+     - 0.867 ns
+     - every group has a leaf with room, worst 0.036 ns at tt
+     - the added leaves unbalance the tree
+   * - z
+     - no stand-ins and no added leaves
+     - 3.230 ns
+     - 0.292 ns
+     - 24 groups have no leaf within 100 um
+     - the leaf rule
+   * - aa
+     - stand-ins only at the 30 groups with no clk register pin within 60 um
+       (60 stand-ins), 6 added leaves
+     - 3.196 ns
+     - 0.410 ns
+     - every group, worst 0.030 ns at tt
+     - drawing: a bridge via's met4 pad 0.585 um from a VDD strap on
+       clknet_4_5 (2 spacing faults in the drawn-trunk report) and one trunk
+       pin over the antenna rule; finish stopped on 1 antenna violation
+   * - ab
+     - aa, with the bridge vias' pads kept clear of the grid and the next
+       longest run tried where the longest has no clear place
+     - as aa
+     - as aa
+     - as aa
+     - the drawn trunks pass the report, but the bridge fell where a notch
+       patch of the same net spans the cut, so the pin stayed over the
+       antenna rule (426.6 against 400 on met4 side area)
+   * - ac
+     - ab, with cuts that a patch spans skipped and bridge vias allowed up to
+       0.5 um off the run's centre line (L16)
+     - 3.134 ns routed
+     - 0.591 ns routed
+     - every group, worst 0.036 ns at tt, routed
+     - none; every layout check passes
+
+Layout y shows that the leaves the builder gives the registers beside a group
+keep room for two more flip-flops without stand-ins, and z that 24 groups then
+have no leaf within the rule's 100 um. Stand-ins at those groups alone let the
+builder give them leaves and balance them, and the tree is 10 levels deep again.
+With stand-ins at every group (``spare_stand_in_reach`` 0) the flow rebuilt L15
+bit for bit (final.def a46eed43) with the new drawing code. With the groups off,
+the new drawing code was not run on L14's tree.
+
+The skew of ac at the slow corner, 0.591 ns against the 0.6 ns limit, is the
+closest margin of the layout. The trunk ECO stage redrew metal on clknet_3_4 and
+clknet_4_5, where the router had left segments too near the grid, and moved no
+cell; its frozen group (signoff/bdet.frozen.toml) lists the stage as metal only.
+
+The same clock report, run in the router's own program instead of OpenROAD, read
+3.511 ns of insertion on L14 and 3.899 ns on L15 from its own extraction. The
+check and sign-off run in OpenROAD, whose figures are the ones given here.
+
 L15
 ---
 
@@ -208,15 +285,119 @@ latency 3.071 ns, clock-to-Q 0.713 ns, 11 reset buffers and their wire 6.048 ns,
 capture latency 2.722 ns (scripts/path_report.tcl with sign-off's parasitics).
 The reset buffering again sets the slack, on a shorter chain than on L14.
 
+L16
+---
+
+Layout ac is the layout of f45d56f and later (final.def SHA-256 c7b2ab2e, the
+same in the working build and in a clean clone). ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of f45d56f with an empty build folder
+gave SIGNOFF FAIL with 29 checks passed, record not applicable in that mode, and
+only slack failed, on hold:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 42 items passed, 137 s
+         fail hold/func/ss_100C_1v60: -0.017536 ns (at least 0), u_spectrum.u_spec.port0_data[31]$_DFF_P_/Q to u_spectrum.u_spec.u_sram/din0[31]; 7 of 15022 endpoints miss, by 0.04335 ns in all
+         fail hold/func/ff_n40C_1v95: -0.003029 ns (at least 0), u_spectrum.u_spec.port0_data[31]$_DFF_P_/Q to u_spectrum.u_spec.u_sram/din0[31]; 2 of 15022 endpoints miss, by 0.003653 ns in all
+   PASS  drc          3 of 3 items passed, 1522 s
+   SIGNOFF FAIL bdet (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+The write-data flip-flop takes its clock at 2.321 ns at the slow corner, and the
+SRAM's clk0 at 3.108 ns through clkbuf_3_4__f (416 fF, 0.444 ns edge),
+clkbuf_4_5__f and the SRAM port leaves. The timing ECO had repaired hold to its
+0.08 ns margin (hold +0.089 ns in its own extraction), and the trunk ECO stage
+then found clknet_3_4 and clknet_4_5 too near the grid as routed and redrew
+them, on the SRAM's clock branch; clknet_4_5 carries the antenna bridge that the
+drawing had set 0.05 um off its run's centre line. The final stage's own
+extraction already reads hold -0.011 ns at the fast corner. No stage repairs
+hold after the trunk ECO. The run's signoff.csv was not committed, since the
+layout is not a release.
+
+Against release 1.2, sign-off's figures (r16 for L14, this record run for L16),
+and insertion and skew from ``make clock-report`` in the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L14 (1.2)
+     - L16
+   * - setup, func, ss / tt / ff
+     - +0.911 / +4.109 / +4.734 ns
+     - +0.907 / +4.122 / +4.740 ns
+   * - setup, shift, ss
+     - +21.271 ns
+     - +21.263 ns
+   * - hold, func and shift, ss
+     - +0.212 ns
+     - -0.018 ns
+   * - hold, func and shift, tt
+     - +0.163 ns
+     - +0.017 ns
+   * - hold, func and shift, ff
+     - +0.074 ns
+     - -0.003 ns
+   * - recovery, func, ss
+     - +2.496 ns
+     - +2.795 ns
+   * - clk insertion, ss / tt / ff
+     - 3.156 / 1.698 / 1.175 ns
+     - 3.134 / 1.688 / 1.168 ns
+   * - clk skew, ss / tt / ff
+     - 0.347 / 0.186 / 0.140 ns
+     - 0.591 / 0.311 / 0.211 ns
+   * - IR drop, VDD
+     - 0.716 %
+     - 0.716 %
+   * - power, spares' leakage included
+     - 125.67 mW
+     - 126.14 mW
+   * - cell area
+     - 418,870 um2
+     - 444,043 um2
+   * - cell area without the spares
+     - 418,870 um2
+     - 419,294 um2
+   * - placed cells
+     - 35,256
+     - 37,631
+   * - placed cells without the spares
+     - 35,256
+     - 35,906
+   * - utilization, sign-off's figure
+     - 48.3 %
+     - 48.72 %
+   * - trunk nets
+     - 160
+     - 157
+
+The spares add 24,749 um2, 0.47 points of the core's area. Their leakage is in
+the power figure and was not measured apart; the whole block leaks 0.119 mW.
+The recovery figure of L16 is ``scripts/path_report.tcl`` with the clock
+report's extracted parasitics at the slow corner, on the same path from
+u_core_reset.second_stage to a twiddle tag register as on L14: launch latency
+2.792 ns, clock-to-Q 0.723 ns, 25 reset buffers and their wire 8.843 ns,
+capture latency 2.588 ns. The reset buffering again sets the slack, as on L12 and
+L14; it is a chain built by repair, with no misplaced buffer or long wire, and
+not a fault.
+
+The group map on L16 passes placed and routed: 115 groups (65 by the tile rule,
+50 by the reach rule), 1,725 cells, 24,749 um2, largest logic-cell distance
+173.5 um (rebuffer1635 to spare_g076), and worst leaf headroom 0.036 ns at
+tt_025C_1v80, 0.224 ns at ss_100C_1v60 and 0.311 ns at ff_n40C_1v95
+(spare_g055 on clknet_leaf_79). 34 clk leaves drive nothing: 28 that the builder
+made for the stand-ins and 6 added beside groups.
+
 Open
 ----
 
-* The clk insertion at the slow corner (3.546 against 3.5 ns) and the reach of
-  the groups over two late repair buffers are not met. Both stay in
-  signoff/pending, and release 1.2 stays the release.
+* Hold at u_spectrum.u_spec.u_sram/din0 on L16 (above): no stage repairs hold
+  after the trunk ECO, which changed that SRAM's clock branch. It stays in
+  signoff/pending with the record, and release 1.2 stays the release.
+* The 0.591 ns of skew at the slow corner leaves 0.009 ns to the limit.
 * The empty leaves are clkbuf_16 cells that drive nothing until a spare
-  flip-flop is used. Their count and power were not measured apart.
+  flip-flop is used. Their power was not measured apart.
 * The reset fan-out is a chain built by repair. A planned reset tree was not
   tried.
-* The views of L15 were not written or compared with release 1.2's, and no
-  record or release run was made.
+* The views of L16 were not written or compared with release 1.2's, and no
+  release run was made.
