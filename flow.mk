@@ -195,15 +195,23 @@ frozen-group-check: $(FLOW_BUILD)/trunk_eco.odb
 		echo "flow: the trunk ECO left the layout unchanged, as its empty frozen group says"; fi
 
 # Show that the check rejects an empty frozen group on a changed layout
+# Where the trunk ECO changed the layout, the seed is an empty group in place of the committed one; where it
+# changed nothing, the seed is a trunk ECO layout with one filler cell moved.
 frozen-group-empty-bad: $(FLOW_BUILD)/trunk_eco.odb
 	@mkdir -p $(FLOW_BUILD)/bad
-	@grep -q '^\[frozen\]' $(FROZEN_GROUP) && { echo "flow: $(FROZEN_GROUP) holds a group, so there is no empty group to test"; exit 1; } || true
-	@awk '!done && /^ *- FILL_.* PLACED \( [0-9]+ / { match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
-		sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 460)); done = 1 } { print }' $(FLOW_BUILD)/trunk_eco.def > $(FLOW_BUILD)/bad/trunk_eco.def
-	@! cmp -s $(FLOW_BUILD)/trunk_eco.def $(FLOW_BUILD)/bad/trunk_eco.def || { echo "flow: could not move a filler cell"; exit 1; }
-	@if $(MAKE) --no-print-directory -f flow.mk frozen-group-check TRUNK_ECO_DEF=$(FLOW_BUILD)/bad/trunk_eco.def > $(FLOW_BUILD)/bad/frozen_group.log 2>&1; then \
-		echo "flow: frozen-group-check passed an empty group on a changed layout"; exit 1; fi
-	@grep -F 'holds no group, but' $(FLOW_BUILD)/bad/frozen_group.log
+	@if grep -q '^\[frozen\]' $(FROZEN_GROUP); then \
+		echo "# Seeded fault: no frozen group, on a layout that the trunk ECO changed" > $(FLOW_BUILD)/bad/frozen.toml; \
+		if $(MAKE) --no-print-directory -f flow.mk frozen-group-check FROZEN_GROUP=$(FLOW_BUILD)/bad/frozen.toml > $(FLOW_BUILD)/bad/frozen_group.log 2>&1; then \
+			echo "flow: frozen-group-check passed an empty group on a changed layout"; exit 1; fi; \
+		grep -E 'differ|holds no group, but' $(FLOW_BUILD)/bad/frozen_group.log || exit 1; \
+	else \
+		awk '!done && /^ *- FILL_.* PLACED \( [0-9]+ / { match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
+			sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 460)); done = 1 } { print }' $(FLOW_BUILD)/trunk_eco.def > $(FLOW_BUILD)/bad/trunk_eco.def; \
+		! cmp -s $(FLOW_BUILD)/trunk_eco.def $(FLOW_BUILD)/bad/trunk_eco.def || { echo "flow: could not move a filler cell"; exit 1; }; \
+		if $(MAKE) --no-print-directory -f flow.mk frozen-group-check TRUNK_ECO_DEF=$(FLOW_BUILD)/bad/trunk_eco.def > $(FLOW_BUILD)/bad/frozen_group.log 2>&1; then \
+			echo "flow: frozen-group-check passed an empty group on a changed layout"; exit 1; fi; \
+		grep -F 'holds no group, but' $(FLOW_BUILD)/bad/frozen_group.log || exit 1; \
+	fi
 	@echo "flow: frozen-group-check rejects an empty group on a changed layout, as it must"
 
 # Report every clock trunk wire by layer and width
