@@ -1753,7 +1753,10 @@ proc trunk_antenna_jumper {net iterm} {
             if {[llength $kept] == [llength $plan]} {
                 break
             }
-            lappend kept [list path $trunk_met4_level [list $a $p0]] [list path $trunk_met4_level [list $q0 $b]] \
+            # A via off the centre line joins its run by a short jog on met4, so that the wire meets the via's centre
+            set near_leg [expr {$p eq $p0 ? [list $a $p0] : [list $a $p0 $p]}]
+            set far_leg [expr {$q eq $q0 ? [list $q0 $b] : [list $q $q0 $b]}]
+            lappend kept [list path $trunk_met4_level $near_leg] [list path $trunk_met4_level $far_leg] \
                 [list via $trunk_met4_level {*}$p [$trunk_bridge_via getName]] \
                 [list via $trunk_met4_level {*}$q [$trunk_bridge_via getName]] [list path $met5_level [list $p $q]]
             set ::trunk_plans($name) $kept
