@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks unconstrained-bad grade grade-check synth floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks unconstrained-bad grade grade-check synth floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check trunk-drawn-faults-bad droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -120,12 +120,28 @@ $(FLOW_BUILD)/trunk_drawn_report.log: $(FLOW_BUILD)/trunk_draw.def $(FLOW_BUILD)
 	@test "$$(cat $(FLOW_BUILD)/trunk_drawn_report.status)" = 0 && echo "flow: the drawn trunks pass the trunk report" || echo "flow: the drawn trunks FAIL the trunk report"
 trunk-drawn-report: $(FLOW_BUILD)/trunk_drawn_report.log
 
-# Fail unless the drawn trunks passed the trunk report
+# Fail unless the drawn trunks passed the trunk report and the router's check of them
+TRUNK_DRAW_LOG ?= $(FLOW_BUILD)/trunk_draw.log
 trunk-drawn-check: $(FLOW_BUILD)/trunk_drawn_report.log
 	@grep -qxF 'trunk_report: reading $(FLOW_BUILD)/trunk_draw.def' $< || { echo "flow: $< is not the report of the drawn trunks"; exit 1; }
 	@test "$$(cat $(FLOW_BUILD)/trunk_draw_open.txt)" = 0 || { echo "flow: the drawing left $$(cat $(FLOW_BUILD)/trunk_draw_open.txt) trunk pins without a stack or parts apart"; exit 1; }
 	@test "$$(cat $(FLOW_BUILD)/trunk_drawn_report.status)" = 0 || { grep '^trunk_report: FAIL' $< | head -20; echo "flow: the drawn trunks fail the trunk report"; exit 1; }
-	@echo "flow: the drawn trunks pass the trunk report"
+	@faults=$$(sed -n 's/^trunk_draw: \([0-9][0-9]*\) router violations on the drawn trunks$$/\1/p' $(TRUNK_DRAW_LOG) | tail -1); \
+	test -n "$$faults" || { echo "flow: $(TRUNK_DRAW_LOG) gives no count of router violations on the drawn trunks"; exit 1; }; \
+	test "$$faults" = 0 || { echo "flow: the router finds $$faults violations on the drawn trunks"; exit 1; }
+	@echo "flow: the drawn trunks pass the trunk report, with no router violation"
+
+# Show that the check rejects drawn trunks with router violations, on a copy of the drawing's log with a
+# seeded count
+trunk-drawn-faults-bad: $(FLOW_BUILD)/trunk_drawn_report.log
+	@mkdir -p $(FLOW_BUILD)/bad
+	@sed 's/^trunk_draw: 0 router violations on the drawn trunks$$/trunk_draw: 3 router violations on the drawn trunks/' \
+		$(FLOW_BUILD)/trunk_draw.log > $(FLOW_BUILD)/bad/trunk_draw.log
+	@grep -q '^trunk_draw: 3 router violations on the drawn trunks$$' $(FLOW_BUILD)/bad/trunk_draw.log || { echo "flow: could not seed the count"; exit 1; }
+	@if $(MAKE) --no-print-directory -f flow.mk trunk-drawn-check TRUNK_DRAW_LOG=$(FLOW_BUILD)/bad/trunk_draw.log > $(FLOW_BUILD)/bad/trunk_drawn.log 2>&1; then \
+		echo "flow: trunk-drawn-check passed drawn trunks with router violations"; exit 1; fi
+	@grep -F 'router finds 3 violations' $(FLOW_BUILD)/bad/trunk_drawn.log
+	@echo "flow: trunk-drawn-check rejects drawn trunks with router violations, as it must"
 
 # Detailed routes of the signal nets round the drawn trunks
 DROUTE_INPUTS := $(FLOW_BUILD)/trunk_draw.odb $(FLOW_BUILD)/trunk_plans.tcl $(FLOW_BUILD)/trunk_drawn_report.log flow/droute.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
@@ -375,7 +391,7 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
-LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad trunk-drawn-check clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
