@@ -326,7 +326,7 @@ The group map ran on layout L15 (run r17), which is not released.
        leaf of its own.
      - ``scripts/spare_reach.tcl`` (leaf cases at three corners). The group map's leaf
        check, a ``clk`` leaf within 100 um of every group that stays within the limits
-       at every corner with two more sdfrtp_1, on the routed layout. On L16 every
+       at every corner with two more sdfrtp_1, on the routed layout. On L17 every
        group has one, worst headroom 0.036 ns at tt_025C_1v80 (r17).
    * - 28
      - A tile's centroid follows its cells, so in a tile whose cells crowd one corner it
@@ -338,9 +338,9 @@ The group map ran on layout L15 (run r17), which is not released.
        200 um until none is left, and aims at 180 um over logic cells and port pins, because later stages add
        cells.
      - Group map reach check, every logic cell within 200 um of a group's centre on the
-       placed and routed layouts, and the seeded ``make spare-map-bad``. On L16 both
+       placed and routed layouts, and the seeded ``make spare-map-bad``. On L17 both
        pass (173.5 um). On L15 the routed layout failed on two repair buffers added
-       after placement (377.4 and 245.4 um), which L16's repair does not place; no
+       after placement (377.4 and 245.4 um), which L17's repair does not place; no
        rule keeps a later repair buffer in reach, so the routed map is the guard (r17).
    * - 29
      - Repair gives every tied input its own tie cell. A group's 34 tied inputs (32 low,
@@ -351,7 +351,7 @@ The group map ran on layout L15 (run r17), which is not released.
        spare flip-flops are not, because the tree builder stops on a dont_touch
        flip-flop.
      - Group map tie check, each group's 34 inputs on its own two tie nets from one
-       conb_1 and none on a supply, on the placed and routed layouts. Passes on L16 (r17).
+       conb_1 and none on a supply, on the placed and routed layouts. Passes on L17 (r17).
    * - 30
      - Every cell pin is on li1 and an open spare output has no mcon. A change that is
        held to met1 and above cannot connect a spare output at all.
@@ -359,7 +359,7 @@ The group map ran on layout L15 (run r17), which is not released.
      - Metal only is defined as mcon and every layer above it, so the change adds the
        output's mcon. Spare outputs stay unconnected in the layout.
      - Group map open-output check, every spare Q, X and Y without a net on the placed
-       and routed layouts. Passes on L16 (r17).
+       and routed layouts. Passes on L17 (r17).
    * - 31
      - Two stand-in flip-flops at every group, 230 in all, give the tree builder
        sinks in places with no register, and it deepens the ``clk`` tree from 10 to 12
@@ -370,5 +370,17 @@ The group map ran on layout L15 (run r17), which is not released.
      - Stand-ins only at the groups with no register within 60 um (30 of 115), since
        the leaves of the registers beside the other groups keep room without them.
      - ``make clock-report`` and the group map's leaf check on the routed layout. On
-       L16 insertion is 3.134 ns and skew 0.591 ns at ss_100C_1v60, and every group
-       has a leaf with room (r17, layouts y to ac).
+       L17 insertion is 3.044 ns and skew 0.501 ns at ss_100C_1v60, and every group
+       has a leaf with room (r17, layouts y to ad).
+   * - 32
+     - A trunk antenna bridge whose vias stand off the run's centre line, with its
+       met4 legs ending on the centre line, leaves the drawn trunk apart for the
+       router (14 faults on clknet_4_5 of layout ac). The timing ECO's routing then
+       routes that trunk again and the trunk ECO redraws its neighbour, on the
+       clock branch of u_spectrum.u_spec's SRAM, whose data inputs missed hold by
+       0.018 ns in sign-off; no layout check read the count.
+     - medium
+     - An off-centre bridge via joins its run by a short met4 jog, and the drawn-trunk
+       check fails on any router violation of the drawn trunks.
+     - ``make trunk-drawn-check`` (0 on L17, 14 on ac's log) and the seeded
+       ``make trunk-drawn-faults-bad``; sign-off's slack check on L17 (r17).

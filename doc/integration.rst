@@ -83,6 +83,33 @@ in the chip's shift mode.
 
 The figures on this page come from release 1.2 (run r16) unless a line names an earlier release.
 
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout L17, which ``make`` builds now and which is to be release 1.3, adds spare
+cell groups (Spare cells, below) to release 1.2's RTL, pins, outline, macro
+placement and power grid. The abstract's pin shapes, its size and origin and the
+pin order file are those of release 1.2. The changes are:
+
+* 115 spare groups, 1,725 cells and 24,749 um2, fixed in the base layers.
+* The clock tree. It is built again with room near the groups for their
+  flip-flops: insertion from the ``clk`` pin is 3.044 ns at the slow corner
+  (release 1.2: 3.156 ns) and skew 0.501 ns (0.347 ns), and 34 leaves drive
+  nothing until a change uses them. The trunks number 157 (160).
+* The standard-cell placement, timing repair, scan order, fill and all routing.
+  The netlist's logic is the same, and it gains the spare cells, with other
+  buffers, tree cells, fill and decap.
+* The antenna figures in 70 of the abstract's PIN sections, which follow the
+  wiring behind the pins, the abstract's obstructions, the GDS, the SPEF and the
+  timing models follow from that. Each constraints view differs from release 1.2
+  only in the register named as the reference pin of the port budgets.
+
+Setup slack at the slow corner is +0.907 ns and the worst hold slack
++0.024 ns, against +0.911 and +0.074 ns in release 1.2; power is
+126.13 mW (125.67 mW) and the IR drop 0.716 % (run r17). The timing
+model check passes on all six models, with the worst difference at the slow
+corner 0.077 ns pessimistic (hold at ``desc_tready``).
+
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -208,7 +235,7 @@ Use the shift-mode models for the chip's shift timing.
 Spare cells
 -----------
 
-Release 1.2 has no spare cells. The layout that ``make`` builds now (L16, not
+Release 1.2 has no spare cells. The layout that ``make`` builds now (L17, not
 released yet, run r17) carries them, and this section describes it. Its base
 layers carry 115 spare groups for functional changes in metal only.
 In this kit every cell pin is on li1, so a metal-only change may alter mcon and

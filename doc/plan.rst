@@ -818,11 +818,11 @@ tree's load limit at the group: with the groups in, every group with a ``clk``
 register pin within 60 um found a leaf within 100 um with room for two more
 flip-flops at every corner. The clock tree stage therefore builds the ``clk``
 tree with two stand-in sdfrtp_1 only at each group that has no register pin
-within 60 um (30 of the 115 groups of L16), so that the builder gives those
+within 60 um (30 of the 115 groups of L17), so that the builder gives those
 groups a leaf and balances it with the rest, and removes the stand-ins once the
 tree is built. Such a leaf drives nothing until a change uses it. A group whose
 nearest leaf pin still lies more than 60 um away gets a clkbuf_16 leaf beside it
-on the parent of that leaf (6 on L16), 40 um short of the rule because the trunk
+on the parent of that leaf (6 on L17), 40 um short of the rule because the trunk
 cell placement can still move leaf drivers by up to 40 um. Stand-ins at every
 group deepened the tree by two levels and took the insertion at the slow corner
 over 3.5 ns.

@@ -31,6 +31,7 @@ r16_trunk_rule_l14 (L13)    bad6d60      sign-off         +0.911     0.00      +
 r16_trunk_rule_l14          dbe4557      sign-off         +0.911     0.00      +0.074     0         0            2,510,587
 r17_spare_groups (L15)      6641e44      sign-off, FAIL   +0.909     0.00      +0.063     0         0            not recorded
 r17_spare_groups (L16)      f45d56f      sign-off, FAIL   +0.907     0.00      -0.018     0         0            2,535,760
+r17_spare_groups (L17)      9459227      sign-off         +0.907     0.00      +0.024     0         0            2,535,768
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
@@ -43,7 +44,8 @@ that record. Row r13 gives a partial run of slack, electrical and clocks.
 Row r17 (L15) gives the working-build sign-off of layout L15 with spare groups,
 whose only failed check is the record of release 1.2. Row r17 (L16) gives the
 record-mode sign-off of layout L16 on a clean clone, which fails hold at one
-SRAM's data inputs. Neither is a release.
+SRAM's data inputs. Neither is a release. Row r17 (L17) gives the record run of
+layout L17 on a clean clone.
 
 Row r16 (L13) is the first layout of release 1.2, whose whole sign-off failed
 the frozen check on an entry that matched no change. Its record is in r16 with

@@ -1,5 +1,5 @@
-r17: spare cell groups, layouts L15 and L16
-===========================================
+r17: spare cell groups, layouts L15 to L17
+==========================================
 
 Release 1.3 is to add spare cell groups to release 1.2's RTL, pins, outline,
 macros and grid (Spare cells, in the specification). This run brought up the
@@ -9,9 +9,10 @@ needed, and built the layouts below. Layout x (L15) routes clean to GDS with the
 drawn trunks passing the trunk report, but misses two targets: the clk insertion
 at the slow corner and the 200 um reach of the groups over repair buffers that
 later stages put in corners without logic. Layouts v and w, aimed at those
-misses, lost more than they won. Layouts y to ac then read where the insertion
+misses, lost more than they won. Layouts y to ad then read where the insertion
 came from and hold the clock room with stand-ins only where no register is
-near. Layout ac (L16) meets every layout target.
+near. Layout ac (L16) meets every layout target but misses hold at one SRAM in
+sign-off; layout ad (L17) mends the trunk drawing that caused it.
 
 What the stages do
 ------------------
@@ -136,7 +137,7 @@ Layout x followed a check with the groups switched off, in which two of the new
 met5 runs on L14's tree came 2.68 and 2.78 um from other trunks. The limits are
 3.5 ns of insertion and 0.6 ns of skew. L14 had 3.156 and 0.347 ns.
 
-Layouts y to ac
+Layouts y to ad
 ---------------
 
 On L15 the latest clock pin (u_map.u_map0.port0_data[27], 3.546 ns at the slow
@@ -193,6 +194,14 @@ placement, where L15's tree gives 3.506 ns and 0.319 ns.
      - 3.134 ns routed
      - 0.591 ns routed
      - every group, worst 0.036 ns at tt, routed
+     - every layout check passes, but the drawn trunks have 14 router faults
+       on clknet_4_5 and sign-off misses hold at one SRAM (L16, below)
+   * - ad
+     - ac, with an off-centre bridge via joined to its run by a short met4 jog
+       (L17)
+     - 3.044 ns routed
+     - 0.501 ns routed
+     - every group, worst 0.036 ns at tt, routed
      - none; every layout check passes
 
 Layout y shows that the leaves the builder gives the registers beside a group
@@ -203,10 +212,10 @@ With stand-ins at every group (``spare_stand_in_reach`` 0) the flow rebuilt L15
 bit for bit (final.def a46eed43) with the new drawing code. With the groups off,
 the new drawing code was not run on L14's tree.
 
-The skew of ac at the slow corner, 0.591 ns against the 0.6 ns limit, is the
-closest margin of the layout. The trunk ECO stage redrew metal on clknet_3_4 and
-clknet_4_5, where the router had left segments too near the grid, and moved no
-cell; its frozen group (signoff/bdet.frozen.toml) lists the stage as metal only.
+The skew of ac at the slow corner was 0.591 ns against the 0.6 ns limit; on ad
+it is 0.501 ns. On ac the trunk ECO stage redrew metal on clknet_3_4, where the
+router had left segments too near the grid, and moved no cell; on ad it changes
+nothing, and its frozen group is empty again.
 
 The same clock report, run in the router's own program instead of OpenROAD, read
 3.511 ns of insertion on L14 and 3.899 ns on L15 from its own extraction. The
@@ -288,7 +297,7 @@ The reset buffering again sets the slack, on a shorter chain than on L14.
 L16
 ---
 
-Layout ac is the layout of f45d56f and later (final.def SHA-256 c7b2ab2e, the
+Layout ac is the layout of f45d56f to 3c96dc3 (final.def SHA-256 c7b2ab2e, the
 same in the working build and in a clean clone). ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of f45d56f with an empty build folder
 gave SIGNOFF FAIL with 29 checks passed, record not applicable in that mode, and
@@ -304,100 +313,129 @@ only slack failed, on hold:
 
 The write-data flip-flop takes its clock at 2.321 ns at the slow corner, and the
 SRAM's clk0 at 3.108 ns through clkbuf_3_4__f (416 fF, 0.444 ns edge),
-clkbuf_4_5__f and the SRAM port leaves. The timing ECO had repaired hold to its
-0.08 ns margin (hold +0.089 ns in its own extraction), and the trunk ECO stage
-then found clknet_3_4 and clknet_4_5 too near the grid as routed and redrew
-them, on the SRAM's clock branch; clknet_4_5 carries the antenna bridge that the
-drawing had set 0.05 um off its run's centre line. The final stage's own
-extraction already reads hold -0.011 ns at the fast corner. No stage repairs
-hold after the trunk ECO. The run's signoff.csv was not committed, since the
-layout is not a release.
+clkbuf_4_5__f and the SRAM port leaves. That branch is where the drawing went
+wrong: the antenna bridge of clknet_4_5 stood 0.05 um off its run's centre line,
+and its met4 legs ended on the centre line, so the router's check of the drawn
+trunks found 14 faults there (ties, dead ends and an open). The timing ECO's
+routing then routed clknet_4_5 again, and the trunk ECO stage found clknet_3_4
+and clknet_4_5 too near the grid and redrew clknet_3_4. The run's signoff.csv
+was not committed.
 
-Against release 1.2, sign-off's figures (r16 for L14, this record run for L16),
-and insertion and skew from ``make clock-report`` in the working build:
+Layout ad joins an off-centre bridge via to its run by a short met4 jog. Its
+drawn trunks have no router fault, the trunk ECO stage changes nothing, and
+``signoff run --only slack`` on its working build passes with hold +0.024 ns and
+setup +0.907 ns. It is L17, below. The hold figure of the final stage's own
+extraction (-0.011 ns at the fast corner on both ac and ad) does not follow
+sign-off's on this path, so sign-off's figure is the one that decides.
+
+L17
+---
+
+Layout ad is the layout of 9459227 and later (final.def SHA-256 36bf26ba, the
+same in the working build and in a clean clone). ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of 9459227 with an empty build folder
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bdet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every layout check of that commit passed; the trunk report passes on the
+157 trunk nets, drawn and routed, with 0 width and 0 spacing faults. The
+drawing's log counts 0 router faults on the drawn trunks, which the drawn-trunk
+check reads from bc187e0 on (run on the working build of the same layout). This commit adds that run's
+runs/signoff.csv. Against release 1.2, sign-off's figures (r16 for L14, this
+record run for L17), and insertion and skew from ``make clock-report`` in the
+working build:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - L14 (1.2)
-     - L16
+     - L17
    * - setup, func, ss / tt / ff
      - +0.911 / +4.109 / +4.734 ns
-     - +0.907 / +4.122 / +4.740 ns
+     - +0.907 / +4.136 / +4.739 ns
    * - setup, shift, ss
      - +21.271 ns
-     - +21.263 ns
-   * - hold, func and shift, ss
-     - +0.212 ns
-     - -0.018 ns
-   * - hold, func and shift, tt
-     - +0.163 ns
-     - +0.017 ns
-   * - hold, func and shift, ff
-     - +0.074 ns
-     - -0.003 ns
-   * - recovery, func, ss
+     - +21.262 ns
+   * - hold, func, ss / tt / ff
+     - +0.212 / +0.163 / +0.074 ns
+     - +0.061 / +0.058 / +0.024 ns
+   * - hold, shift, ss / tt / ff
+     - +0.212 / +0.163 / +0.074 ns
+     - +0.061 / +0.058 / +0.024 ns
+   * - recovery, func, ss (scripts/path_report.tcl)
      - +2.496 ns
-     - +2.795 ns
-   * - clk insertion, ss / tt / ff
+     - +2.714 ns
+   * - clk insertion, ss / tt / ff (limit 3.5 ns)
      - 3.156 / 1.698 / 1.175 ns
-     - 3.134 / 1.688 / 1.168 ns
-   * - clk skew, ss / tt / ff
+     - 3.044 / 1.646 / 1.141 ns
+   * - clk skew, ss / tt / ff (limit 0.6 ns)
      - 0.347 / 0.186 / 0.140 ns
-     - 0.591 / 0.311 / 0.211 ns
-   * - IR drop, VDD
+     - 0.501 / 0.270 / 0.184 ns
+   * - IR drop, worst rail (limit 2 %)
      - 0.716 %
      - 0.716 %
-   * - power, spares' leakage included
+   * - power, the spares' leakage included
      - 125.67 mW
-     - 126.14 mW
-   * - cell area
+     - 126.13 mW
+   * - cell area, with and without the spares
      - 418,870 um2
-     - 444,043 um2
-   * - cell area without the spares
-     - 418,870 um2
-     - 419,294 um2
-   * - placed cells
+     - 444,051 and 419,302 um2
+   * - placed cells, with and without the spares
      - 35,256
-     - 37,631
-   * - placed cells without the spares
-     - 35,256
-     - 35,906
+     - 37,633 and 35,908
    * - utilization, sign-off's figure
      - 48.3 %
-     - 48.72 %
+     - 48.72 % (the spares take 0.47 points of the core)
+   * - excepted endpoints
+     - 276
+     - 272
    * - trunk nets
      - 160
      - 157
+   * - met4 and met5 wire
+     - 221,139 and 21,000 um
+     - 216,045 and 23,910 um
 
-The spares add 24,749 um2, 0.47 points of the core's area. Their leakage is in
-the power figure and was not measured apart; the whole block leaks 0.119 mW.
-The recovery figure of L16 is ``scripts/path_report.tcl`` with the clock
-report's extracted parasitics at the slow corner, on the same path from
-u_core_reset.second_stage to a twiddle tag register as on L14: launch latency
-2.792 ns, clock-to-Q 0.723 ns, 25 reset buffers and their wire 8.843 ns,
-capture latency 2.588 ns. The reset buffering again sets the slack, as on L12 and
-L14; it is a chain built by repair, with no misplaced buffer or long wire, and
-not a fault.
+The spares' leakage is in the power figure and was not measured apart; the
+whole block leaks 0.119 mW. The recovery path runs from
+u_core_reset.second_stage to u_fft.twiddle[3].u_twiddle.tag_inverse[1], as on
+L14: launch latency 2.792 ns, clock-to-Q 0.723 ns, 25 reset buffers and their
+wire 8.840 ns, capture latency 2.503 ns (``scripts/path_report.tcl`` with the
+clock report's extracted parasitics at the slow corner). The reset buffering
+sets the slack, as on L12 and L14: it is a chain built by repair, with no
+misplaced buffer or long wire, and not a fault.
 
-The group map on L16 passes placed and routed: 115 groups (65 by the tile rule,
+The group map on L17 passes placed and routed: 115 groups (65 by the tile rule,
 50 by the reach rule), 1,725 cells, 24,749 um2, largest logic-cell distance
 173.5 um (rebuffer1635 to spare_g076), and worst leaf headroom 0.036 ns at
 tt_025C_1v80, 0.224 ns at ss_100C_1v60 and 0.311 ns at ff_n40C_1v95
 (spare_g055 on clknet_leaf_79). 34 clk leaves drive nothing: 28 that the builder
 made for the stand-ins and 6 added beside groups.
 
+``make handoff`` on L17 (working build, the same final.def) passes, and the
+timing-model check passes on all six models, worst at the slow corner 0.077 ns
+pessimistic (hold at ``desc_tready``). Against release 1.2's views, built from
+9980ab4 in a clone of its own:
+
+* Unchanged: the pin order file, the abstract's SIZE and origin, and the shape,
+  direction and use of all 149 pins.
+* Changed: the antenna figures inside 70 of the abstract's PIN sections, which
+  follow the wiring behind the pins, the abstract's obstructions, the GDS, the
+  netlist (the spare cells, buffers, tree and scan order), the SPEF and the
+  Liberty. Each constraints view differs only in the register named as the
+  reference pin of the port budgets.
+
 Open
 ----
 
-* Hold at u_spectrum.u_spec.u_sram/din0 on L16 (above): no stage repairs hold
-  after the trunk ECO, which changed that SRAM's clock branch. It stays in
-  signoff/pending with the record, and release 1.2 stays the release.
-* The 0.591 ns of skew at the slow corner leaves 0.009 ns to the limit.
 * The empty leaves are clkbuf_16 cells that drive nothing until a spare
   flip-flop is used. Their power was not measured apart.
 * The reset fan-out is a chain built by repair. A planned reset tree was not
   tried.
-* The views of L16 were not written or compared with release 1.2's, and no
-  release run was made.
+* The final stage's own extraction reads hold -0.011 ns at the fast corner on
+  L17, where sign-off reads it met; the flow's figure and sign-off's differ on
+  the SRAM data-input paths.
