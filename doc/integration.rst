@@ -81,12 +81,12 @@ check. With the block's clock insertion delay, scan data must stay at
 pin at the slow corner. Only the shift model shows this to the chip, so use it
 in the chip's shift mode.
 
-The figures on this page come from release 1.2 (run r16) unless a line names an earlier release.
+The figures on this page come from release 1.3 (run r17) unless a line names an earlier release.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Layout L17, which ``make`` builds now and which is to be release 1.3, adds spare
+Release 1.3 (layout L17) adds spare
 cell groups (Spare cells, below) to release 1.2's RTL, pins, outline, macro
 placement and power grid. The abstract's pin shapes, its size and origin and the
 pin order file are those of release 1.2. The changes are:
@@ -235,9 +235,8 @@ Use the shift-mode models for the chip's shift timing.
 Spare cells
 -----------
 
-Release 1.2 has no spare cells. The layout that ``make`` builds now (L17, not
-released yet, run r17) carries them, and this section describes it. Its base
-layers carry 115 spare groups for functional changes in metal only.
+Release 1.2 has no spare cells. The base layers of release 1.3 carry 115 spare
+groups for functional changes in metal only.
 In this kit every cell pin is on li1, so a metal-only change may alter mcon and
 every layer above it; li1 and the layers below stay. A spare output has no mcon
 yet, and the change adds one.

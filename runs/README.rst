@@ -45,7 +45,8 @@ Row r17 (L15) gives the working-build sign-off of layout L15 with spare groups,
 whose only failed check is the record of release 1.2. Row r17 (L16) gives the
 record-mode sign-off of layout L16 on a clean clone, which fails hold at one
 SRAM's data inputs. Neither is a release. Row r17 (L17) gives the record run of
-layout L17 on a clean clone.
+layout L17 on a clean clone; the release run on 25ebdb8 (release 1.3) gave
+SIGNOFF PASS with 30 checks and the release bars, as r17 records.
 
 Row r16 (L13) is the first layout of release 1.2, whose whole sign-off failed
 the frozen check on an entry that matched no change. Its record is in r16 with

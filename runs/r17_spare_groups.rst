@@ -343,9 +343,20 @@ gave:
 and every layout check of that commit passed; the trunk report passes on the
 157 trunk nets, drawn and routed, with 0 width and 0 spacing faults. The
 drawing's log counts 0 router faults on the drawn trunks, which the drawn-trunk
-check reads from bc187e0 on (run on the working build of the same layout). This commit adds that run's
-runs/signoff.csv. Against release 1.2, sign-off's figures (r16 for L14, this
-record run for L17), and insertion and skew from ``make clock-report`` in the
+check reads from bc187e0 on (run on the working build of the same layout). Commit 25ebdb8 adds that run's
+runs/signoff.csv. On 25ebdb8 the release run (``signoff run signoff/bdet.toml
+-j 8 --release`` on the record run's clone and build, the same layout, in
+23 min 37 s) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bdet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The layout checks of that layout are those of the record run, with the
+drawn-trunk check of bc187e0 on the working build of the same layout. Release
+1.3 is 25ebdb8.
+
+Against release 1.2, sign-off's figures (r16 for L14, the record run for L17), and insertion and skew from ``make clock-report`` in the
 working build:
 
 .. list-table::
@@ -428,6 +439,10 @@ pessimistic (hold at ``desc_tready``). Against release 1.2's views, built from
   netlist (the spare cells, buffers, tree and scan order), the SPEF and the
   Liberty. Each constraints view differs only in the register named as the
   reference pin of the port budgets.
+
+Release 1.2 stays buildable: 9980ab4 in a clone of its own with an empty build
+folder rebuilt L14 (final.def SHA-256 ac463748) in 2 min 41 s, and ``make
+handoff`` there wrote the views compared above.
 
 Open
 ----
