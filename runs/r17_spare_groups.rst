@@ -368,9 +368,9 @@ working build:
    * - setup, func, ss / tt / ff
      - +0.911 / +4.109 / +4.734 ns
      - +0.907 / +4.136 / +4.739 ns
-   * - setup, shift, ss
-     - +21.271 ns
-     - +21.262 ns
+   * - setup, shift, ss / tt / ff
+     - +21.271 ns at ss
+     - +21.262 / +21.559 / +21.614 ns
    * - hold, func, ss / tt / ff
      - +0.212 / +0.163 / +0.074 ns
      - +0.061 / +0.058 / +0.024 ns
