@@ -9,6 +9,7 @@ all: place picture
 include flow.mk
 include verify.mk
 include handoff.mk
+include eco.mk
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -26,7 +27,8 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Build the layout to GDS, then run the whole sign-off and the project's own layout checks
+# Build the layout to GDS, then run the whole sign-off and the project's own layout checks, then the same for the
+# floor hold change on that layout
 # SIGNOFF_FLAGS passes more options to the sign-off run: --record writes runs/signoff.csv, and --release, in a
 # run of its own once that record is committed, compares the figures with it.
 SIGNOFF_FLAGS ?=
@@ -34,6 +36,9 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory eco-layout eco-synth || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-layout-checks || status=1; \
 	test $$status -eq 0
 
 clean: flow-clean

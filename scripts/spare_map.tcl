@@ -357,6 +357,17 @@ proc signal_pins {inst direction} {
     }]
 }
 
+# Read the spares that a change uses, which leave the tie and open-output checks
+set used_spares {}
+if {[info exists ::env(SPARE_USED)]} {
+    set channel [open $::env(SPARE_USED)]
+    set used_spares [split [string trim [read $channel]] \n]
+    close $channel
+    if {![llength $used_spares]} {
+        stop "$::env(SPARE_USED) names no spare"
+    }
+}
+
 # Check the ties: every spare input on its own group's net of the right level, each net driven by the group's
 # own tie cell alone and loading nothing outside the group
 set tie_faults 0
@@ -400,7 +411,7 @@ foreach group $groups {
         dict set level_nets ${level}_loads $loads
     }
     dict for {kind inst} $cells {
-        if {$kind eq "tie0"} continue
+        if {$kind eq "tie0" || [$inst getName] in $used_spares} continue
         foreach iterm [signal_pins $inst INPUT] {
             set pin [[$iterm getMTerm] getName]
             set level [expr {$pin eq "RESET_B" ? "hi" : "lo"}]
@@ -426,11 +437,29 @@ if {!$tie_faults} {
     pass "every spare input is on its own group's tie net of its level, and every tie net is its group's alone ($shares)"
 }
 
-# Check that every spare output is open
+# Check that every spare output is open, and that each used spare drives a load
 set output_faults 0
+set used_groups {}
 foreach group $groups {
     dict for {kind inst} [dict get $members $group] {
         if {$kind eq "tie0"} continue
+        if {[$inst getName] in $used_spares} {
+            set loads 0
+            foreach iterm [signal_pins $inst OUTPUT] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    incr loads [expr {[llength [$net getITerms]] - 1}]
+                }
+            }
+            if {!$loads} {
+                fail "[$inst getName] is listed as used, but drives nothing"
+                incr output_faults
+            } else {
+                puts "spare_map: $group used [$inst getName] ([string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]), $loads loads"
+                lappend used_groups $group
+            }
+            continue
+        }
         foreach iterm [signal_pins $inst OUTPUT] {
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
@@ -441,8 +470,16 @@ foreach group $groups {
         }
     }
 }
+if {[llength $used_spares] != [llength [lsort -unique [lmap name $used_spares { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]]]} {
+    fail "[llength $used_spares] spares listed as used, not all of them in the layout"
+    incr output_faults
+}
 if {!$output_faults} {
-    pass "every spare output is open"
+    if {[llength $used_spares]} {
+        pass "[llength $used_spares] spares of [llength [lsort -unique $used_groups]] groups are used, and every other spare output is open"
+    } else {
+        pass "every spare output is open"
+    }
 }
 
 # Check that every spare is fixed
