@@ -6,7 +6,7 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 ECO_TREES := rtl model tb tests
 ECO_SOURCE_FILES := $(shell find $(ECO_TREES) -type f -not -name '*.pyc' 2>/dev/null) design.json
 
-.PHONY: eco-source eco-model-test eco-bench eco-synth eco-layout eco-equivalence eco-frozen eco-frozen-check eco-signoff eco-spare-map eco-trunk-report eco-clock-report eco-check-routing eco-layout-checks
+.PHONY: eco-source eco-model-test eco-bench eco-synth eco-layout eco-equivalence eco-frozen eco-frozen-check eco-signoff eco-spare-map eco-trunk-report eco-clock-report eco-check-routing eco-layout-checks eco-handoff
 
 # Apply the patches to a copy of the sources
 # The copy is replaced only when its content changes, so that what is built from it keeps its date otherwise.
@@ -51,6 +51,7 @@ CHANGE_INPUTS := $(FLOW_BUILD)/final.odb flow/floor_hold.tcl flow/settings/chang
 $(eval $(call stamp,change,$(CHANGE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/frozen.toml &: $(FLOW_BUILD)/change.stamp
 	@mkdir -p $(ECO_FLOW)
+	@ln -sfn ../../flow/kit $(ECO_FLOW)/kit
 	@echo "flow: change"
 	@$(RUN_LAYOUT) flow/floor_hold.tcl > $(ECO_FLOW)/change.log 2>&1 || { tail -30 $(ECO_FLOW)/change.log; echo "flow: change failed, see $(ECO_FLOW)/change.log"; exit 1; }
 	@grep -E '^(change|timing): ' $(ECO_FLOW)/change.log | grep -v '^change: spare ' || true
@@ -112,3 +113,9 @@ eco-layout-checks: $(ECO_FLOW)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "flow: failed checks of the changed layout:$$failed"; exit 1; fi; \
 	echo "flow: all checks of the changed layout passed"
+
+# Write the hand-off views of the changed layout
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+eco-handoff: $(ECO_FLOW)/final.gds
+	@ln -sfn ../../flow/kit $(ECO_FLOW)/kit
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(ECO_FLOW) HANDOFF_DIR=$(ECO_HANDOFF)

@@ -182,10 +182,15 @@ proc need {inst what} {
 
 global_route -start_incremental
 
+# Buffer the detect register's output
+# Its flip-flop has drive 1, and the change adds three gate inputs 50 to 80 um away, so one buffer near the
+# register takes them.
+set detected_copy [wire [need [pick buf [list $detected]] "the detect buffer"] buf [list A $detected] u_refine.floor_hold_detected]
+
 # Hold term, low while the floor is valid, PEAK_MEAN is 32 or more, and this hop or the last one was detected
 # floor_hold_n = !(valid & (pm5 | pm6 | pm7) & (detected | seam_now != NONE)), from the spares' OAI and AOI
 # gates: the PEAK_MEAN term first, beside its registers, then the detect and seam term beside theirs. The last
-# gate drives the eight enable gates, so it is also picked within reach of the floor-load registers.
+# gate drives the enable gates, so it is also picked within reach of the floor-load registers.
 set mean_valid_n [wire [need [pick o21ai [list {*}[lrange $peak_mean 0 1] $floor_valid]] "the PEAK_MEAN term"] o21ai \
     [list A1 [lindex $peak_mean 0] A2 [lindex $peak_mean 1] B1 $floor_valid] u_refine.floor_hold_mean_n]
 set mean_valid [wire [need [pick inv [list $mean_valid_n]] "the PEAK_MEAN term"] inv [list A $mean_valid_n] u_refine.floor_hold_mean]
@@ -195,34 +200,40 @@ set valid [wire [need [pick inv [list $valid_n]] "the PEAK_MEAN term"] inv [list
 set seam_valid_n [wire [need [pick o21ai [concat $seam_state $valid]] "the seam term"] o21ai \
     [list A1 [lindex $seam_state 0] A2 [lindex $seam_state 1] B1 $valid] u_refine.floor_hold_seam_n]
 set seam_valid [wire [need [pick inv [list $seam_valid_n]] "the seam term"] inv [list A $seam_valid_n] u_refine.floor_hold_seam]
-set hold_n [wire [need [pick a21oi [list $detected $valid $seam_valid] $floor_registers] "the hold term"] a21oi \
-    [list A1 $detected A2 $valid B1 $seam_valid] u_refine.floor_hold_n]
+set hold_cell [need [pick a21oi [list $detected_copy $valid $seam_valid] $floor_registers] "the hold term"]
+set hold_n [wire $hold_cell a21oi [list A1 $detected_copy A2 $valid B1 $seam_valid] u_refine.floor_hold_n]
 
-# Gate each carrier's floor-load enable alone
-# The enable and the hold term meet in a nand2 and an inverter of one group, or in a mux whose other input stays
-# on its tie low, whichever lies nearer.
-foreach register $floor_registers carrier {0 1 2 3 4 5 6 7} {
-    set enable [pin_net $register D]
-    set mux [pick mux2 [list $enable $hold_n] [list $register]]
-    set nand [pick nand2 [list $enable $hold_n]]
-    set inverter ""
-    if {$nand ne ""} {
-        regexp "^$spare_prefix\(g\[0-9\]+\)_" [$nand getName] -> group
-        foreach inst [dict get $free inv] {
-            if {[string match "$spare_prefix${group}_*" [$inst getName]] && [distance $inst $register] <= $reach} {
-                set inverter $inst
-            }
+# Gate the floor-load enables with the hold term
+# Each carrier's enable is a nor2 of its carrier decode and one term that loads only these eight gates; the
+# step decode and the eligible term behind that term also feed the seam banks and the detect register, and
+# stay as they are. Each enable gate's input moves from the term to the term OR the hold term, so every carrier's
+# enable is gated in its own gate. A spare after each enable gate would hang 100 to 160 um of wire on these
+# drive-1 outputs, where sign-off read up to 1.01 ns of transition at the slow corner.
+set enable_gates [lmap register $floor_registers { driver [pin_net $register D] }]
+set shared ""
+foreach iterm [[lindex $enable_gates 0] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? [$load getInst] : [continue]} }]
+    if {[lsort $loads] eq [lsort $enable_gates]} {
+        set shared $net
+    }
+}
+if {$shared eq ""} {
+    error "change: no net loads exactly the eight floor-load enable gates"
+}
+set shared_n [wire [need [pick inv [list $shared]] "the enable term"] inv [list A $shared] u_refine.floor_load_term_n]
+set shared_held [wire [need [pick nand2 [list $shared_n $hold_n] $enable_gates] "the enable term"] nand2 \
+    [list A $shared_n B $hold_n] u_refine.floor_load_term_held]
+lappend changed $shared
+lappend cut_nets $shared
+foreach gate $enable_gates {
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq $shared} {
+            $iterm disconnect
+            $iterm connect $shared_held
         }
     }
-    set pair_far [expr {$inverter eq "" ? "" : max([distance $nand [driver $enable]], [distance $inverter $register])}]
-    set mux_far [expr {$mux eq "" ? "" : max([distance $mux [driver $enable]], [distance $mux $register])}]
-    if {$pair_far ne "" && ($mux_far eq "" || $pair_far <= $mux_far)} {
-        set gated_n [wire $nand nand2 [list A $enable B $hold_n] u_refine.floor_load_hold_n_$carrier]
-        set gated [wire $inverter inv [list A $gated_n] u_refine.floor_load_next_$carrier]
-    } else {
-        set gated [wire [need $mux "carrier $carrier"] mux2 [list A1 $enable S $hold_n] u_refine.floor_load_next_$carrier]
-    }
-    redirect $register $gated
 }
 
 # Write HELD where a detected hop left NONE
@@ -230,8 +241,8 @@ foreach register $floor_registers carrier {0 1 2 3 4 5 6 7} {
 # for bit 1, sending at delay 127 for bit 0) each imply detected, so an XOR with detected gives each new bit.
 foreach register $seam_registers bit {0 1} {
     set old [pin_net [lindex $seam_registers [expr {1 - $bit}]] D]
-    set code [wire [need [pick xor2 [list $detected $old] [list $register]] "seam bit $bit"] xor2 \
-        [list A $detected B $old] u_refine.seam_code_$bit]
+    set code [wire [need [pick xor2 [list $detected_copy $old] [list $register]] "seam bit $bit"] xor2 \
+        [list A $detected_copy B $old] u_refine.seam_code_$bit]
     lappend seam_codes $register $code
 }
 foreach {register code} $seam_codes {
@@ -306,7 +317,7 @@ puts $channel {keep = ["base_layers", "pins", "pin_order", "outline", "clock_tre
 puts $channel {layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]}
 puts $channel "except = \[\n[join [lmap name $changed_names { format {    "%s",} [string map {\\ \\\\} $name] }] \n]\n\]"
 puts $channel [join [list "reason = \"the change's own nets: [llength $new_nets] new nets of the spares that it wires,"\
-    "[llength $cut_nets] nets whose register input it moves to a spare, [llength $tapped_nets] register outputs that it taps and"\
+    "[llength $cut_nets] nets whose loads it moves to a spare, [llength $tapped_nets] register outputs that it taps and"\
     "[llength $tie_nets] tie nets that the used spares leave; each is routed again, and every other wire stays\""] " "]
 puts $channel ""
 puts $channel {[[goal]]}

@@ -4,14 +4,7 @@ start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 except = [
-    "_20977_",
-    "_20978_",
-    "_20981_",
-    "_20985_",
-    "_20990_",
-    "_20993_",
-    "_20996_",
-    "_20999_",
+    "_20976_",
     "_22482_",
     "_22483_",
     "spare_g011_lo",
@@ -19,6 +12,7 @@ except = [
     "spare_g018_lo",
     "spare_g019_lo",
     "u_refine.detected",
+    "u_refine.floor_hold_detected",
     "u_refine.floor_hold_mean",
     "u_refine.floor_hold_mean_n",
     "u_refine.floor_hold_n",
@@ -26,19 +20,8 @@ except = [
     "u_refine.floor_hold_seam_n",
     "u_refine.floor_hold_valid",
     "u_refine.floor_hold_valid_n",
-    "u_refine.floor_load_hold_n_0",
-    "u_refine.floor_load_hold_n_1",
-    "u_refine.floor_load_hold_n_4",
-    "u_refine.floor_load_hold_n_5",
-    "u_refine.floor_load_hold_n_7",
-    "u_refine.floor_load_next_0",
-    "u_refine.floor_load_next_1",
-    "u_refine.floor_load_next_2",
-    "u_refine.floor_load_next_3",
-    "u_refine.floor_load_next_4",
-    "u_refine.floor_load_next_5",
-    "u_refine.floor_load_next_6",
-    "u_refine.floor_load_next_7",
+    "u_refine.floor_load_term_held",
+    "u_refine.floor_load_term_n",
     "u_refine.floor_valid_now",
     "u_refine.peak_mean\\[5\\]",
     "u_refine.peak_mean\\[6\\]",
@@ -48,9 +31,9 @@ except = [
     "u_refine.seam_now\\[0\\]",
     "u_refine.seam_now\\[1\\]",
 ]
-reason = "the change's own nets: 22 new nets of the spares that it wires, 10 nets whose register input it moves to a spare, 7 register outputs that it taps and 4 tie nets that the used spares leave; each is routed again, and every other wire stays"
+reason = "the change's own nets: 12 new nets of the spares that it wires, 3 nets whose loads it moves to a spare, 7 register outputs that it taps and 4 tie nets that the used spares leave; each is routed again, and every other wire stays"
 
 [[goal]]
 figure = "nets_rerouted"
-min = 43
-max = 43
+min = 26
+max = 26

@@ -17,6 +17,7 @@ set change_masters {
     xor2 sky130_fd_sc_hd__xor2_4
     a21oi sky130_fd_sc_hd__a21oi_4
     o21ai sky130_fd_sc_hd__o21ai_4
+    buf sky130_fd_sc_hd__buf_4
 }
 
 # Layers of the change's nets
