@@ -6,7 +6,7 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 ECO_TREES := rtl model tb tests
 ECO_SOURCE_FILES := $(shell find $(ECO_TREES) -type f -not -name '*.pyc' 2>/dev/null) design.json
 
-.PHONY: eco-source eco-model-test eco-bench eco-synth eco-layout eco-equivalence eco-frozen eco-frozen-check eco-signoff eco-spare-map eco-trunk-report eco-clock-report eco-check-routing eco-layout-checks eco-handoff
+.PHONY: eco-source eco-model-test eco-bench eco-synth eco-layout eco-equivalence eco-frozen eco-frozen-check eco-signoff eco-spare-map eco-trunk-report eco-clock-report eco-check-routing eco-layout-checks eco-handoff change-paths
 
 # Apply the patches to a copy of the sources
 # The copy is replaced only when its content changes, so that what is built from it keeps its date otherwise.
@@ -119,3 +119,15 @@ ECO_HANDOFF := $(ECO_BUILD)/handoff
 eco-handoff: $(ECO_FLOW)/final.gds
 	@ln -sfn ../../flow/kit $(ECO_FLOW)/kit
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(ECO_FLOW) HANDOFF_DIR=$(ECO_HANDOFF)
+
+# Report the slack into the registers that the change feeds, on release 1.3's layout and the changed one
+# Each layout is timed with the parasitics of its own sign-off run, which must have run first.
+change-paths:
+	@for config in bdet:$(FLOW_BUILD) bdet_eco1:$(ECO_FLOW); do \
+		for corner in $(CLOCK_CORNERS); do \
+			PATH_DEF=$${config#*:}/final.def PATH_SPEF=build/signoff/$${config%%:*}/parasitics/$$corner.spef PATH_CORNER=$$corner \
+				$(OPENROAD) scripts/change_paths.tcl > $${config#*:}/change_paths_$$corner.log 2>&1 || \
+				{ tail -3 $${config#*:}/change_paths_$$corner.log; exit 1; }; \
+			grep '^change_paths: ' $${config#*:}/change_paths_$$corner.log; \
+		done; \
+	done
