@@ -384,3 +384,94 @@ The group map ran on layout L15 (run r17), which is not released.
        check fails on any router violation of the drawn trunks.
      - ``make trunk-drawn-check`` (0 on L17, 14 on ac's log) and the seeded
        ``make trunk-drawn-faults-bad``; sign-off's slack check on L17 (r17).
+
+Review of the floor hold
+------------------------
+
+Release 1.4 holds the floor over detected hops (Floor hold, in the
+specification) as a metal-only change of release 1.3's layout. The plan was
+worked through case by case before the model and the RTL were patched, and rows
+37 to 39 come from the work that followed. The model figures are those of the
+patched model test, and the layout figures those of the changed layout, L18
+(run r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 33
+     - At a PEAK_MEAN of 8 or less the map level is at most M, so every map passes the
+       map-mean test. THRESHOLD 64, PEAK_MEAN 8, M 100 and F 1600: the noise rises to
+       M 300, a map of noise peaks near 990 and is detected, the floor holds, and every
+       later hop gives a false descriptor. Noise peaks at about 3.3 M, so multiples up
+       to about 26 lock the same way on most hops.
+     - high
+     - The hold needs PEAK_MEAN 32 or more (any of bits 7 to 5). Below that the block
+       behaves as release 1.3.
+     - Model test: at PEAK_MEAN 8 and 31 every hop of a noise step with bursts equals
+       release 1.3's model, and at PEAK_MEAN 40 a 10 dB noise step gives no descriptor
+       while the floor follows it. Bench case noise_step.
+   * - 34
+     - A burst detected in window n has its payload in the older half of window n+1,
+       whose peak of about 3 M fails the map-mean test, so window n+1 raises F. After
+       strong bursts the floor stands above the noise and a weaker burst falls under
+       the threshold.
+     - high
+     - The hop after a detected one holds the floor too, with the seam state's fourth
+       code HELD as the record of the detection. A burst whose payload lasts longer is
+       not covered, and the specification says so.
+     - Model test: +3 dB bursts after +12 dB bursts whose payload fills the next hop are
+       found at 1.000 (release 1.3 on the same traffic: 0.070). Bench cases floor_hold
+       and floor_hold_seam fail on release 1.3's RTL and routed netlist and pass on 1.4's.
+   * - 35
+     - Sign-off's clock-tree item compares cells, places and sinks only, so freezing
+       only via4 and met5 lets a reroute of a trunk on met4, or of a signal on met1 to
+       met3, pass unseen. Layout L16 of release 1.3 shows the risk.
+     - medium
+     - The frozen table of ``bdet_eco1`` keeps every layer from mcon to met5 but the
+       change's nets, which it names with their reason, and a goal holds the rerouted
+       nets to exactly that count.
+     - Sign-off frozen check of ``bdet_eco1``: nets_rerouted 26, the 26 named nets;
+       via3 to met5 unchanged (r18).
+   * - 36
+     - Gating the step decode or the eligible term also gates the seam banks' load, which
+       loses the kept magnitude of a deferred peak, and the detect register, which
+       then feeds back on itself.
+     - low
+     - Each carrier's enable gate is gated alone. Its input from the term that loads only
+       these eight gates moves to that term OR the hold term.
+     - Sign-off equivalence with the patched RTL synthesized again, and eqcheck of the
+       changed netlist against the patched RTL; the seam cases at gate level on the
+       changed netlist (sign-off gate simulation, r18).
+   * - 37
+     - With the floor held at the noise, only the map-mean test stands between a
+       descriptor and the head of a +12 dB preamble in the newer half of the window
+       before it, or that burst's payload window. In the model's traffic of 100 strong
+       and 100 weak bursts these give 13 descriptors in 203 windows without a burst,
+       where release 1.3's raised floor gives none.
+     - medium
+     - None in a metal-only change. The specification lists it as a known limit of the
+       floor hold.
+     - Model test test_no_false_alarm_after_strong_bursts, a listed miss: it fails and is
+       reported on every run.
+   * - 38
+     - The first changed layout drove the hold term from one AOI into eight gates in four
+       groups (1.076 ns of transition at ss_100C_1v60), hung three gate inputs 50 to
+       80 um away on the drive-1 detect register (1.060 ns), and put spares 100 to
+       199 um from the drive-1 enable gates (up to 1.007 ns), over the 0.75 ns limit.
+     - medium
+     - The enable gates take the term OR the hold term from one nand2, the detect
+       register feeds one buffer, and no tap hangs more than about 140 um on a
+       flip-flop or on a drive-2 gate.
+     - Sign-off electrical check of ``bdet_eco1`` at every corner (r18).
+   * - 39
+     - A net that the change routed again on met4 came 0.455 um from the trunk
+       clknet_leaf_3_clk_spine1_out, under twice the layer spacing.
+     - low
+     - The change's nets are held to met1 to met3, below the trunks.
+     - Trunk report on the changed layout, 0 faults on 157 trunk nets (r18).

@@ -170,17 +170,23 @@ about 2 to 3 ``ring_clk`` cycles after the core has applied the last write.
 Registers
 ~~~~~~~~~
 
-=======  ===========  ======  ===========  ====================================================
+=======  ===========  ======  ===========  =====================================================================================================
 address  name         bits    reset value  function
-=======  ===========  ======  ===========  ====================================================
+=======  ===========  ======  ===========  =====================================================================================================
 0x00     CARRIER_EN   [7:0]   0            one enable per carrier, and bits at or above CARRIERS read 0
 0x01     THRESHOLD    [7:0]   64           floor multiple in eighths (64 = 8.0)
-0x02     PEAK_MEAN    [7:0]   0            map-mean multiple in eighths, and 0 switches the test off
+0x02     PEAK_MEAN    [7:0]   0            map-mean multiple in eighths, and 0 switches the test off; from release 1.4, 32 or more also holds the floor over detected hops
 0x03     MIN_FLOOR    [15:0]  16           least floor, in magnitude units
 0x04     SPAN         [4:0]   1            hypothesis spacing in bins
 0x05     CONTROL      [0]     0            PRE_UPDATE, set while the preamble is being replaced
 0x06     STATUS       [1:0]   read only    [0] core ready (link reset released), [1] every queued write applied
-=======  ===========  ======  ===========  ====================================================
+=======  ===========  ======  ===========  =====================================================================================================
+
+From release 1.4 a PEAK_MEAN with any of bits 7 to 5 set also turns on the floor
+hold (the specification, Floor hold): a detected hop, and the carrier's hop after
+a detected one, leave the floor as it was. Below 32 the block behaves as release
+1.3. The hop's own latched PEAK_MEAN decides, so a write takes effect with the
+next hop that starts, as for the map-mean test.
 
 Unused bits read 0. The core takes a register write as one word and latches
 SPAN, THRESHOLD, PEAK_MEAN and MIN_FLOOR for each hop when its forward frame
@@ -243,6 +249,10 @@ two writes in one packet stream                applied in the order sent
 ``desc_tready`` low                            hops wait in the hop buffer, then ``hop_tready`` falls
 hop on a disabled or out-of-range carrier      discarded, with no effect on any carrier
 malformed hop                                  dropped, and the carrier's history becomes invalid
+floor clear while the floor is held            from release 1.4: the next hop of the carrier seeds the floor, because
+                                               the hold needs a valid floor
+PEAK_MEAN write after a detected hop           from release 1.4: the carrier's next hop holds the floor only if its
+                                               own latched PEAK_MEAN is 32 or more
 core reset during a ring packet                the packet fails if its header arrived during the reset, and a
                                                packet acted on before the reset keeps its status and may be lost
 =============================================  ================================================================

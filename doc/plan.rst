@@ -183,6 +183,39 @@ by the payload of a strong burst, which raises the mean together with the peak.
 A full 128-sample preamble in noise gives a peak of about 12 times the mean,
 and payload about 3.
 
+Floor hold
+~~~~~~~~~~
+
+Release 1.4 holds a carrier's floor over a burst. In release 1.3 every eligible
+hop updates F, detected hops included, so the preamble's energy in a detected
+window and the payload in the carrier's next window raise the floor, and a
+weaker burst that follows can fall under the threshold. From release 1.4 on, a
+hop leaves F as it was, and the floor stays valid, when all of these hold:
+
+* the floor is valid, as the decision sampled it,
+* PEAK_MEAN is 32 or more (any of bits 7 to 5 set),
+* the hop is detected, or the carrier's previous processed hop was detected.
+
+Every other eligible hop updates F as above, and a hop whose floor is invalid
+still seeds it. "Previous hop detected" is the seam state: after every detected
+hop the state is REPORTED, DEFERRED or HELD, and after every other hop it is
+NONE (Seam rule, below).
+
+The PEAK_MEAN bound keeps a held floor from locking. M = S >> 11 is the sum of
+the 1,920 map cells over 2,048, and a map of noise alone peaks at about 3.3 M.
+With a map-mean multiple below that, a rise of the noise by about 8 dB is
+detected on every hop, each of those hops holds the floor, and the floor never
+follows the noise again. At 32 (4.0) and above, a map of noise fails the
+map-mean test, so the hop is not detected and the floor follows the noise as in
+release 1.3. Below 32 the block behaves exactly as release 1.3. The bound is a
+test of three bits, in place of a compare with 27.
+
+The hold covers a burst whose payload ends within the hop after its detection.
+A longer burst still raises the floor in its later windows. With the floor held
+at the noise, only the map-mean test stands between a descriptor and the
+partial preamble of a strong burst in the window before it, or its payload in
+the window after it (Known limits of the floor hold, below).
+
 Refinement
 ~~~~~~~~~~
 
@@ -210,21 +243,27 @@ Seam rule
 Lag 128 of one window is lag 0 of the carrier's next window, because both
 correlate the same hop. A burst near that seam would clear the threshold in
 both windows, so each carrier keeps a seam state (NONE, REPORTED or DEFERRED),
-a hypothesis and one magnitude (22 bits in all). For a detection:
+a hypothesis and one magnitude (22 bits in all). Release 1.4 adds a fourth
+code, HELD, which the seam rule treats as NONE. For a detection:
 
 1. When t* = 127 and m(h*, 128) > m0, the peak lies beyond the window. No
    descriptor is sent, the state becomes DEFERRED, and the carrier keeps h* and
    m0, which is lag -1 of the next window.
 2. Otherwise, when t* = 0 and the state is REPORTED, the detection repeats the
    previous window's descriptor. No descriptor is sent and the state becomes
-   NONE.
+   NONE (HELD from release 1.4).
 3. Otherwise a descriptor is sent. When t* = 0, the state is DEFERRED and the
    kept hypothesis equals h*, the kept magnitude is m- for the delay fraction.
-   The state becomes REPORTED when t* = 127 and NONE otherwise.
+   The state becomes REPORTED when t* = 127 and NONE (HELD from release 1.4)
+   otherwise.
 
 Every other processed hop of the carrier sets the state to NONE. So do a core
 reset and clearing the carrier's enable. The state is also NONE while the
 carrier has no valid history.
+
+In the RTL the codes are NONE 0, REPORTED 1, DEFERRED 2 and HELD 3, and a
+cleared carrier keeps its code. That is not seen at the ports: the floor is
+invalid, so the next hop neither holds nor detects, and it writes NONE.
 
 Detection tolerance
 ~~~~~~~~~~~~~~~~~~~
@@ -235,6 +274,28 @@ hypothesis step of the true values. With a 128-sample preamble, THRESHOLD 64,
 PEAK_MEAN 40 and MIN_FLOOR 16, at least 95% of such bursts must be found at a
 per-sample SNR of +3 dB with SPAN 1 and +6 dB with SPAN 2, and noise alone must
 give no descriptor. The reference model's test measures these figures.
+
+From release 1.4 the same bound holds for weak bursts that follow strong ones:
+bursts at +3 dB (SPAN 1, delay 1 to 126, hypothesis -6 to +6), each after a
++12 dB burst whose payload fills the next hop, must be found at 95% or more.
+Noise alone must give no descriptor, also across a 10 dB step of the noise at
+PEAK_MEAN 40, and at PEAK_MEAN 8 every descriptor and floor must equal release
+1.3's.
+
+Known limits of the floor hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A burst whose payload lasts past the hop after its detection raises the floor
+  in its later windows, as in release 1.3.
+* Beside +12 dB bursts the held floor lets through descriptors that are not
+  bursts of their own: the head of the next strong preamble in the newer half
+  of the window before it, at about 68 samples from that burst's delay, and
+  the payload window when its peak passes the map-mean level. In the model's
+  traffic of 100 strong and 100 weak bursts these were 13 descriptors in 203
+  windows without a burst, where release 1.3 gives none. Strong bursts that
+  stand alone give such descriptors in release 1.3 too, less often (2 against
+  13 for 1.4 in 60 bursts, each 8 windows apart). No PEAK_MEAN other than 40
+  was tried against them.
 
 Descriptor
 ~~~~~~~~~~
