@@ -24,6 +24,9 @@ model constraints      build/handoff/bdet_model_CORNER.sdc             the same 
 pin order              build/handoff/bdet_pins.csv                     from flow/pins.csv
 =====================  ==============================================  ==========================
 
+The views of release 1.4 are written by ``make eco-handoff`` into
+build/eco/handoff, with the same names (Hand-off files, below).
+
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The hand-off checks that
 every view loads in OpenSTA or OpenROAD, that the models have the netlist's
 ports, and that the pin order file equals flow/pins.csv, follows the pin order
@@ -81,7 +84,36 @@ check. With the block's clock insertion delay, scan data must stay at
 pin at the slow corner. Only the shift model shows this to the chip, so use it
 in the chip's shift mode.
 
-The figures on this page come from release 1.3 (run r17) unless a line names an earlier release.
+The figures on this page come from release 1.4 (run r18) unless a line names an earlier release.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (layout L18) is a metal-only revision of release 1.3. It holds a
+carrier's noise floor over a detected hop and the carrier's next hop when
+PEAK_MEAN is 32 or more (the specification, Floor hold). With PEAK_MEAN below 32
+the block behaves as release 1.3. The chip sees:
+
+* The same base layers. No cell is added, removed, moved or resized, and fill
+  is unchanged. 12 spare cells of groups g011, g012, g018 and g019 are wired in,
+  and doc/spare_groups.csv still lists the groups' boxes.
+* New masks mcon, met1, via, met2, via2 and met3, on the 26 nets that the change
+  routes again. li1, via3, met4, via4 and met5 are those of release 1.3, the
+  clock trunks and the power grid included.
+* The same abstract pin shapes and antenna figures, size and origin, and the same
+  pin order file. The abstract's obstructions, the GDS, the netlist, the SPEF and
+  the timing models change with the wiring, and each constraints view differs
+  only in the register named as the reference pin of the port budgets.
+* Descriptors that differ from release 1.3's where a floor is held: a weak burst
+  after a strong one is found that release 1.3 missed, and a peak at the window
+  seam after strong bursts is refined from the kept magnitude. Beside +12 dB
+  bursts the held floor also lets through descriptors that are not bursts of
+  their own (the specification, Known limits of the floor hold).
+
+Setup slack at the slow corner is +0.907 ns and the worst hold slack +0.024 ns,
+power is 126.13 mW and the IR drop 0.716 %, as in release 1.3 (run r18). The
+timing model check passes on all six models, with the worst difference 0.077 ns
+pessimistic at the slow corner (hold at ``desc_tready``).
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +268,8 @@ Spare cells
 -----------
 
 Release 1.2 has no spare cells. The base layers of release 1.3 carry 115 spare
-groups for functional changes in metal only.
+groups for functional changes in metal only. Release 1.4 uses 12 of their cells
+(below), and the rest stay tied.
 In this kit every cell pin is on li1, so a metal-only change may alter mcon and
 every layer above it; li1 and the layers below stay. A spare output has no mcon
 yet, and the change adds one.
@@ -272,6 +305,10 @@ yet, and the change adds one.
   groups with no register near, and 6 added beside groups (``room_leaf_gNNN``).
   They toggle with the clock, and their power is in the block's figure. Time the change
   again: the new flip-flop's arrival is that of its leaf.
+* **Used in release 1.4.** The floor hold uses spare_g018_buf0, aoi0 and xor0;
+  spare_g012_oai0, aoi0, inv1, nor0 and nor1; spare_g019_oai0, nor0 and xor0;
+  and spare_g011_nand1. A nor2 with its B input left on the tie low serves as an
+  inverter. No spare flip-flop is used.
 * **Scan.** The spare flip-flops are on no scan chain. A change that uses one
   leaves it off the chains, or stitches it in by hand.
 
@@ -281,7 +318,9 @@ Hand-off files
 ``make handoff`` writes every view into build/handoff from the routed design
 that the sign-off run judged (build/flow/final.def and final.odb), and
 ``make signoff`` rebuilds that design from the committed files. Run both from
-the same commit.
+the same commit. For release 1.4, ``make eco-handoff`` writes the same views of
+the changed layout (build/eco/flow) into build/eco/handoff, so take the views of
+release 1.4 from there.
 
 =======================  ================================================================
 file                     written from

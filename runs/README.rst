@@ -32,6 +32,8 @@ r16_trunk_rule_l14          dbe4557      sign-off         +0.911     0.00      +
 r17_spare_groups (L15)      6641e44      sign-off, FAIL   +0.909     0.00      +0.063     0         0            not recorded
 r17_spare_groups (L16)      f45d56f      sign-off, FAIL   +0.907     0.00      -0.018     0         0            2,535,760
 r17_spare_groups (L17)      9459227      sign-off         +0.907     0.00      +0.024     0         0            2,535,768
+r18_floor_hold_eco (first)  af77c8b+     part sign-off    +0.907     0.00      +0.024     0         not run      2,535,768
+r18_floor_hold_eco (L18)    a49cd6e      sign-off         +0.907     0.00      +0.024     0         0            2,535,768
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
@@ -51,3 +53,10 @@ SIGNOFF PASS with 30 checks and the release bars, as r17 records.
 Row r16 (L13) is the first layout of release 1.2, whose whole sign-off failed
 the frozen check on an entry that matched no change. Its record is in r16 with
 that of L14.
+
+Row r18 (first) is a partial sign-off of ``bdet_eco1`` (logic, timing, layout,
+stopped before DRC) on the first changed layout, built from af77c8b with the
+change's nets held to met1 to met3 (+: that setting was committed later, in
+0d0dfb2). It failed the electrical check with 20 pins over the transition limit.
+Row r18 (L18) gives the record run of L17 and L18 on a clean clone of a49cd6e;
+the figures are those of ``bdet_eco1``.
