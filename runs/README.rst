@@ -59,4 +59,5 @@ stopped before DRC) on the first changed layout, built from af77c8b with the
 change's nets held to met1 to met3 (+: that setting was committed later, in
 0d0dfb2). It failed the electrical check with 20 pins over the transition limit.
 Row r18 (L18) gives the record run of L17 and L18 on a clean clone of a49cd6e;
-the figures are those of ``bdet_eco1``.
+the figures are those of ``bdet_eco1``. The release run on f0e64f6 (release 1.4)
+gave SIGNOFF PASS with 31 checks and the release bars, as r18 records.

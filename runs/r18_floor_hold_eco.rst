@@ -137,6 +137,16 @@ and wrote the rows of ``bdet_eco1`` in runs/signoff.csv. Release 1.3's commit
 25ebdb8, in a clone of its own, rebuilt L17 with the same SHA-256. The figures
 below are those of the record run, and equal those of the working build.
 
+The release run of ``bdet_eco1`` on f0e64f6 (release 1.4), ``signoff run
+signoff/bdet_eco1.toml -j 8 --release`` in the record run's clone and build,
+took 26 min 42 s and gave::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bdet_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+with report.json marked as a release, frozen among the checks passed and
+signoff/pending empty.
+
 ========================================  ==============================  ==============================
 figure                                    L17 (release 1.3)               L18 (release 1.4)
 ========================================  ==============================  ==============================
