@@ -9,15 +9,20 @@ all: place picture
 include flow.mk
 include verify.mk
 include handoff.mk
-include eco.mk
 
 # Regenerate the testbench cases from the reference model
 cases:
 	python3 model/gen_cases.py --out tests/cases
 
-# Check the reference model against the specification's tolerance
+# Check the reference model against the specification's tolerance, and the floor hold's pass bounds against
+# release 1.3's model, taken from that release's commit
+BASE_MODEL_COMMIT := 25ebdb8
+BASE_MODEL := build/model/base_model.py
 model-test:
-	python3 model/test_model.py
+	@mkdir -p $(dir $(BASE_MODEL))
+	git show $(BASE_MODEL_COMMIT):model/bdet_model.py > $(BASE_MODEL).part
+	@mv -f $(BASE_MODEL).part $(BASE_MODEL)
+	BDET_BASE_MODEL=$(CURDIR)/$(BASE_MODEL) python3 model/test_model.py
 
 # Run the testbench and its mutants through sign-off
 bench:
@@ -27,8 +32,7 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Build the layout to GDS, then run the whole sign-off and the project's own layout checks, then the same for the
-# floor hold change on that layout
+# Build the layout to GDS, then run the whole sign-off and the project's own layout checks
 # SIGNOFF_FLAGS passes more options to the sign-off run: --record writes runs/signoff.csv, and --release, in a
 # run of its own once that record is committed, compares the figures with it.
 SIGNOFF_FLAGS ?=
@@ -36,9 +40,6 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
-	$(MAKE) --no-print-directory eco-layout eco-synth || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-layout-checks || status=1; \
 	test $$status -eq 0
 
 clean: flow-clean

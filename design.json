@@ -62,10 +62,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=workload",
-      "+test=cases +cases=frame_gaps:first_hop +seed=2",
-      "+test=cases +cases=edges:seam +seed=3",
-      "+test=cases +cases=preamble_reload:settings +seed=4",
-      "+test=cases +cases=backpressure:malformed:payload_mean +seed=5",
+      "+test=cases +cases=frame_gaps:first_hop:floor_hold +seed=2",
+      "+test=cases +cases=edges:seam:held_seam +seed=3",
+      "+test=cases +cases=preamble_reload:settings:held_clear +seed=4",
+      "+test=cases +cases=backpressure:malformed:payload_mean:noise_step:floor_hold_seam +seed=5",
       "+test=reset_traffic +seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_crossing +reset=ring +kind=register +seed=8",

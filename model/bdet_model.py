@@ -397,7 +397,8 @@ CORNERS = (
 
 # Block state
 
-NONE, REPORTED, DEFERRED = "NONE", "REPORTED", "DEFERRED"
+# HELD is written by a detected hop that leaves no seam record, and acts as NONE in the seam rule.
+NONE, REPORTED, DEFERRED, HELD = "NONE", "REPORTED", "DEFERRED", "HELD"
 
 # Maps depend only on the window, the preamble and SPAN, so runs at several timings share them.
 MAP_CACHE = {}
@@ -440,6 +441,7 @@ class Hop:
     level: int = None
     map_level: int = None
     detected: bool = None
+    floor_held: bool = None
     action: str = ""
     descriptor: Descriptor = None
 
@@ -627,8 +629,13 @@ class Block:
         hop.map_level = (result.mean * settings["peak_mean"]) >> 3
         hop.detected = hop.floor_valid and result.peak > hop.level and result.peak > hop.map_level
 
+        # Hold the floor over a detected hop and the carrier's next processed hop. Below a PEAK_MEAN of 32
+        # a rise of the noise passes the map-mean test, and a held floor would never move again.
+        hop.floor_held = (hop.floor_valid and (settings["peak_mean"] & 0xE0) != 0
+                          and (hop.detected or state.seam != NONE))
+
         # floor update after the decision
-        if not pre_update:
+        if not pre_update and not hop.floor_held:
             if state.floor_valid:
                 state.floor += ((result.mean << 4) - state.floor) >> 3
             else:
@@ -651,7 +658,7 @@ class Block:
             return
         if delay == 0 and state.seam == REPORTED:
             hop.action = "repeat of previous window"
-            state.seam = NONE
+            state.seam = HELD
             return
 
         # delay fraction
@@ -675,7 +682,7 @@ class Block:
                                                int(result.magnitudes[hypothesis + 6, delay]),
                                                int(result.magnitudes[hypothesis + 8, delay]))
 
-        state.seam = REPORTED if delay == 127 else NONE
+        state.seam = REPORTED if delay == 127 else HELD
         hop.action = "descriptor"
         hop.descriptor = Descriptor(
             carrier=hop.carrier, hop_number=hop.number, delay=delay, delay_fraction=delay_fraction,

@@ -2,6 +2,7 @@
 # BALASORE-BDET testbench case generator
 
 import argparse
+import importlib.util
 import os
 import sys
 from dataclasses import dataclass, replace
@@ -147,6 +148,7 @@ class Case:
         self.checks = []
         self.allow_unmatched = False
         self.allowed_notes = ()
+        self.base_relation = None
         self.runner = model.Runner(carriers, timing)
 
     # stimulus
@@ -156,9 +158,9 @@ class Case:
         self.runner.execute(len(self.commands) - 1, command)
         return len(self.commands) - 1
 
-    def stream(self, carrier, hops, seed, quiet=False, source_of=None):
+    def stream(self, carrier, hops, seed, quiet=False, source_of=None, sigma=NOISE_SIGMA):
         """A sample stream, keyed by its carrier, or by another number when it is a second stream of source_of."""
-        self.streams[carrier] = CarrierStream(hops, seed, quiet=quiet)
+        self.streams[carrier] = CarrierStream(hops, seed, sigma=sigma, quiet=quiet)
         if source_of is not None:
             self.stream_carriers[carrier] = source_of
         return self.streams[carrier]
@@ -390,6 +392,8 @@ def describe(case, words, result, settings_text):
                 text += f", m0 {hop.map.peak} at ({hop.map.peak_hypothesis:+d}, {hop.map.peak_delay})"
                 text += f" mean {hop.map.mean} level {hop.level} map_level {hop.map_level}"
             text += f", {hop.action}"
+            if hop.floor_held:
+                text += ", floor held"
         if info.note:
             text += f" [{info.note}]"
         lines.append(text)
@@ -1065,14 +1069,322 @@ def case_reset_base_alt(carriers, timing):
     return case
 
 
+# Burst levels of the floor hold cases, +12 and +3 dB per sample
+STRONG_GAIN = 2.0
+WEAK_GAIN = 10 ** (-3 / 20)
+
+
+def strong_train(case, carrier, windows, rng, preamble):
+    """Strong bursts whose payload runs to the end of the hop after the one they start in."""
+    bursts = []
+    for window in windows:
+        # Start late in the window, so that little of the preamble falls in the window before.
+        # On a held floor a +12 dB preamble half in that window passes both tests and is reported.
+        delay = float(rng.integers(90, 120))
+        bursts.append(case.burst(carrier, window, delay, rng.uniform(-5, 5), 1, preamble, gain=STRONG_GAIN,
+                                 payload=model.HOP_LENGTH - int(delay), phase=rng.uniform(0, 6.28),
+                                 label=f"c{carrier} w{window} strong"))
+    return bursts
+
+
+def weak_bursts(case, carrier, windows, rng, preamble):
+    return [case.burst(carrier, window, rng.uniform(1, 126), rng.uniform(-6, 6), 1, preamble, gain=WEAK_GAIN,
+                       phase=rng.uniform(0, 6.28), label=f"c{carrier} w{window} weak")
+            for window in windows]
+
+
+def found_once(case, result, bursts):
+    matches, unmatched = match_bursts(case, result)
+    return all(len(matches[id(burst)]) == 1 for burst in bursts) and not unmatched
+
+
+def case_floor_hold(carriers, timing):
+    case = Case("floor_hold", "weak bursts after strong bursts, floor held", [
+        "Carriers 0 and 1 each carry five strong bursts (+12 dB per sample) in windows 3 to 11,",
+        "whose payload runs to the end of the hop after the one they start in, so the next window",
+        "holds the rest of the burst. Weak bursts (+3 dB) follow in windows 13, 15 and 17. Every hop",
+        "from window 3 on is detected or follows a detected hop, so the floor holds at its value",
+        "from before the strong bursts and every weak burst is reported. Release 1.3 updates the",
+        "floor in every window and misses weak bursts here.",
+    ], carriers, timing)
+    case.base_relation = "differs"
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(910)
+    bursts = []
+    for carrier in range(2):
+        case.stream(carrier, 19, seed=9160 + carrier)
+        bursts += strong_train(case, carrier, (3, 5, 7, 9, 11), rng, preamble)
+        bursts += weak_bursts(case, carrier, (13, 15, 17), rng, preamble)
+
+    case.setup(conjugate_spectrum(preamble), 0x03)
+    for index in range(19):
+        for carrier in range(2):
+            case.hop(carrier, index)
+    case.wait_desc()
+
+    def held(result):
+        hops = hops_by_stream(case, result)
+        return all(hops[(carrier, index)].floor_held and hops[(carrier, index)].floor == hops[(carrier, 3)].floor
+                   for carrier in range(2) for index in range(3, 19))
+    case.check("every burst gives exactly one descriptor and nothing else is reported",
+               lambda result: found_once(case, result, bursts))
+    case.check("the floor holds from window 3 to the end", held)
+    return case
+
+
+def case_floor_hold_seam(carriers, timing):
+    case = Case("floor_hold_seam", "seam burst after strong bursts, floor held", [
+        "Carriers 0 and 1 each carry two strong bursts as in floor_hold, in windows 3 and 5, and then",
+        "a burst at delay 127.65 of window 7 at +7.6 dB, with its Doppler on a hypothesis. On the held",
+        "floor its peak at delay 127 clears the threshold and is deferred, and window 8 reports it at",
+        "delay 0 with the kept magnitude and a delay fraction. Release 1.3 has raised the floor above",
+        "that peak, and reports the burst from window 8 alone, with the delay edge flag and fraction 0.",
+    ], carriers, timing)
+    case.base_relation = "differs"
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(921)
+    for carrier in range(2):
+        case.stream(carrier, 9, seed=9200 + carrier)
+        strong_train(case, carrier, (3, 5), rng, preamble)
+        case.burst(carrier, 7, 127.65, float(rng.integers(-5, 6)), 1, preamble, gain=1.2,
+                   phase=rng.uniform(0, 6.28), label=f"c{carrier} w7 seam 127.65")
+
+    case.setup(conjugate_spectrum(preamble), 0x03)
+    for index in range(9):
+        for carrier in range(2):
+            case.hop(carrier, index)
+    case.wait_desc()
+
+    def deferred(result):
+        hops = hops_by_stream(case, result)
+        return all(hops[(carrier, 7)].action == "deferred to next window"
+                   and hops[(carrier, 8)].descriptor is not None
+                   and hops[(carrier, 8)].descriptor.delay == 0
+                   and hops[(carrier, 8)].descriptor.delay_edge == 0
+                   for carrier in range(2))
+    case.check("every burst gives exactly one descriptor and nothing else is reported",
+               lambda result: found_once(case, result, case.bursts))
+    case.check("each seam burst is deferred and reported with the kept magnitude", deferred)
+    return case
+
+
+NOISE_STEP_SIGMA = 100.0
+NOISE_STEP_HOP = 7
+
+
+def case_noise_step(carriers, timing):
+    case = Case("noise_step", "noise step with PEAK_MEAN 8", [
+        "PEAK_MEAN is 8, below the floor hold's bound of 32. Carrier 0 runs at a noise of",
+        f"{NOISE_STEP_SIGMA:g} in I and Q with two bursts, one of them with payload to the end of the next hop.",
+        "The map-mean test at this setting passes the payload window, which is reported too. Then the",
+        f"noise rises by 14 dB from hop {NOISE_STEP_HOP} on. Noise windows after the step clear the threshold and",
+        "the map-mean test and are reported, and the floor follows the noise until the reports stop.",
+        "No hop holds its floor, so the descriptors and every hop outcome equal those of release 1.3.",
+    ], carriers, timing)
+    case.base_relation = "equal"
+    case.allow_unmatched = True
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(930)
+    case.stream(0, NOISE_STEP_HOP, seed=9300, sigma=NOISE_STEP_SIGMA)
+    case.stream(10, 8, seed=9301, sigma=5 * NOISE_STEP_SIGMA, source_of=0)
+    case.burst(0, 3, rng.uniform(5, 120), rng.uniform(-5, 5), 1, preamble, gain=0.5,
+               phase=rng.uniform(0, 6.28), label="c0 w3")
+    delay = float(rng.integers(90, 120))
+    case.burst(0, 5, delay, rng.uniform(-5, 5), 1, preamble, gain=1.0, payload=model.HOP_LENGTH - int(delay),
+               phase=rng.uniform(0, 6.28), label="c0 w5 with payload")
+
+    case.setup(conjugate_spectrum(preamble), 0x01, peak_mean=8)
+    for index in range(NOISE_STEP_HOP):
+        case.hop(0, index)
+    for index in range(8):
+        case.hop(10, index, tuser=0, note="noise 14 dB up")
+    case.wait_desc()
+
+    def followed(result):
+        hops = hops_by_stream(case, result)
+        step = [hops[(10, index)] for index in range(8)]
+        alarms = [index for index, hop in enumerate(step) if hop.descriptor is not None]
+        return (not any(hop.floor_held for hop in result.hops)
+                and alarms and alarms[0] == 0 and alarms[-1] < 5
+                and step[-1].floor > 2 * hops[(0, NOISE_STEP_HOP - 1)].floor
+                and all(len(hits) == 1 for hits in match_bursts(case, result)[0].values()))
+    case.check("the noise step is reported, the floor follows it, and no floor is held", followed)
+    return case
+
+
+def case_held_clear(carriers, timing):
+    case = Case("held_clear", "floor cleared while the seam state is HELD", [
+        "Carriers 0, 1 and 2 each get a strong burst in turn, whose payload runs to the end of the next",
+        "hop, and the seam state is HELD after its decision. The floor is then cleared: for carrier 0",
+        "by a preamble write (the same value again), for carrier 1 by setting and clearing PRE_UPDATE,",
+        "and for carrier 2 by disabling and enabling it. The next eligible hop seeds the floor instead",
+        "of holding it. For carriers 0 and 1 that hop's window holds the payload, so the seeded floor",
+        "is high and the weak burst after it is not reported. A floor kept from before the clear would",
+        "report it. The preamble write and PRE_UPDATE clear every floor, so the other carriers seed",
+        "again too.",
+    ], carriers, timing)
+    case.base_relation = "same descriptors"
+    preamble = make_preamble(PREAMBLE_A)
+    spectrum = conjugate_spectrum(preamble)
+    rng = np.random.default_rng(940)
+    case.stream(0, 6, seed=9400)
+    case.stream(1, 8, seed=9401)
+    case.stream(2, 11, seed=9402)
+    strong_train(case, 0, (3,), rng, preamble)
+    weak_bursts(case, 0, (5,), rng, preamble)
+    strong_train(case, 1, (5,), rng, preamble)
+    weak_bursts(case, 1, (7,), rng, preamble)
+    strong_train(case, 2, (7,), rng, preamble)
+    weak_bursts(case, 2, (10,), rng, preamble)
+
+    case.setup(spectrum, 0x07)
+    for index in range(3):
+        for carrier in range(3):
+            case.hop(carrier, index)
+
+    # preamble write
+    case.hop(0, 3, note="strong burst")
+    case.wait_idle()
+    case.load_preamble(spectrum, [5])
+    case.hop(0, 4, note="seeds the floor after the preamble write")
+    case.hop(0, 5, note="weak burst")
+    for index in (3, 4):
+        case.hop(1, index)
+        case.hop(2, index)
+
+    # PRE_UPDATE
+    case.hop(1, 5, note="strong burst")
+    case.wait_idle()
+    case.reg_write(model.CONTROL, 1, "PRE_UPDATE set")
+    case.reg_write(model.CONTROL, 0, "PRE_UPDATE cleared")
+    case.hop(1, 6, note="seeds the floor after PRE_UPDATE")
+    case.hop(1, 7, note="weak burst")
+    case.hop(2, 5)
+    case.hop(2, 6)
+
+    # carrier disabled
+    case.hop(2, 7, note="strong burst")
+    case.wait_idle()
+    case.reg_write(model.CARRIER_EN, 0x03, "carrier 2 disabled")
+    case.reg_write(model.CARRIER_EN, 0x07, "carrier 2 enabled again")
+    case.hop(2, 8, note="first hop after enable")
+    case.hop(2, 9, note="seeds the floor")
+    case.hop(2, 10, note="weak burst")
+    case.wait_desc()
+
+    def seeded(result):
+        hops = hops_by_stream(case, result)
+        plan = (((0, 3), (0, 4), (0, 5), False), ((1, 5), (1, 6), (1, 7), False), ((2, 7), (2, 9), (2, 10), True))
+        return all(hops[strong].descriptor is not None and hops[seed].action == "seeds floor"
+                   and (hops[weak].descriptor is not None) == reported
+                   for strong, seed, weak, reported in plan) and hops[(2, 8)].history_valid is False
+    case.check("the hop after each clear seeds the floor, and the weak burst after a high seed is lost", seeded)
+    return case
+
+
+def case_held_seam(carriers, timing):
+    case = Case("held_seam", "seam rule after HELD", [
+        "Carrier 0: a burst at delay 127.35 of window 3 is reported at 127, and its repeat at delay 0",
+        "of window 4 is suppressed and leaves HELD. A burst at delay 0 of window 5 is then reported",
+        "with the delay edge flag and fraction 0, as after NONE.",
+        "Carrier 1: a burst in window 3 leaves HELD, and a burst at delay 127.6 of window 4 is",
+        "deferred and reported from window 5 with the kept magnitude, which leaves HELD again. A burst",
+        "at delay 0 of window 6 on the same hypothesis is then reported with the delay edge flag,",
+        "because the kept magnitude belongs to DEFERRED alone.",
+        "Carrier 2: a strong burst in window 3 leaves HELD. Its payload runs to the end of hop 7, so",
+        "window 4 is below threshold, holds the floor and writes NONE, and windows 5 to 8 update the",
+        "floor from the payload. Weak bursts follow in windows 9 and 11, and one of them is lost on",
+        "the raised floor. A hold that went on after window 4 would report it.",
+        "Carrier 3: a burst at delay 127 of window 3 is reported there and leaves REPORTED, and a burst",
+        "at delay 60 of window 4 is reported too, since only a peak at delay 0 can be a repeat.",
+    ], carriers, timing)
+    case.base_relation = "same descriptors"
+    preamble = make_preamble(PREAMBLE_A)
+    rng = np.random.default_rng(950)
+    case.stream(0, 6, seed=9500)
+    case.stream(1, 7, seed=9501)
+    case.stream(2, 12, seed=9502)
+    case.burst(0, 3, 127.35, rng.uniform(-5, 5), 1, preamble, gain=1.4, phase=rng.uniform(0, 6.28),
+               label="c0 w3 seam 127.35")
+    case.burst(0, 5, 0.0, rng.uniform(-5, 5), 1, preamble, phase=rng.uniform(0, 6.28), label="c0 w5 delay 0")
+    case.burst(1, 3, rng.uniform(10, 30), rng.uniform(-5, 5), 1, preamble, phase=rng.uniform(0, 6.28),
+               label="c1 w3")
+    hypothesis = float(rng.integers(-5, 6))
+    case.burst(1, 4, 127.6, hypothesis, 1, preamble, gain=1.3, phase=rng.uniform(0, 6.28), label="c1 w4 seam 127.6")
+    case.burst(1, 6, 0.0, hypothesis, 1, preamble, phase=rng.uniform(0, 6.28), label="c1 w6 delay 0")
+    rng = np.random.default_rng(951)
+    delay = float(rng.integers(90, 120))
+    case.burst(2, 3, delay, rng.uniform(-5, 5), 1, preamble, gain=STRONG_GAIN,
+               payload=5 * model.HOP_LENGTH - int(delay), phase=rng.uniform(0, 6.28), label="c2 w3 long payload")
+    weak_bursts(case, 2, (9, 11), rng, preamble)
+    rng = np.random.default_rng(960)
+    case.stream(3, 5, seed=9503)
+    case.burst(3, 3, 127.0, rng.uniform(-5, 5), 1, preamble, phase=rng.uniform(0, 6.28), label="c3 w3 delay 127")
+    case.burst(3, 4, 60.0, rng.uniform(-5, 5), 1, preamble, phase=rng.uniform(0, 6.28), label="c3 w4 delay 60")
+
+    case.setup(conjugate_spectrum(preamble), 0x0F)
+    for index in range(12):
+        for carrier, hops in ((0, 6), (1, 7), (2, 12), (3, 5)):
+            if index < hops:
+                case.hop(carrier, index)
+    case.wait_desc()
+
+    def paths(result):
+        hops = hops_by_stream(case, result)
+        zero = hops[(0, 5)].descriptor
+        kept = hops[(1, 5)].descriptor
+        return (hops[(0, 3)].descriptor is not None and hops[(0, 3)].descriptor.delay == 127
+                and hops[(0, 4)].action == "repeat of previous window"
+                and zero is not None and zero.delay == 0 and zero.delay_edge == 1 and zero.delay_fraction == 0
+                and hops[(1, 3)].descriptor is not None
+                and hops[(1, 4)].action == "deferred to next window"
+                and kept is not None and kept.delay == 0 and kept.delay_edge == 0
+                and hops[(1, 6)].descriptor is not None and hops[(1, 6)].descriptor.delay_edge == 1
+                and hops[(1, 6)].descriptor.hypothesis == kept.hypothesis
+                and hops[(3, 3)].descriptor is not None and hops[(3, 3)].descriptor.delay == 127
+                and hops[(3, 4)].descriptor is not None and hops[(3, 4)].descriptor.delay == 60
+                and hops[(2, 3)].descriptor is not None and hops[(2, 4)].action == "below threshold"
+                and hops[(2, 4)].floor_held and not any(hops[(2, index)].floor_held for index in (5, 6, 7, 8))
+                and any(hops[(2, index)].descriptor is None and hops[(2, index)].map.peak > hops[(2, 3)].level
+                        for index in (9, 11)))
+    case.check("HELD acts as NONE in the seam rule and a hop below threshold ends it", paths)
+    return case
+
+
 CASES = (case_workload, case_frame_gaps, case_first_hop, case_edges, case_seam, case_preamble_reload,
          case_settings, case_backpressure, case_malformed, case_payload_mean, case_reset_base,
-         case_reset_base_alt)
+         case_reset_base_alt, case_floor_hold, case_floor_hold_seam, case_noise_step,
+         case_held_clear, case_held_seam)
 
 
 # Output
 
-def write_case(case, directory, settings_text):
+def compare_with_base(case, words, result, base):
+    """Hold a case to what it states about release 1.3's model: equal outcome, or other descriptors."""
+    mine = [word for _, word in result.descriptors]
+    if case.base_relation == "equal":
+        base_result = base.run(words, case.carriers, case.timing)
+        if [word for _, word in base_result.descriptors] != mine or hop_trace(base_result) != hop_trace(result):
+            raise RuntimeError(f"{case.name}: release 1.3's model gives another outcome")
+        return "descriptors and hop outcomes equal to release 1.3"
+    if case.base_relation == "same descriptors":
+        base_result = base.run(words, case.carriers, case.timing)
+        if [word for _, word in base_result.descriptors] != mine:
+            raise RuntimeError(f"{case.name}: release 1.3's model gives other descriptors")
+        return "descriptors equal to release 1.3, floors not compared"
+
+    # Leave out WAIT_DESC, whose count release 1.3 may never reach
+    commands = [command for command in model.decode(words) if command.opcode != model.OP_WAIT_DESC]
+    base_result = base.run(base.encode(commands), case.carriers, case.timing)
+    theirs = [word for _, word in base_result.descriptors]
+    if theirs == mine:
+        raise RuntimeError(f"{case.name}: release 1.3's model gives the same descriptors")
+    first = next((index for index, (a, b) in enumerate(zip(mine, theirs)) if a != b), min(len(mine), len(theirs)))
+    return (f"release 1.3's model gives {len(theirs)} descriptors against {len(mine)}, "
+            f"{len(set(mine) - set(theirs))} expected here are missing, the first difference at descriptor {first}")
+
+
+def write_case(case, directory, settings_text, base=None):
     words = case.finish()
     result = model.run(words, case.carriers, case.timing)
     if case.notes(result):
@@ -1093,6 +1405,8 @@ def write_case(case, directory, settings_text):
         if stream.clipped:
             raise RuntimeError(f"{case.name}: {stream.clipped} samples clipped")
     verify_corners(case, words, result)
+    if base is not None and case.base_relation is not None:
+        print(f"case {case.name}: {compare_with_base(case, words, result, base)}", flush=True)
 
     with open(os.path.join(directory, f"{case.name}.stim.hex"), "w") as handle:
         handle.write("".join(f"{word:08X}\n" for word in words))
@@ -1180,6 +1494,20 @@ def write_readme(directory, rows, carriers):
         "and MIN_FLOOR 16. With these settings no window of noise alone is reported, in the cases or in the",
         "model test.",
         "",
+        "The floor hold cases send strong bursts at gain 2 (+12 dB per sample) and weak bursts at +3 dB.",
+        "A strong burst carries payload at its own level to the end of the hop after the one it starts",
+        "in, so the carrier's next window holds the rest of the burst.",
+        "",
+        "Release 1.3",
+        "-----------",
+        "",
+        "Release 1.3 updates the floor on every eligible hop. The cases floor_hold and floor_hold_seam",
+        "expect other descriptors than release 1.3's reference model gives for the same stimulus, so",
+        "they fail on release 1.3's RTL and netlists. The case noise_step expects the same descriptors",
+        "and hop outcomes as release 1.3, and held_clear and held_seam the same descriptors with other",
+        "floors. The generator checks these relations when it is given release 1.3's bdet_model.py with",
+        "``--base-model`` or in BDET_BASE_MODEL, and otherwise says that it did not.",
+        "",
         "Timing",
         "------",
         "",
@@ -1212,7 +1540,20 @@ def main():
     parser.add_argument("--start-delay", type=int, default=model.NOMINAL.start_delay)
     parser.add_argument("--engine-period", type=int, default=model.NOMINAL.engine_period)
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--base-model", default=os.environ.get("BDET_BASE_MODEL"),
+                        help="release 1.3's bdet_model.py, to check the cases that state their relation to it")
     args = parser.parse_args()
+
+    # Load release 1.3's model beside this one
+    base = None
+    if args.base_model:
+        spec = importlib.util.spec_from_file_location("bdet_base_model", args.base_model)
+        base = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(base)
+        print(f"release 1.3 model: {args.base_model}", flush=True)
+    else:
+        print("release 1.3 model not given (--base-model or BDET_BASE_MODEL), so no case is compared with it",
+              flush=True)
 
     timing = model.Timing("nominal", start_delay=args.start_delay, engine_period=args.engine_period)
     os.makedirs(args.out, exist_ok=True)
@@ -1224,7 +1565,7 @@ def main():
             continue
         print(f"case {name}: building", flush=True)
         case = builder(args.carriers, timing)
-        words, result = write_case(case, args.out, settings_text)
+        words, result = write_case(case, args.out, settings_text, base)
         hops = sum(1 for command in case.commands if command.opcode == model.OP_HOP)
         cycles = case_cycles(result)
         rows.append((name, hops, len(result.descriptors), cycles, case.title))

@@ -25,8 +25,6 @@ step() {
 
 step model-test make --no-print-directory model-test
 step bench make --no-print-directory bench
-step eco-model-test make --no-print-directory eco-model-test
-step eco-bench make --no-print-directory eco-bench
 step grade-check make --no-print-directory grade-check
 step place make --no-print-directory place
 step check-floorplan make --no-print-directory check-floorplan
@@ -45,9 +43,6 @@ step xcheck-bad-read make --no-print-directory xcheck-bad-read
 step scan-check make --no-print-directory scan-check
 step scan-check-bad make --no-print-directory scan-check-bad
 step layout make --no-print-directory gds
-step eco-layout make --no-print-directory eco-layout
-step eco-frozen-check make --no-print-directory eco-frozen-check
-step eco-equivalence make --no-print-directory eco-equivalence
 step trunk-spacing-bad make --no-print-directory -f flow.mk trunk-spacing-bad
 
 if [ $failed -ne 0 ]; then

@@ -109,3 +109,8 @@ max = 5000
 figure = "die_area_um2"
 min = 5380000
 max = 5460000
+
+# Power on the workload at the typical corner, at most 110 mW from release 2.0
+[[goal]]
+figure = "power_mw"
+max = 110.0

@@ -138,6 +138,7 @@ module bdet_tb;
   // Run options
   string test_name = "cases";
   string case_list = "";
+  string case_dir = "tests/cases";
   string reset_kind = "ring";
   string crossing_kind = "register";
   int seed = 1;
@@ -1134,8 +1135,8 @@ module bdet_tb;
     string stim_file;
     string expect_file;
     int count;
-    stim_file = {"tests/cases/", name, ".stim.hex"};
-    expect_file = {"tests/cases/", name, ".expect.hex"};
+    stim_file = {case_dir, "/", name, ".stim.hex"};
+    expect_file = {case_dir, "/", name, ".expect.hex"};
     if (alt) begin
       for (int i = 0; i < STIM_WORDS; i++) stim_alt[i] = STIM_FILL;
       for (int i = 0; i < EXPECT_WORDS; i++) expected_alt[i] = EXPECT_FILL;
@@ -1805,6 +1806,7 @@ module bdet_tb;
     ring_rst_n = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_list));
+    void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("count=%d", scenario_count));
     void'($value$plusargs("reset=%s", reset_kind));
@@ -1815,7 +1817,8 @@ module bdet_tb;
     void'($value$plusargs("paced_ksps=%d", paced_ksps));
     for (int i = 0; i < 5; i++) random_state[i] = 64'h9E37_79B9_7F4A_7C15 * (longint'(seed) * 8 + longint'(i) + 1);
 
-    $display("test %s, seed %0d, clk %.3f ns, ring_clk %.1f ns", test_name, seed, clk_period, RING_PERIOD);
+    $display("test %s, seed %0d, clk %.3f ns, ring_clk %.1f ns, cases from %s", test_name, seed, clk_period, RING_PERIOD,
+             case_dir);
 
     // Hold the power-up reset, at its minimum length for the reset_min run
     power_up_ns = (test_name == "reset_min") ? RESET_MIN_NS : 8.0 * RING_PERIOD;
