@@ -239,6 +239,7 @@ module bdet #(
   ) u_hop_input (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .hop_tdata    (hop_tdata),
     .hop_tuser    (hop_tuser),
     .hop_tlast    (hop_tlast),
@@ -304,6 +305,7 @@ module bdet #(
   bdet_feeder u_feeder (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .start               (feed_start),
     .start_slot          (head_slot),
     .start_carrier       (head_carrier[2:0]),
@@ -322,6 +324,7 @@ module bdet #(
   bdet_spectrum u_spectrum (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .fft_valid   (fft_out_valid),
     .fft_inverse (fft_out_inverse),
     .fft_index   (fft_out_index),
@@ -337,6 +340,7 @@ module bdet #(
   ) u_specmul (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .mul_valid          (mul_valid),
     .mul_index          (mul_index),
     .mul_offset         (mul_offset),
@@ -368,6 +372,7 @@ module bdet #(
   ) u_fft (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .in_valid    (fft_in_valid),
     .in_inverse  (fft_in_inverse),
     .in_index    (fft_in_index),
@@ -388,6 +393,7 @@ module bdet #(
   ) u_map (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (fft_out_valid),
     .in_inverse   (fft_out_inverse),
     .in_index     (fft_out_index),

@@ -3,6 +3,7 @@
 module bdet_feeder (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               start,
   input  logic               start_slot,
@@ -134,6 +135,7 @@ module bdet_feeder (
     .DUAL (0)
   ) u_hist0 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (hist0_en),
     .p0_we    (write_history),
     .p0_wmask (4'hF),
@@ -149,6 +151,7 @@ module bdet_feeder (
     .DUAL (0)
   ) u_hist1 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (hist1_en),
     .p0_we    (write_history),
     .p0_wmask (4'hF),

@@ -5,6 +5,7 @@ module bdet_fft #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               in_valid,
   input  logic               in_inverse,
@@ -178,6 +179,7 @@ module bdet_fft #(
     .DUAL(1)
   ) u_dly128 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(1'b1),
     .p0_we(1'b1),
     .p0_wmask(4'hf),
@@ -193,6 +195,7 @@ module bdet_fft #(
     .DUAL(1)
   ) u_dly64 (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(1'b1),
     .p0_we(1'b1),
     .p0_wmask(4'hf),

@@ -5,6 +5,7 @@ module bdet_hop_input #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [31:0]         hop_tdata,
   input  logic [3:0]          hop_tuser,
@@ -180,6 +181,7 @@ module bdet_hop_input #(
     .DUAL (1)
   ) u_hopbuf (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (write_valid),
     .p0_we    (write_valid),
     .p0_wmask (4'hF),

@@ -5,6 +5,7 @@ module bdet_map #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                in_valid,
   input  logic                in_inverse,
@@ -271,6 +272,7 @@ module bdet_map #(
     .DUAL (0)
   ) u_map0 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (port_active && !port_cell[10]),
     .p0_we    (map_write),
     .p0_wmask (port_mask),
@@ -286,6 +288,7 @@ module bdet_map #(
     .DUAL (0)
   ) u_map1 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (port_active && port_cell[10]),
     .p0_we    (map_write),
     .p0_wmask (port_mask),

@@ -5,6 +5,7 @@ module bdet_specmul #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               mul_valid,
   input  logic [7:0]         mul_index,
@@ -63,6 +64,7 @@ module bdet_specmul #(
     .DUAL (1)
   ) u_pre (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (pre_write),
     .p0_we    (pre_write),
     .p0_wmask (4'hF),

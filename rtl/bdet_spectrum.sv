@@ -3,6 +3,7 @@
 module bdet_spectrum (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               fft_valid,
   input  logic               fft_inverse,
@@ -31,6 +32,7 @@ module bdet_spectrum (
     .DUAL (0)
   ) u_spec (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (write || read_en),
     .p0_we    (write),
     .p0_wmask (4'hF),

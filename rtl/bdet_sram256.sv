@@ -4,6 +4,7 @@ module bdet_sram256 #(
   parameter DUAL = 1
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        p0_en,
   input  logic        p0_we,
   input  logic [3:0]  p0_wmask,
