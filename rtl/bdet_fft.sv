@@ -164,7 +164,8 @@ module bdet_fft #(
 
   // Delay lines of 128 and 64 words in SRAM. Port 0 writes and port 1 reads on
   // every cycle. A read returns 3 cycles after its request, so the read address
-  // runs 3 words ahead of the write address within the line.
+  // runs 3 words ahead of the write address within the line. Both ports are busy
+  // on every cycle, so they take no port clock gate.
   logic [6:0] line_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,7 +177,8 @@ module bdet_fft #(
   end
 
   bdet_sram256 #(
-    .DUAL(1)
+    .DUAL(1),
+    .GATED(0)
   ) u_dly128 (
     .clk(clk),
     .scan_en(scan_en),
@@ -192,7 +194,8 @@ module bdet_fft #(
   );
 
   bdet_sram256 #(
-    .DUAL(1)
+    .DUAL(1),
+    .GATED(0)
   ) u_dly64 (
     .clk(clk),
     .scan_en(scan_en),
@@ -207,15 +210,31 @@ module bdet_fft #(
     .p1_rdata(delay_out[2])
   );
 
-  // Delay lines of 32 words and fewer in flip-flops
-  for (genvar s = 3; s <= 8; s++) begin : line
+  // Delay lines of 32, 16 and 8 words in word-gated flip-flops
+  for (genvar s = 3; s <= 5; s++) begin : line
     bdet_fft_delay #(
       .DEPTH(256 >> s)
     ) u_delay (
       .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
       .delay_in(delay_in[s]),
       .delay_out(delay_out[s])
     );
+  end
+
+  // Delay lines of 4, 2 and 1 words as shift registers
+  for (genvar s = 6; s <= 8; s++) begin : shift_line
+    logic [31:0] word [256 >> s];
+
+    always_ff @(posedge clk) begin
+      word[0] <= delay_in[s];
+      for (int i = 1; i < (256 >> s); i++) begin
+        word[i] <= word[i - 1];
+      end
+    end
+
+    assign delay_out[s] = word[(256 >> s) - 1];
   end
 
   assign out_valid = stage_out_valid[8];
