@@ -47,8 +47,35 @@ module bdet_feeder (
   logic        hist1_en;
   logic [8:0]  history_addr;
 
+  logic        window_enable;
+  logic        window_clock;
+  logic        output_enable;
+  logic        output_clock;
+
+  // Gate the window registers from the start to the last read return
+  // The enable takes start straight from the sequencer's decode, because the
+  // hop context loads on that edge.
+  assign window_enable = start || active || (pipe_valid != '0);
+
+  bdet_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clock)
+  );
+
+  // Gate the output registers while a sample leaves
+  assign output_enable = pipe_valid[READ_LATENCY-1] || out_valid;
+
+  bdet_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_enable),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
   // Latch the hop and step through its 256 samples
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       sample <= '0;
@@ -63,7 +90,7 @@ module bdet_feeder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clock) begin
     if (start) begin
       slot <= start_slot;
       row <= start_carrier[1:0];
@@ -81,7 +108,7 @@ module bdet_feeder (
   assign hop_read_done = active && (sample == 8'd255);
 
   // Track each request until its data returns
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
     end else begin
@@ -89,7 +116,7 @@ module bdet_feeder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clock) begin
     pipe_index[0] <= sample;
     for (int i = 1; i < READ_LATENCY; i++) begin
       pipe_index[i] <= pipe_index[i-1];
@@ -110,7 +137,7 @@ module bdet_feeder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
@@ -118,7 +145,9 @@ module bdet_feeder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the last sample between windows
+  // The engine takes these only with out_valid, and the history only with a write.
+  always_ff @(posedge output_clock) begin
     out_index <= pipe_index[READ_LATENCY-1];
     out_re <= sample_word[15:0];
     out_im <= sample_word[31:16];
@@ -170,6 +199,20 @@ module bdet_feeder (
         else $error("bdet_feeder: history read and write in one cycle");
       assert (!(start && active))
         else $error("bdet_feeder: hop started while a window is streaming");
+    end
+  end
+
+  // Check the gate enables
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (window_enable || !(start || active || (pipe_valid != '0)))
+        else $error("bdet_feeder: window gate closed while a window starts, streams or returns");
+      assert (!window_enable || start || active || (pipe_valid != '0))
+        else $error("bdet_feeder: window gate open with no window starting, streaming or returning");
+      assert (output_enable || !(pipe_valid[READ_LATENCY-1] || out_valid))
+        else $error("bdet_feeder: output gate closed while a sample enters or leaves the output registers");
+      assert (!output_enable || pipe_valid[READ_LATENCY-1] || out_valid)
+        else $error("bdet_feeder: output gate open with no sample leaving");
     end
   end
 

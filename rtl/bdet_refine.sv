@@ -46,8 +46,9 @@ module bdet_refine #(
   // Decision steps, counted from map_done
   // Map reads are issued in steps 2 to 5, presented in 3 to 6 and return in
   // 7 to 10, four cycles after each request. The stages between these loads
-  // run every cycle on inputs that hold for the whole decision, so detected is
-  // settled in step 8 and the fraction operands in step 13.
+  // run on every cycle of their gate on inputs that hold for the whole
+  // decision, so detected is settled in step 8 and the fraction operands in
+  // step 13.
   localparam logic [4:0] STEP_INDEX = 5'd1;
   localparam logic [4:0] STEP_CONTEXT = 5'd2;
   localparam logic [4:0] STEP_STATE = 5'd3;
@@ -63,6 +64,16 @@ module bdet_refine #(
 
   logic [4:0]          step;
   logic                dividing;
+
+  // Gated clocks
+  logic                record_enable;
+  logic                record_clock;
+  logic                neighbour_enable;
+  logic                neighbour_clock;
+  logic                decision_enable;
+  logic                decision_clock;
+  logic                fraction_enable;
+  logic                fraction_clock;
 
   // Hop results
   logic [15:0]         peak_m0;
@@ -196,8 +207,48 @@ module bdet_refine #(
     end
   end
 
+  // Gate the hop record on its two loads
+  assign record_enable = map_done || (step == STEP_CONTEXT);
+
+  bdet_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (record_enable),
+    .scan_en   (scan_en),
+    .gated_clk (record_clock)
+  );
+
+  // Gate the neighbour reads and fraction operands in steps 1 to 12
+  assign neighbour_enable = (step != 5'd0) && (step < STEP_DELAY_LOAD);
+
+  bdet_clock_gate u_neighbour_gate (
+    .clk       (clk),
+    .enable    (neighbour_enable),
+    .scan_en   (scan_en),
+    .gated_clk (neighbour_clock)
+  );
+
+  // Gate the floor and level stages over the whole decision
+  assign decision_enable = (step != 5'd0);
+
+  bdet_clock_gate u_decision_gate (
+    .clk       (clk),
+    .enable    (decision_enable),
+    .scan_en   (scan_en),
+    .gated_clk (decision_clock)
+  );
+
+  // Gate the divider and the write-back in steps 13 to 27
+  assign fraction_enable = (step >= STEP_DELAY_LOAD);
+
+  bdet_clock_gate u_fraction_gate (
+    .clk       (clk),
+    .enable    (fraction_enable),
+    .scan_en   (scan_en),
+    .gated_clk (fraction_clock)
+  );
+
   // Capture the map results
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clock) begin
     if (map_done) begin
       peak_m0 <= peak_mag;
       hyp <= peak_hyp;
@@ -208,7 +259,7 @@ module bdet_refine #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge record_clock or negedge rst_n) begin
     if (!rst_n) begin
       ctx_select <= 1'b0;
     end else if (map_done) begin
@@ -219,7 +270,7 @@ module bdet_refine #(
   // Locate the peak cell
   assign row = 4'(hyp + 4'sd7);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge neighbour_clock) begin
     center <= {row, 7'b0} + 11'(row) + 11'(delay);
     at_first_delay <= (delay == 7'd0);
     at_last_delay <= (delay == 7'd127);
@@ -230,7 +281,7 @@ module bdet_refine #(
   // Take the hop context
   // The context has been selected since the previous step, so a registered
   // answer from the sequencer is also in time.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clock) begin
     if (step == STEP_CONTEXT) begin
       carrier <= ctx_carrier;
       hop_number <= ctx_hop_number;
@@ -249,7 +300,7 @@ module bdet_refine #(
 
   // Read the four neighbours
   // A neighbour off the map edge reads some other cell, which is not used.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge neighbour_clock or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
     end else begin
@@ -257,7 +308,7 @@ module bdet_refine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge neighbour_clock) begin
     case (step)
       STEP_CONTEXT: rd_index <= center - 11'd1;
       STEP_STATE: rd_index <= center + 11'd1;
@@ -267,7 +318,7 @@ module bdet_refine #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge neighbour_clock) begin
     if (rd_mag_valid) begin
       upper_mag <= rd_mag;
       lower_mag <= upper_mag;
@@ -297,7 +348,7 @@ module bdet_refine #(
   assign clear_selected = |(carrier_clear & carrier_select);
   assign floor_clear_selected = floor_invalidate || clear_selected;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clock) begin
     if (step == STEP_STATE) begin
       floor_now <= floor_selected;
       floor_valid_now <= floor_valid_selected;
@@ -310,7 +361,7 @@ module bdet_refine #(
   // Track floor clears during the decision
   // A clear between the state read and the write-back wins over the write-back,
   // so the carrier leaves the decision with its floor invalid.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clock) begin
     if (step == STEP_STATE) begin
       floor_cleared <= floor_clear_selected;
     end else if (step != 5'd0) begin
@@ -319,7 +370,7 @@ module bdet_refine #(
   end
 
   // Limit the floor and step it towards the map mean
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clock) begin
     floor_base <= (floor_now[19:4] > min_floor) ? floor_now[19:4] : min_floor;
     floor_step <= $signed({1'b0, mean, 4'b0000}) - $signed({1'b0, floor_now});
     kept_left <= at_first_delay && (seam_now == SEAM_DEFERRED) && (seam_hyp_now == hyp);
@@ -331,7 +382,7 @@ module bdet_refine #(
   assign level_product = floor_base * threshold[3:0];
   assign map_level_product = mean * peak_mean[3:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clock) begin
     level_low <= level_product[19:3];
     level_high <= floor_base * threshold[7:4];
     map_level_low <= map_level_product[19:3];
@@ -343,13 +394,13 @@ module bdet_refine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clock) begin
     level <= 21'(level_low) + {level_high, 1'b0};
     map_level <= 21'(map_level_low) + {map_level_high, 1'b0};
   end
 
   // Compare the peak with both levels
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clock) begin
     detected <= eligible && floor_valid_now && (21'(peak_m0) > level) && (21'(peak_m0) > map_level);
   end
 
@@ -360,7 +411,7 @@ module bdet_refine #(
   assign sending = detected && !lag_beyond && !repeating;
   assign delay_minus = kept_left ? seam_mag_now : left_mag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge neighbour_clock) begin
     send <= sending;
     if (deferring) begin
       seam_next <= SEAM_DEFERRED;
@@ -379,7 +430,7 @@ module bdet_refine #(
     doppler_denominator <= $signed({1'b0, peak_m0, 1'b0}) - $signed({2'b00, lower_mag}) - $signed({2'b00, upper_mag});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge neighbour_clock) begin
     delay_negative <= delay_numerator[16];
     delay_abs <= 16'(delay_numerator[16] ? -delay_numerator : delay_numerator);
     delay_zero <= delay_edge || delay_denominator[17] || (delay_denominator == 18'sd0);
@@ -396,7 +447,7 @@ module bdet_refine #(
   assign load_denominator = (step == STEP_DELAY_LOAD) ? delay_denominator[16:0] : doppler_denominator[16:0];
   assign trial = {1'b0, remainder} - {1'b0, divisor};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fraction_clock) begin
     if ((step == STEP_DELAY_LOAD) || (step == STEP_DOPPLER_LOAD)) begin
       remainder <= {1'b0, load_abs, 6'b000000} + 23'(load_denominator);
       divisor <= {load_denominator, 6'b000000};
@@ -410,7 +461,7 @@ module bdet_refine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fraction_clock) begin
     if (step == STEP_DOPPLER_LOAD) begin
       delay_fraction <= fraction_of(quotient, delay_negative, delay_zero);
     end
@@ -442,7 +493,7 @@ module bdet_refine #(
   assign floor_hold = floor_valid_now && (|peak_mean[7:5]) && (detected || (seam_now != SEAM_NONE));
 
   // Write back the carrier state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fraction_clock or negedge rst_n) begin
     if (!rst_n) begin
       floor_load <= '0;
       seam_load <= '0;
@@ -457,12 +508,10 @@ module bdet_refine #(
     end
   end
 
+  // Keep floor valid on the free clock, because a clear can come in any cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       floor_valid <= '0;
-      for (int c = 0; c < CARRIERS; c++) begin
-        seam_state[c] <= SEAM_NONE;
-      end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (floor_invalidate || carrier_clear[c]) begin
@@ -470,9 +519,19 @@ module bdet_refine #(
         end else if ((step == STEP_WRITE) && carrier_select[c] && eligible && !floor_cleared) begin
           floor_valid[c] <= 1'b1;
         end
+      end
+    end
+  end
 
-        // A cleared carrier needs no seam clear, because its floor is invalid
-        // and the hop that seeds it again always writes NONE.
+  // A cleared carrier needs no seam clear, because its floor is invalid
+  // and the hop that seeds it again always writes NONE.
+  always_ff @(posedge fraction_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        seam_state[c] <= SEAM_NONE;
+      end
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
         if ((step == STEP_WRITE) && carrier_select[c]) begin
           seam_state[c] <= seam_next;
         end
@@ -523,6 +582,31 @@ module bdet_refine #(
         else $error("bdet_refine: map_done during the decision of the previous hop");
       assert (!(rd_mag_valid && ((step < STEP_DETECT) || (step >= STEP_SEAM))))
         else $error("bdet_refine: map read data outside steps 7 to 10");
+    end
+  end
+
+  // Check the gate enables
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (record_enable || !(map_done || (step == STEP_CONTEXT)))
+        else $error("bdet_refine: hop record gate closed in step %0d with map_done %0b", step, map_done);
+      assert (!record_enable || map_done || (step == STEP_CONTEXT))
+        else $error("bdet_refine: hop record gate open in step %0d without map_done", step);
+
+      assert (neighbour_enable || !(((step >= STEP_INDEX) && (step < STEP_DELAY_LOAD)) || rd_valid || rd_mag_valid))
+        else $error("bdet_refine: neighbour gate closed in step %0d", step);
+      assert (!neighbour_enable || ((step >= STEP_INDEX) && (step < STEP_DELAY_LOAD)))
+        else $error("bdet_refine: neighbour gate open in step %0d, outside steps 1 to 12", step);
+
+      assert (decision_enable || !((step >= STEP_INDEX) && (step <= STEP_WRITE)))
+        else $error("bdet_refine: decision gate closed in step %0d", step);
+      assert (!decision_enable || ((step >= STEP_INDEX) && (step <= STEP_WRITE)))
+        else $error("bdet_refine: decision gate open between decisions");
+
+      assert (fraction_enable || !(((step >= STEP_DELAY_LOAD) && (step <= STEP_WRITE)) || (floor_load != '0) || (seam_load != '0)))
+        else $error("bdet_refine: fraction gate closed in step %0d", step);
+      assert (!fraction_enable || ((step >= STEP_DELAY_LOAD) && (step <= STEP_WRITE)))
+        else $error("bdet_refine: fraction gate open in step %0d, outside steps 13 to 27", step);
     end
   end
 
