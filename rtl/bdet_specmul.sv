@@ -61,7 +61,8 @@ module bdet_specmul #(
   assign pre_write = pre_wr_valid && pre_wr_ready;
 
   bdet_sram256 #(
-    .DUAL (1)
+    .DUAL (1),
+    .GATED1 (0)
   ) u_pre (
     .clk      (clk),
     .scan_en  (scan_en),

@@ -29,7 +29,8 @@ module bdet_spectrum (
   end
 
   bdet_sram256 #(
-    .DUAL (0)
+    .DUAL (0),
+    .GATED (0)
   ) u_spec (
     .clk      (clk),
     .scan_en  (scan_en),

@@ -2,7 +2,8 @@
 
 module bdet_sram256 #(
   parameter DUAL = 1,
-  parameter GATED = 1
+  parameter GATED = 1,
+  parameter GATED1 = GATED
 ) (
   input  logic        clk,
   input  logic        scan_en,
@@ -94,7 +95,7 @@ module bdet_sram256 #(
       logic [31:0] port1_capture;
 
       // Gate the port 1 clock in the same way
-      if (GATED != 0) begin : g_gate
+      if (GATED1 != 0) begin : g_gate
         logic [1:0] window;
         logic       enable;
 
