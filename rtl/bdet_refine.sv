@@ -70,8 +70,10 @@ module bdet_refine #(
   logic                record_clock;
   logic                neighbour_enable;
   logic                neighbour_clock;
+  logic                operand_clock;
   logic                decision_enable;
   logic                decision_clock;
+  logic                level_clock;
   logic                fraction_enable;
   logic                fraction_clock;
 
@@ -227,6 +229,15 @@ module bdet_refine #(
     .gated_clk (neighbour_clock)
   );
 
+  // Clock the fraction operands from a second gate of the same enable
+  // One gate for both stages drove eight leaves and stretched its branch of the tree.
+  bdet_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (neighbour_enable),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clock)
+  );
+
   // Gate the floor and level stages over the whole decision
   assign decision_enable = (step != 5'd0);
 
@@ -235,6 +246,14 @@ module bdet_refine #(
     .enable    (decision_enable),
     .scan_en   (scan_en),
     .gated_clk (decision_clock)
+  );
+
+  // Clock the levels and the detection from a second gate of the same enable
+  bdet_clock_gate u_level_gate (
+    .clk       (clk),
+    .enable    (decision_enable),
+    .scan_en   (scan_en),
+    .gated_clk (level_clock)
   );
 
   // Gate the divider and the write-back in steps 13 to 27
@@ -382,7 +401,7 @@ module bdet_refine #(
   assign level_product = floor_base * threshold[3:0];
   assign map_level_product = mean * peak_mean[3:0];
 
-  always_ff @(posedge decision_clock) begin
+  always_ff @(posedge level_clock) begin
     level_low <= level_product[19:3];
     level_high <= floor_base * threshold[7:4];
     map_level_low <= map_level_product[19:3];
@@ -394,13 +413,13 @@ module bdet_refine #(
     end
   end
 
-  always_ff @(posedge decision_clock) begin
+  always_ff @(posedge level_clock) begin
     level <= 21'(level_low) + {level_high, 1'b0};
     map_level <= 21'(map_level_low) + {map_level_high, 1'b0};
   end
 
   // Compare the peak with both levels
-  always_ff @(posedge decision_clock) begin
+  always_ff @(posedge level_clock) begin
     detected <= eligible && floor_valid_now && (21'(peak_m0) > level) && (21'(peak_m0) > map_level);
   end
 
@@ -411,7 +430,7 @@ module bdet_refine #(
   assign sending = detected && !lag_beyond && !repeating;
   assign delay_minus = kept_left ? seam_mag_now : left_mag;
 
-  always_ff @(posedge neighbour_clock) begin
+  always_ff @(posedge operand_clock) begin
     send <= sending;
     if (deferring) begin
       seam_next <= SEAM_DEFERRED;
@@ -430,7 +449,7 @@ module bdet_refine #(
     doppler_denominator <= $signed({1'b0, peak_m0, 1'b0}) - $signed({2'b00, lower_mag}) - $signed({2'b00, upper_mag});
   end
 
-  always_ff @(posedge neighbour_clock) begin
+  always_ff @(posedge operand_clock) begin
     delay_negative <= delay_numerator[16];
     delay_abs <= 16'(delay_numerator[16] ? -delay_numerator : delay_numerator);
     delay_zero <= delay_edge || delay_denominator[17] || (delay_denominator == 18'sd0);
