@@ -167,10 +167,24 @@ proc net_driver {net} {
     return NULL
 }
 
-# Stop unless each clocked SRAM port and its capture flip-flops hang on leaves of their own under one parent
+# Return the clock gate above an SRAM port's parent inverter, given the parent's output net, or NULL
+proc sram_port_gate_driver {parent_net} {
+    set parent [net_driver $parent_net]
+    if {$parent eq "NULL" || [$parent findITerm A] eq "NULL" || [[$parent findITerm A] getNet] eq "NULL"} {
+        return NULL
+    }
+    set gate [net_driver [[$parent findITerm A] getNet]]
+    if {$gate ne "NULL" && [string match *dlclkp* [[$gate getMaster] getName]]} {
+        return $gate
+    }
+    return NULL
+}
+
+# Stop unless each clocked SRAM port and its capture flip-flops hang on leaves of their own under one parent and its capture flip-flops hang on leaves of their own under one parent
 proc check_sram_leaves {} {
     set faults 0
     set ports 0
+    set gated_ports 0
     foreach macro [[ord::get_db_block] getInsts] {
         if {![[$macro getMaster] isBlock]} continue
         foreach port {0 1} {
@@ -193,14 +207,46 @@ proc check_sram_leaves {} {
                 incr faults
                 continue
             }
+            # A gated port's input registers may have leaves of their own under the same parent
+            set gated [expr {[sram_port_gate_driver [lindex $parent_nets 0]] ne "NULL"}]
+            if {$gated} {
+                set leaves [lmap iterm [[lindex $parent_nets 0] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+                set leaf_nets {}
+                foreach leaf $leaves {
+                    foreach iterm [$leaf getITerms] {
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                            lappend leaf_nets [$iterm getNet]
+                        }
+                    }
+                }
+            }
             set parent_loads [expr {[llength [[lindex $parent_nets 0] getITerms]] - 1}]
             if {$parent_loads != [llength $leaves]} {
                 puts "checks: the parent of $name drives $parent_loads pins, its leaves are [llength $leaves]"
                 incr faults
             }
             set sinks 0
+            set others 0
             foreach leaf_net $leaf_nets {
                 incr sinks [expr {[llength [$leaf_net getITerms]] - 1}]
+                foreach iterm [$leaf_net getITerms] {
+                    if {[$iterm isInputSignal] && $iterm ni $loads} {
+                        incr others
+                        if {[[$iterm getInst] findITerm CLK] ne $iterm} {
+                            puts "checks: a leaf of $name drives [[$iterm getInst] getName], not a register"
+                            incr faults
+                        }
+                    }
+                }
+            }
+            if {$gated} {
+                incr sinks -$others
+                incr gated_ports
+                set gate_net [[[net_driver [lindex $parent_nets 0]] findITerm A] getNet]
+                if {[llength [$gate_net getITerms]] != 2} {
+                    puts "checks: the clock gate of $name drives more than its parent"
+                    incr faults
+                }
             }
             if {$sinks != [llength $loads]} {
                 puts "checks: the leaves of $name drive $sinks pins, its clock pin and capture flip-flops are [llength $loads]"
@@ -211,7 +257,7 @@ proc check_sram_leaves {} {
     if {$faults} {
         error "$faults SRAM leaf faults"
     }
-    puts "checks: each of $ports clocked SRAM ports has leaves of its own under one parent"
+    puts "checks: each of $ports clocked SRAM ports has leaves of its own under one parent, $gated_ports of them under a clock gate"
 }
 
 # Put a buffer at each SRAM input pin of the given buses that a signal drives
@@ -437,6 +483,76 @@ proc sram_port_group {macro port root cell per_leaf} {
         lappend cells $leaf
     }
     puts "cts: [$macro getName] port $port, its clock pin and [expr {[llength $loads] - 1}] capture flip-flops on [llength $groups] leaves under [$parent getName]"
+    return $cells
+}
+
+# Return the clock gate that drives an SRAM port's clock pin, or NULL for a port clocked from the tree
+proc sram_port_gate {macro port} {
+    set clock_pin [$macro findITerm clk$port]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        return NULL
+    }
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver ne "NULL" && [string match *dlclkp* [[$driver getMaster] getName]]} {
+        return $driver
+    }
+    return NULL
+}
+
+# Drive a gated SRAM port through its gate, a parent inverter beside it and parallel leaves along the face
+# The gate stands where the parent of an ungated port would, so its clock pin, input registers and capture
+# flip-flops all hang on sibling leaves of one parent, and the half-cycle read path sees only their skew.
+proc sram_gate_group {macro port cell leaf_cell gate_cell per_leaf} {
+    set gate [sram_port_gate $macro $port]
+    if {$gate eq "NULL"} {
+        return {}
+    }
+    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set clock_pin [$macro findITerm clk$port]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {$iterm ne $clock_pin && [[$iterm getInst] findITerm CLK] ne $iterm} {
+            error "the clock gate [$gate getName] of [$macro getName] port $port drives [[$iterm getInst] getName], not a register"
+        }
+        lappend loads $iterm
+    }
+    set captures [capture_flops $macro $port]
+    foreach flop $captures {
+        if {[[$flop findITerm CLK] getNet] ne $gated_net} {
+            error "capture flip-flop [$flop getName] of [$macro getName] is not on its port's clock gate"
+        }
+    }
+    set box [$macro getBBox]
+    set entries [lsort -integer -index 0 [lmap iterm $loads {
+        lassign [iterm_centre $iterm] x y
+        list [outline_position $box $x $y] $iterm
+    }]]
+
+    set count [expr {int(ceil([llength $entries] / double($per_leaf)))}]
+    set size [expr {int(ceil([llength $entries] / double($count)))}]
+    set groups {}
+    for {set first 0} {$first < [llength $entries]} {incr first $size} {
+        lappend groups [lrange $entries $first [expr {$first + $size - 1}]]
+    }
+    set places [lmap group $groups { outline_best $box [lmap entry $group { lindex $entry 0 }] }]
+
+    # Place the gate and its parent where the parent of an ungated port would stand
+    set name [string map {. _ [ _ ] _} [$macro getName]]_port$port
+    lassign [outline_point $box [outline_best $box $places] [ord::microns_to_dbu 12.0]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set gate_box [$gate getBBox]
+    lassign [add_driver $cell ${name}_clock_parent [ord::dbu_to_microns [$gate_box xMax]] [ord::dbu_to_microns $y] $gated_net] parent parent_net
+    set cells [list $parent]
+    foreach group $groups place $places {
+        lassign [outline_point $box $place [ord::microns_to_dbu 6.0]] x y
+        lassign [add_driver $leaf_cell ${name}_clock_leaf[llength $cells] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $parent_net] leaf leaf_net
+        move_loads [lmap entry $group { lindex $entry 1 }] $leaf_net
+        lappend cells $leaf
+    }
+    puts "cts: [$macro getName] port $port, its clock pin, [llength $captures] capture and [expr {[llength $loads] - [llength $captures] - 1}] input flip-flops on [llength $groups] leaves under [$parent getName] and [$gate getName]"
     return $cells
 }
 

@@ -38,16 +38,24 @@ lassign [pin_centre clk] pin_x pin_y
 lassign [build_spine clk $trunk_cell $spine_step [channel_nearest_centre $pin_y] $pin_y] spine root_net
 
 # Hang each clocked SRAM port and that port's capture flip-flops on leaves of their own under one parent
+# A gated port's parent stands beside its gate, and its input registers share the leaves.
 set sram_groups {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach port {0 1} {
-        lappend sram_groups {*}[sram_port_group $inst $port $root_net $sram_leaf_cell $sram_leaf_loads]
+        set gate [sram_port_gate $inst $port]
+        if {$gate ne "NULL"} {
+            lappend sram_groups {*}[sram_gate_group $inst $port $sram_gated_parent_cell $sram_gated_leaf_cell $gate_cell $sram_leaf_loads]
+            lappend sram_gates $gate
+        } else {
+            lappend sram_groups {*}[sram_port_group $inst $port $root_net $sram_leaf_cell $sram_leaf_loads]
+        }
     }
 }
 
-# Drive each clock gate's registers through an inverter beside the gate and leaves of their own
-set gate_leaves [gate_leaves $gate_leaf_cell $gate_cell]
+# Drive each other clock gate's registers through an inverter beside the gate and leaves of their own
+set gate_leaves [gate_leaves $gate_leaf_cell $gate_cell $sram_gates]
 
 # Build the clk tree below the root
 # The builder balances the gates and SRAM parents, each with the delay of its own branch, against the registers.

@@ -21,6 +21,14 @@ source flow/macro_flops.tcl
 # Place the cells
 global_placement -timing_driven -density $place_density
 
+# Place again with the registers of each widely spread clock gate held in one region round their median
+# The refine unit's and the feeder's gated registers spread over up to 1.2 mm, and the wire of the gate's driver
+# then stretched its branch to 1.47 ns at the slow corner, which deepened the whole tree (layout L19a).
+set gate_regions [gate_regions $gate_region_span $gate_region_density $gate_region_halo]
+if {[llength $gate_regions]} {
+    global_placement -timing_driven -density $place_density
+}
+
 # Put each clock gate among its registers before legalization
 place_clock_gates
 
@@ -30,6 +38,11 @@ foreach flop [dict keys $held] {
 }
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+foreach entry $gate_regions {
+    lassign $entry gate_region gate_group
+    odb::dbGroup_destroy $gate_group
+    odb::dbRegion_destroy $gate_region
+}
 
 source flow/scan_stitch.tcl
 check_constrained

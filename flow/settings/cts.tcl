@@ -48,6 +48,9 @@ set spine_step 1400
 # port's clock pin and 32 capture flip-flops carried about 0.19 pF and gave 0.21 ns at the typical corner.
 set sram_leaf_cell sky130_fd_sc_hd__clkinv_16
 set sram_leaf_loads 12
+# A gated port's parent and leaves
+set sram_gated_parent_cell sky130_fd_sc_hd__clkinv_16
+set sram_gated_leaf_cell sky130_fd_sc_hd__clkinv_16
 
 # Leaves
 # A leaf drives at most leaf_most registers within leaf_span um. With leaves of 40 registers within 200 um,

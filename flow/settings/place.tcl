@@ -6,6 +6,16 @@ set signal_layers met1-met4
 # Global placement
 set place_density 0.60
 
+# Clock gate regions
+# The registers of a gate that spread further than the span (x plus y, um) after the first global placement are
+# placed again in a region round their median, with room at the density for them and the gate, clear of the
+# macros' halo. At 150 um each word of the delay lines fits one leaf: spread over 200 to 300 um, the words took
+# two or three leaves each, and their 120 leaf trunks beside the engine left the trunk drawing with 52 parts
+# unjoined (layout L19b).
+set gate_region_span 150.0
+set gate_region_density 0.30
+set gate_region_halo 10.0
+
 # Cells padded by one site at each legalization
 # Beside some neighbours conb_1 breaks the kit's npc.2 spacing rule.
 set padded_cells {sky130_fd_sc_hd__conb_1}
