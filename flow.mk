@@ -43,7 +43,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks unconstrained-bad grade grade-check synth floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check trunk-drawn-faults-bad droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks unconstrained-bad grade grade-check synth floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check trunk-drawn-faults-bad droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-placed trunk-pins trunk-pins-bad clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -289,6 +289,31 @@ clock-report: $(FLOW_BUILD)/final.def
 		test "$$(cat $(FLOW_BUILD)/clock_report_$$corner.status)" = 0 || status=1; \
 	done; test $$status -eq 0
 
+# Measure clock pin slew, skew and insertion on the placed tree, with wires estimated from the placement
+clock-report-placed: $(FLOW_BUILD)/cts.def
+	@for corner in $(CLOCK_CORNERS); do \
+		{ CLOCK_DEF=$(FLOW_BUILD)/cts.def CLOCK_PARASITICS=placement CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+			> $(FLOW_BUILD)/clock_report_placed_$$corner.log 2>&1; echo $$? > $(FLOW_BUILD)/clock_report_placed_$$corner.status; } & \
+	done; wait
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		grep '^clock_report:' $(FLOW_BUILD)/clock_report_placed_$$corner.log; \
+		test "$$(cat $(FLOW_BUILD)/clock_report_placed_$$corner.status)" = 0 || status=1; \
+	done; test $$status -eq 0
+
+# Count the trunk pins of the placed tree and of the delay lines' word gates, each with its kept column
+trunk-pins: $(FLOW_BUILD)/cts.odb
+	@$(RUN_LAYOUT) scripts/trunk_pins.tcl > $(FLOW_BUILD)/trunk_pins.log 2>&1; status=$$?; \
+	grep '^trunk_pins:' $(FLOW_BUILD)/trunk_pins.log | head -40; test $$status -eq 0
+
+# Show that the count fails when one pin of the block has lost its column
+trunk-pins-bad: $(FLOW_BUILD)/cts.odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	@if TRUNK_PINS_SEED=1 $(RUN_LAYOUT) scripts/trunk_pins.tcl > $(FLOW_BUILD)/bad/trunk_pins.log 2>&1; then \
+		echo "flow: the trunk pin count passed a block pin without a column"; exit 1; fi
+	@grep -m 1 'seeded fault' $(FLOW_BUILD)/bad/trunk_pins.log
+	@grep -m 1 'has no column' $(FLOW_BUILD)/bad/trunk_pins.log
+	@echo "flow: the trunk pin count rejects a block pin without a column, as it must"
+
 # Show that the report rejects an SRAM leaf too weak for its clock pins
 # The seeded fault must bring a failure that the typical corner of the real layout does not have. The leaf's
 # wire goes with it, since a smaller cell's pins no longer meet the routed wire and extraction then stops.
@@ -391,7 +416,7 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
-LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad trunk-pins trunk-pins-bad clock-report-placed trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
