@@ -213,7 +213,22 @@ module bdet_feeder (
         else $error("bdet_feeder: output gate closed while a sample enters or leaves the output registers");
       assert (!output_enable || pipe_valid[READ_LATENCY-1] || out_valid)
         else $error("bdet_feeder: output gate open with no sample leaving");
+      assert (!$past(hist0_en && !write_history, READ_LATENCY) || (pipe_valid[READ_LATENCY-1] && !data_new_half && history_valid && !bank))
+        else $error("bdet_feeder: history 0 read whose data is not used");
+      assert (!$past(hist1_en && !write_history, READ_LATENCY) || (pipe_valid[READ_LATENCY-1] && !data_new_half && history_valid && bank))
+        else $error("bdet_feeder: history 1 read whose data is not used");
     end
+  end
+
+  // Check that each gated clock rises only with its enable or scan_en
+  always_ff @(posedge window_clock) begin
+    assert (!rst_n || window_enable || scan_en)
+      else $error("bdet_feeder: window clock rose with its gate closed");
+  end
+
+  always_ff @(posedge output_clock) begin
+    assert (!rst_n || output_enable || scan_en)
+      else $error("bdet_feeder: output clock rose with its gate closed");
   end
 
 endmodule

@@ -18,6 +18,8 @@ module bdet_fft_delay #(
 
   logic [WORDS-1:0] pointer;
   logic [WORDS-1:0] previous_pointer;
+  logic [WORDS-1:0] written;
+  logic [WORDS-1:0] written_before;
   logic [WORDS-1:0] word_enable;
   logic [31:0]      word_data [WORDS];
   logic [31:0]      oldest;
@@ -55,6 +57,19 @@ module bdet_fft_delay #(
     end
 
     assign word_data[i] = word;
+
+    // Toggle on each word clock for the checks
+    logic toggle;
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        toggle <= 1'b0;
+      end else begin
+        toggle <= !toggle;
+      end
+    end
+
+    assign written[i] = toggle;
   end
 
   // Read the oldest word
@@ -70,13 +85,19 @@ module bdet_fft_delay #(
   end
 
   // Check that the pointer is one-hot and moves one word a cycle
-  // The previous pointer feeds only these checks, so synthesis removes it.
+  // The previous pointer and the word clock toggles feed only these checks, so
+  // synthesis removes them. A word was clocked at the last edge exactly when its
+  // toggle differs from its copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_pointer <= {1'b1, (WORDS - 1)'(0)};
     end else begin
       previous_pointer <= pointer;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    written_before <= written;
   end
 
   always_ff @(posedge clk) begin
@@ -87,6 +108,8 @@ module bdet_fft_delay #(
         else $error("bdet_fft_delay of %0d words: write pointer moved from %b to %b", DEPTH, previous_pointer, pointer);
       assert (word_enable == pointer)
         else $error("bdet_fft_delay of %0d words: word gate enables %b differ from write pointer %b", DEPTH, word_enable, pointer);
+      assert (!$past(rst_n) || ((written ^ written_before) == $past(pointer | {WORDS{scan_en}})))
+        else $error("bdet_fft_delay of %0d words: words clocked %b differ from write pointer %b", DEPTH, written ^ written_before, $past(pointer));
     end
   end
 

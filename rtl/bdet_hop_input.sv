@@ -178,7 +178,8 @@ module bdet_hop_input #(
 
   // Hop buffer, port 0 written here and port 1 read by the feeder
   bdet_sram256 #(
-    .DUAL (1)
+    .DUAL (1),
+    .P0_WRITES_ONLY (1)
   ) u_hopbuf (
     .clk      (clk),
     .scan_en  (scan_en),

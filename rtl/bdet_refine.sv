@@ -569,8 +569,11 @@ module bdet_refine #(
 
     logic [19:0] floor_value;
 
+    // Load the floor and check its clock
     always_ff @(posedge floor_clock[c]) begin
       floor_value <= floor_next;
+      assert (!rst_n || floor_load[c] || scan_en)
+        else $error("bdet_refine: floor bank %0d clock rose without its load", c);
     end
 
     assign floor_bank[c] = floor_value;
@@ -585,9 +588,12 @@ module bdet_refine #(
     logic signed [3:0] seam_hyp_value;
     logic [15:0]       seam_mag_value;
 
+    // Load the deferred peak and check its clock
     always_ff @(posedge seam_clock[c]) begin
       seam_hyp_value <= hyp;
       seam_mag_value <= peak_m0;
+      assert (!rst_n || seam_load[c] || scan_en)
+        else $error("bdet_refine: seam bank %0d clock rose without its load", c);
     end
 
     assign seam_hyp_bank[c] = seam_hyp_value;
@@ -626,7 +632,47 @@ module bdet_refine #(
         else $error("bdet_refine: fraction gate closed in step %0d", step);
       assert (!fraction_enable || ((step >= STEP_DELAY_LOAD) && (step <= STEP_WRITE)))
         else $error("bdet_refine: fraction gate open in step %0d, outside steps 13 to 27", step);
+
+      assert (((floor_load | seam_load) == '0) || (step == STEP_WRITE))
+        else $error("bdet_refine: carrier state loaded in step %0d, outside step 27", step);
+      assert (((floor_load | seam_load) & ~carrier_select) == '0)
+        else $error("bdet_refine: carrier state loaded for a carrier other than the hop's");
+      assert ((floor_load == '0) || (eligible && !floor_hold))
+        else $error("bdet_refine: floor bank loaded for an ineligible or held hop");
+      assert ((seam_load == '0) || (seam_next == SEAM_DEFERRED))
+        else $error("bdet_refine: seam bank loaded without a deferred peak");
     end
+  end
+
+  // Check that each gated clock rises only with its enable or scan_en
+  always_ff @(posedge record_clock) begin
+    assert (!rst_n || record_enable || scan_en)
+      else $error("bdet_refine: hop record clock rose with its gate closed");
+  end
+
+  always_ff @(posedge neighbour_clock) begin
+    assert (!rst_n || neighbour_enable || scan_en)
+      else $error("bdet_refine: neighbour clock rose with its gate closed");
+  end
+
+  always_ff @(posedge operand_clock) begin
+    assert (!rst_n || neighbour_enable || scan_en)
+      else $error("bdet_refine: operand clock rose with its gate closed");
+  end
+
+  always_ff @(posedge decision_clock) begin
+    assert (!rst_n || decision_enable || scan_en)
+      else $error("bdet_refine: decision clock rose with its gate closed");
+  end
+
+  always_ff @(posedge level_clock) begin
+    assert (!rst_n || decision_enable || scan_en)
+      else $error("bdet_refine: level clock rose with its gate closed");
+  end
+
+  always_ff @(posedge fraction_clock) begin
+    assert (!rst_n || fraction_enable || scan_en)
+      else $error("bdet_refine: fraction clock rose with its gate closed");
   end
 
 endmodule

@@ -62,7 +62,8 @@ module bdet_specmul #(
 
   bdet_sram256 #(
     .DUAL (1),
-    .GATED1 (0)
+    .GATED1 (0),
+    .P0_WRITES_ONLY (1)
   ) u_pre (
     .clk      (clk),
     .scan_en  (scan_en),

@@ -3,7 +3,8 @@
 module bdet_sram256 #(
   parameter DUAL = 1,
   parameter GATED = 1,
-  parameter GATED1 = GATED
+  parameter GATED1 = GATED,
+  parameter P0_WRITES_ONLY = 0
 ) (
   input  logic        clk,
   input  logic        scan_en,
@@ -55,11 +56,22 @@ module bdet_sram256 #(
       );
 
       // Check the enable against the request window
-      // Skip the first two edges and an unknown enable, because the window
-      // registers start from their power-up state.
+      // Skip the first two edges and a cycle with an unknown request history,
+      // because the window registers start from their power-up state. $past of
+      // a constant skips the edges only in two-state simulation.
       always_ff @(posedge clk) begin
-        assert (!$past(1'b1, 2) || $isunknown(enable) || (enable == (p0_en || $past(p0_en) || $past(p0_en, 2))))
+        assert (!$past(1'b1, 2) || $isunknown({p0_en, $past(p0_en), $past(p0_en, 2)}) || (enable == (p0_en || $past(p0_en) || $past(p0_en, 2))))
           else $error("bdet_sram256: port 0 gate enable differs from its request window");
+        assert ((P0_WRITES_ONLY == 0) || !p0_en || p0_we)
+          else $error("bdet_sram256: port 0 request without a write on a write-only port");
+      end
+
+      // Check that the port registers took each edge of the window
+      // The select register must follow the request of the cycle before for two
+      // cycles after a request, or the gate closed before the macro's cycle.
+      always_ff @(posedge clk) begin
+        assert ($isunknown({$past(p0_en), $past(p0_en, 2)}) || !($past(p0_en) || $past(p0_en, 2)) || (port0_select_n == !$past(p0_en)))
+          else $error("bdet_sram256: port 0 select register missed an edge of its request window");
       end
 
       // Check that the gated clock rises only with its enable or scan_en
@@ -114,8 +126,13 @@ module bdet_sram256 #(
 
         // Check the enable against the request window
         always_ff @(posedge clk) begin
-          assert (!$past(1'b1, 2) || $isunknown(enable) || (enable == (p1_en || $past(p1_en) || $past(p1_en, 2))))
+          assert (!$past(1'b1, 2) || $isunknown({p1_en, $past(p1_en), $past(p1_en, 2)}) || (enable == (p1_en || $past(p1_en) || $past(p1_en, 2))))
             else $error("bdet_sram256: port 1 gate enable differs from its request window");
+        end
+
+        always_ff @(posedge clk) begin
+          assert ($isunknown({$past(p1_en), $past(p1_en, 2)}) || !($past(p1_en) || $past(p1_en, 2)) || (port1_select_n == !$past(p1_en)))
+            else $error("bdet_sram256: port 1 select register missed an edge of its request window");
         end
 
         always_ff @(posedge port1_clock) begin
