@@ -1,11 +1,11 @@
-# Four-state reset check and scan shift check
+# Four-state reset check, scan shift check and seeded gate enables
 
 VERIFY_BUILD := build/verify
 SCAN_NETLIST ?= build/flow/place.v
 SIMULATE ?= tools/simulate.sh
 export SIMULATE
 
-.PHONY: xcheck xcheck-bad xcheck-bad-detect xcheck-bad-read scan-check scan-check-bad
+.PHONY: xcheck xcheck-bad xcheck-bad-detect xcheck-bad-read enable-seeds scan-check scan-check-bad
 
 # Check that no output is unknown after each reset, and no descriptor or ring read is unknown
 xcheck:
@@ -51,6 +51,10 @@ xcheck-bad-read:
 	@! grep -E 'xcheck: (hop_tready|desc_tvalid|desc_tdata|scan_out|ring_out_valid) is ' $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out
 	@grep '^xcheck: FAIL' $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out
 	@echo "verify: xcheck rejects the RTL copy without the PEAK_MEAN reset, as it must"
+
+# Seed each gate enable with a bad edit in its own copy of the RTL, which its assertion must catch
+enable-seeds:
+	@bash scripts/enable_seeds.sh scripts/enable_seeds.txt $(VERIFY_BUILD)/enable_seeds
 
 # Shift a pattern through every scan chain of the placed netlist
 scan-check:

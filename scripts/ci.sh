@@ -40,6 +40,7 @@ step xcheck make --no-print-directory xcheck
 step xcheck-bad make --no-print-directory xcheck-bad
 step xcheck-bad-detect make --no-print-directory xcheck-bad-detect
 step xcheck-bad-read make --no-print-directory xcheck-bad-read
+step enable-seeds make --no-print-directory enable-seeds
 step scan-check make --no-print-directory scan-check
 step scan-check-bad make --no-print-directory scan-check-bad
 step layout make --no-print-directory gds
