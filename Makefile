@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/bdet.toml
 
-.PHONY: all ci cases model-test bench signoff-early-synth signoff clean
+.PHONY: all ci cases model-test bench signoff-early-synth signoff power-split clean
 all: place picture
 
 include flow.mk
@@ -41,5 +41,12 @@ signoff:
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	test $$status -eq 0
+
+# Split sign-off's power by part and by unit, from the per-instance list of an earlier run and of this one
+POWER_BEFORE ?=
+POWER_AFTER ?= build/signoff/bdet/power/instances.tsv
+power-split:
+	@test -n "$(POWER_BEFORE)" || { echo "power-split: give POWER_BEFORE, the per-instance list of the earlier layout"; exit 1; }
+	python3 scripts/power_split.py $(POWER_BEFORE) $(POWER_AFTER)
 
 clean: flow-clean
