@@ -475,3 +475,134 @@ patched model test, and the layout figures those of the changed layout, L18
      - low
      - The change's nets are held to met1 to met3, below the trunks.
      - Trunk report on the changed layout, 0 faults on 157 trunk nets (r18).
+
+Review of the power revision
+----------------------------
+
+Release 2.0 gates the SRAM port clocks, the delay lines of 32, 16 and 8 words
+and the refine unit's and feeder's registers (Power, in the specification), on a
+new layout. Rows 40 to 45 are the findings of the plan's review, and rows 46 on
+come from the work that followed. The layout figures are those of run r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 40
+     - A gate cannot drive its registers alone. sdlclkp_4 has about a quarter of
+       clkbuf_16's drive, and one word of the 32-word line is 32 clock pins and about
+       30 fF of wire, about 0.09 pF, which gives 0.35 to 0.4 ns of clock-pin slew at
+       tt against 0.15 ns. An SRAM gate in place of a clkbuf_16-class parent does the
+       same.
+     - high
+     - Every new gate drives its registers through a clkinv_16 beside it and
+       clkinv_16 leaves, and the gate and its inverter are placed as a pair by the
+       trunk-pin rule.
+     - Project clock report on the placed tree and on the routed layout; sign-off
+       clocks check (r19).
+   * - 41
+     - The 56 word gates planned for the delay lines make one packed block of pairs
+       beside the engine, about 60 more trunk nets in one group, the layout that gave
+       four of release 1.1's five width faults.
+     - medium
+     - The lines take 53 gates (31, 15 and 7 words). Their pairs are placed by the
+       trunk-pin rule, with a column for each trunk pin, and the trunk pin count runs
+       on the placed tree of that block before routing.
+     - ``make trunk-pins`` on the tree stage's database, with the seeded
+       ``make trunk-pins-bad``; trunk report on the drawn and routed trunks (r19).
+   * - 42
+     - The testbench sees only the ports, so a hop buffer port-0 enable tied to 1, or a
+       history gate's delayed enable stuck at 1, changes no descriptor, hop_cycles or
+       latency_cycles, and the mutant survives.
+     - medium
+     - Assertions beside every gate's enable in the RTL: the SRAM gate enable equals
+       the request window and its clock rises only in it, a word's gate follows its
+       pointer bit exactly, and each unit gate is open in exactly its steps. Sign-off's
+       mutant runs use the RTL without assertions, so the seeded runs repeat such
+       faults on the RTL with its assertions.
+     - ``make enable-seeds``, which CI runs: 56 seeded bad enables each fail with their
+       assertion's message, and the unseeded RTL passes. Sign-off mutants on the new RTL
+       (r19).
+   * - 43
+     - The SRAM saving was counted on accesses, not on open gates. The map is written
+       every other cycle through a frame, so its three-cycle window never closes there
+       and each map port is open 41 to 47% of a hop, and the hop buffer's 128 writes
+       open port 0 about 9% of it.
+     - medium
+     - The estimate counts each port's open cycles. Measured on the workload run: map
+       46.7% and 41.6%, hop buffer 7.3% and 3.0%, history 2.8%.
+     - Per-port power from sign-off's per-instance list against the estimate (r19).
+   * - 44
+     - Removing L17's 34 leaves that drive no load saves about 1 mW but breaks the
+       spare rule: the groups at the ties of the history and map macros' unused ports
+       lie about 416 um from any register, so their leaves drive nothing by design.
+     - medium
+     - The leaves stay, and the 1 mW is not in the estimate.
+     - Group map with leaf headroom on the routed layout (r19).
+   * - 45
+     - The power split did not add up (22.8 + 13 + 26.8 + 17.3 mW is 79.9 mW, not
+       81.1 mW), and the estimate came to about 108.5 mW.
+     - low
+     - The split uses sign-off's figures (clock network 14.3 mW), and the refine unit's
+       and feeder's registers join the change, for an estimate of about 104 mW.
+     - Sign-off power_mw goal and the per-unit table (r19).
+   * - 46
+     - A gate lengthens its branch. On the first placed tree (layout L19a) the gates
+       put 1.2 to 1.47 ns between their clock pin and their registers at
+       ss_100C_1v60 (sdlclkp_4 alone about 0.5 ns), the builder balanced every other
+       register to that, and insertion reached 3.776 ns at ss with 11 levels, against
+       3.196 ns on release 1.4's tree. The widest branches were the refine unit's and
+       feeder's gates, whose registers spread over 500 to 1,176 um.
+     - high
+     - Open. The registers of a gate that spread over more than 150 um after the
+       first global placement are placed again in a region round their median, the
+       refine unit's two largest gates are split in two, and the spectrum store's port
+       and the preamble's read port, open 93.6% and 87.8% of each hop, keep an ungated
+       clock. The best placed tree of the trials reached 3.627 ns; the routed L19d has
+       4.928 ns of insertion and 1.003 ns of skew at ss.
+     - Project clock report on the placed tree and on the routed layout at every
+       corner (r19): fails at ss.
+   * - 47
+     - A leaf of a dual-port macro's read port carries the read-address registers on
+       one face and capture flip-flops on another, and gave 0.155 to 0.159 ns of
+       clock-pin slew at tt on the placed tree.
+     - medium
+     - Open. L19d, whose regions hold those registers apart, passes at tt on the placed
+       and the routed tree.
+     - Project clock report on the placed tree (r19).
+   * - 48
+     - The delay lines' one-hot pointer is one-hot only through reset. An upset, or a
+       scan capture without a reset, leaves a line wrong until the next core reset.
+     - low
+     - None: the engine's other state needs a reset after scan as well.
+     - Listed only.
+   * - 49
+     - The 68 new gates slow the testbench: its twelve runs take about 41 to 45 s
+       together in simulation, over the 40 s that sign-off asks for, which slows gate
+       simulation and mutants.
+     - low
+     - None within the plan's structure.
+     - Sign-off bench check note (r19).
+   * - 50
+     - With each word's registers in a region round their median, the words of a line
+       fell on one spot, and the line's gates, drivers and leaves stood within 25 x
+       80 um. The trunk drawing left six trunk parts unjoined there (L19c), and the
+       final extraction stopped on the open nets.
+     - high
+     - The regions of one family of gates lie side by side round the family's
+       centroid. L19d draws every trunk, with 3 router violations left on the drawn
+       trunks; at half that spacing the tree came out earlier but one part stayed open.
+     - Trunk drawing counts and ``make trunk-drawn-check`` (r19): open.
+   * - 51
+     - The enable checks leave some faults unseen: a read port's request held high at
+       the wrapper's port, a gate that drops only the capture edge of a read port, the
+       512 wrapper's port 1 (built by no instance), and the refine and feeder checks,
+       which read the same registers that form their enables.
+     - low
+     - None yet; the first three need a check outside the wrapper or a bench case.
+     - Listed only.

@@ -24,8 +24,13 @@ model constraints      build/handoff/bdet_model_CORNER.sdc             the same 
 pin order              build/handoff/bdet_pins.csv                     from flow/pins.csv
 =====================  ==============================================  ==========================
 
-The views of release 1.4 are written by ``make eco-handoff`` into
-build/eco/handoff, with the same names (Hand-off files, below).
+Release 1.4's views come from its own commit (f0e64f6), where ``make
+eco-handoff`` writes them into build/eco/handoff. On main, ``make handoff``
+writes the views of the layout under work for release 2.0, which is not signed
+off; use release 1.4's views until release 2.0 is. Release 2.0 keeps the pins,
+pin order, outline and macro placement, so what the chip will see change is the
+power (106.71 mW on the workload at the typical corner against 126.13 mW) and the
+timing models.
 
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The hand-off checks that
 every view loads in OpenSTA or OpenROAD, that the models have the netlist's
@@ -318,9 +323,9 @@ Hand-off files
 ``make handoff`` writes every view into build/handoff from the routed design
 that the sign-off run judged (build/flow/final.def and final.odb), and
 ``make signoff`` rebuilds that design from the committed files. Run both from
-the same commit. For release 1.4, ``make eco-handoff`` writes the same views of
-the changed layout (build/eco/flow) into build/eco/handoff, so take the views of
-release 1.4 from there.
+the same commit. For release 1.4, run ``make eco-handoff`` at f0e64f6, which
+writes the same views of the changed layout (build/eco/flow) into
+build/eco/handoff.
 
 =======================  ================================================================
 file                     written from

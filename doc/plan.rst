@@ -456,7 +456,8 @@ map             sky130_sram_2kbyte_1rw1r_32x512_8     2      port 0 only, half-w
 
 A preamble write that meets a multiply read of the same address in the same
 cycle is held for one cycle. The shorter delay lines (32, 16, 8, 4, 2 and 1
-words) are flip-flops.
+words) are flip-flops. Every used port except the delay lines' has a clock gate
+of its own (Power, below).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -515,11 +516,19 @@ and skew targets and is reported as a figure, not held to a limit.
 Each SRAM port's clock pin and capture flip-flops hang on clkinv_16 leaves of at
 most 12 pins under one clkinv_16 parent beside that face. A dual-port macro's
 write-only port has its own parent on its own face, because its clock pin lies
-about 400 um from the read port's across a macro that blocks met4.
+about 400 um from the read port's across a macro that blocks met4. A gated port's
+clock gate stands where that parent would stand, the parent beside it, and the
+port's input registers share the leaves with its clock pin and capture
+flip-flops, so the read path and the hold at the macro's inputs see only the skew
+between sibling leaves.
 
-Each clock gate stands at the median of its registers, which placement keeps in
-one region of at most 350 um, and drives them through a clkinv_16 beside it and
-clkinv_16 leaves. No gate is split. Every stage that drives a clock pin stays
+Each clock gate stands at the median of its registers and drives them through a
+clkinv_16 beside it and clkinv_16 leaves. Where a gate's registers spread over
+more than 150 um (x plus y) after the first global placement, placement runs
+again with them and the gate held in a region round their median, sized for them
+at 30% density clear of the macros, so that each word of the delay lines fits
+one leaf and no gate's branch is stretched by its driver's wire. No gate is
+split. Every stage that drives a clock pin stays
 at or below about 0.13 pF, so that clock pins see at most 0.15 ns of slew at the
 typical corner.
 
@@ -612,6 +621,170 @@ Clock gates are the kit's sdlclkp behind the clock-gate wrapper, with the test
 enable on ``scan_en``. ``scan_mode`` holds every internal reset inactive, so
 that shift is not disturbed by the synchronizers. Until the chains are stitched,
 ``scan_out`` is tied low.
+
+Power
+-----
+
+The block's power is sign-off's figure on the testbench's sustained workload at
+tt_025C_1v80, and it must stay at or below 110 mW. Release 1.4 drew 126.1 mW
+there (layout L17). Each SRAM counts 5 mW by rule on top of its Liberty power,
+45.0 mW for the nine, which no design change can reduce. Sign-off split the rest
+as follows.
+
+=================================  ======
+part (L17, run r18)                mW
+=================================  ======
+SRAMs by rule                      45.0
+SRAMs, their Liberty power         22.8
+clock network with its gates       14.3
+flip-flops                         26.8
+other logic                        17.3
+=================================  ======
+
+Three causes stand out. The kit's Liberty charges a macro's port-0 clock on
+every edge whatever ``csb0`` says, and port 1's while ``csb1`` is low, and every
+used port was clocked on every cycle. The transform engine's delay lines of 32,
+16 and 8 words shifted all 1,792 of their flip-flops on every cycle, although
+one word moves in per cycle. The peak refine unit and the window feeder clocked
+about 880 flip-flops on every cycle and work on a few hundred cycles of each
+4,376-cycle hop. About 71% of a flip-flop's power here is its clock pin, so
+only gating removes it. Release 2.0 gates all three. The estimate counts the
+cycles in which each gate is open, not only the accesses.
+
+====================================  ==========================================  ========
+part                                  clocked share on the workload               saving
+====================================  ==========================================  ========
+hop buffer, both ports                port 0 7.3% (128 writes a hop, each         2.9 mW
+                                      opening three cycles), port 1 3.0%
+preamble write port                   0.3%, only while the ring writes it         1.5 mW
+history, two macros                   2.8% each (one carrier's reads and          4.3 mW
+                                      writes a hop, in one macro)
+map, two macros                       46.7% and 41.6%, since the bit-reversed     2.4 mW
+                                      output writes a map word every other cycle
+SRAM port and capture registers       as their port                               1.5 mW
+delay lines of 32, 16 and 8 words     one word of each line a cycle, with the     8 mW
+                                      output registers, pointers, multiplexers
+                                      and gates clocked every cycle
+peak refine unit and window feeder    0.05% to 0.6% (refine), 5.9% (feeder)       2.5 mW
+new gates, drivers, window registers  every cycle                                 -1 mW
+====================================  ==========================================  ========
+
+The shares are open cycles over all cycles of the workload run (297,965 cycles,
+64 hops), counted in simulation of the RTL. The savings are estimates from the
+per-instance power of L17, and the SRAM figures rest on the kit's typical-only
+model. Together they give about 104 mW. The spectrum store's port (a gate would
+be open 93.6% of each hop) and the preamble's read port (87.8%) keep an ungated
+clock: their gates saved least, about 0.3 mW together, and stood on the latest
+branches of the clock tree (design review). The delay-line macros are requested
+on every cycle and stay ungated too, as do the engine's other registers, which
+are busy on about 98% of cycles. L17's leaf buffers that drive no load are the clock room of the spare
+flip-flops (Spare cells) and stay. The run record of release 2.0 sets each part
+against its measured figure.
+
+SRAM port gates
+~~~~~~~~~~~~~~~
+
+Each wrapper gives a requested port one clock gate (``GATED`` for both ports,
+``GATED1`` for port 1 alone, both 1 by default). The gated ports are the hop
+buffer's two, the preamble's write port, the history's and the map's.
+The macro's clock pin of that port, the port's input registers (select, write,
+mask, address, data) and its capture registers all take the gated clock. The
+gate's enable is the port's request in the current cycle or in one of the two
+cycles before, held in a two-bit window register on ``clk``. Its three cycles
+are the cycle in which the input registers load, the cycle in which the macro
+acts, and the cycle in which the read data is captured. The test enable is
+``scan_en``, so that shift clocks every port.
+
+The last edge of a window loads the idle request of the cycle after the access,
+so a stopped port holds ``csb`` high, and its next first edge does no access.
+While a port is stopped the macro's output and the capture register hold their
+last data. A request in cycle t therefore gives read data in cycle t + 3 only,
+and no unit may use read data in another cycle. The table gives what each unit
+relies on.
+
+=======================  =================================  ======================================================
+port                     request                            read data and its use
+=======================  =================================  ======================================================
+hop buffer, port 0       hop input write                    none (write only)
+hop buffer, port 1       feeder read                        the feeder's sample word in t + 3, used only with its
+                                                            valid tag
+preamble, port 0         ring write (``pre_write``)         none (write only)
+preamble, port 1         multiply read (ungated)            the preamble word in t + 3, used only through the
+                                                            multiply's valid pipeline
+history, port 0          feeder read or write, by bank      the history word in t + 3, used only for the older half
+                                                            with the history valid, else zero is sent
+map, port 0              map write or refine read           the neighbour magnitude in t + 3, taken by the refine
+                                                            unit only with its read-valid tag in t + 4 and then held
+                                                            in its own registers
+spectrum, port 0         write or multiply read (ungated)   the spectrum word in t + 3, used only through the
+                                                            multiply's valid pipeline
+delay lines (ungated)    both ports on every cycle          the stage's held word on every cycle
+=======================  =================================  ======================================================
+
+Word-gated delay lines
+~~~~~~~~~~~~~~~~~~~~~~
+
+The delay lines of 32, 16 and 8 words are word-addressed buffers of 31, 15 and
+7 words and an output register. A one-hot write pointer starts at word 0 on
+``rst_n`` and moves one word each cycle. At the edge that ends cycle t, with the
+pointer at word p, word p takes the input through its own clock gate, enabled by
+bit p of the pointer, and the output register takes the old content of word p
+through an AND-OR multiplexer selected by the same pointer. Word p was written
+31, 15 or 7 cycles before, so the output in cycle t + DEPTH is the input of
+cycle t, exactly the delay of the shift register that it replaces, and the
+engine's schedule does not change. In the first DEPTH cycles after a reset the
+lines give old words in rotated order, which the engine does not use. The
+flip-flop count stays 1,792, and each cycle clocks 96 word bits, 96 output bits
+and 53 pointer bits in place of 1,792. The lines of 4, 2 and 1 words stay shift
+registers. The pointer is one-hot only through reset: an upset, or a scan
+capture without a reset, leaves the lines wrong until the next core reset.
+
+Gated units
+~~~~~~~~~~~
+
+The peak refine unit and the window feeder gate their registers by their own
+activity. The refine unit's step counter, its descriptor push, its hop-decided
+flag and ``floor_valid`` stay on ``clk``, as do the floor and seam banks, which
+have their own gates.
+
+================================  ==================================================  =========  ==========
+gate                              enable                                              registers  open share
+================================  ==================================================  =========  ==========
+``u_refine.u_record_gate``        the map's done pulse, or step 2                     116        0.05%
+``u_refine.u_neighbour_gate``     steps 1 to 12                                       202        0.27%
+``u_refine.u_decision_gate``      steps 1 to 27                                       219        0.62%
+``u_refine.u_fraction_gate``      steps 13 to 27                                      96         0.34%
+``u_feeder.u_window_gate``        hop start, the window's 256 reads, the last return  41         5.9%
+``u_feeder.u_output_gate``        a sample entering or leaving the output registers   41         5.9%
+================================  ==================================================  =========  ==========
+
+The register counts are RTL bits and the shares are open cycles per hop on the
+workload run. The feeder's output registers hold the last sample between
+windows, and the engine takes them only with their valid tag. The window
+gate's enable includes the sequencer's start decode, which is combinational, so
+it must settle before the gate's clock edge, earlier than the registers' own.
+
+Enable checks
+~~~~~~~~~~~~~
+
+The testbench sees only the ports, so a gate held open by a fault changes no
+descriptor and no figure that it measures. The RTL therefore carries immediate
+assertions beside each enable, which run in every testbench run:
+
+* A wrapper's gate enable equals its request window, and its gated clock rises
+  only with its enable or ``scan_en``. Both skip the first two edges, while the
+  window registers leave their power-up state.
+* A word's gate is enabled exactly when its pointer bit is set, a word is
+  clocked only in its pointer's cycle or while ``scan_en`` is high, and the
+  pointer stays one-hot and moves one word each cycle.
+* Each gate of the refine unit and the feeder is open in exactly the steps or
+  cycles of the table above, which covers every cycle in which a register on it
+  changes.
+
+Each assertion is seen to fail on a seeded bad enable (``make enable-seeds``,
+which CI runs). Sign-off's mutant runs use the RTL without assertions, so a
+mutant that only holds a gate open is caught there only when its proof shows
+that no output changes.
 
 Units
 -----

@@ -34,6 +34,7 @@ r17_spare_groups (L16)      f45d56f      sign-off, FAIL   +0.907     0.00      -
 r17_spare_groups (L17)      9459227      sign-off         +0.907     0.00      +0.024     0         0            2,535,768
 r18_floor_hold_eco (first)  af77c8b+     part sign-off    +0.907     0.00      +0.024     0         not run      2,535,768
 r18_floor_hold_eco (L18)    a49cd6e      sign-off         +0.907     0.00      +0.024     0         0            2,535,768
+r19_power_recovery (L19d)   41479c8+     sign-off, FAIL   +0.894     0.00      +0.043     0         0            2,568,787
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
@@ -61,3 +62,9 @@ change's nets held to met1 to met3 (+: that setting was committed later, in
 Row r18 (L18) gives the record run of L17 and L18 on a clean clone of a49cd6e;
 the figures are those of ``bdet_eco1``. The release run on f0e64f6 (release 1.4)
 gave SIGNOFF PASS with 31 checks and the release bars, as r18 records.
+
+Row r19 (L19d) gives the whole sign-off of layout L19d in the working build, on
+the flow of fa57c11 and the RTL of 41479c8 (+: the later assertions change no
+synthesized logic). It failed only the pending row of the met power goal and the
+record of release 1.3's layout, and the project's clock report fails insertion
+and skew at ss, so it is not a release.

@@ -1,0 +1,208 @@
+r19: power recovery, first layouts of release 2.0
+=================================================
+
+Release 2.0 gates the SRAM port clocks, the transform engine's delay lines of 32,
+16 and 8 words, and the refine unit's and feeder's registers (Power, in the
+specification), with release 1.4's floor hold in the main source. This record
+covers the fold of release 1.4, the gated RTL, and the first layouts L19a to
+L19d with the placed-tree trials between them. Power meets its goal on L19d.
+The clock tree does not yet meet the insertion and skew targets, so release 2.0
+is not signed off, and release 1.4 stays the release.
+
+Release 1.4 in the main source
+------------------------------
+
+Commit 22a5e77 applies eco/rtl.patch, eco/model.patch and eco/bench.patch to
+main, so tb/ and tests/cases equal the locked copies, and it retires the
+floor-hold change stage, its make include, eco/, ``bdet_eco1`` and their CI steps.
+The model test takes release 1.3's model from commit 25ebdb8 for its pass bounds.
+
+* CI on a clean clone of 22a5e77 (``.ci/run`` with an empty HOME): 21 passed,
+  0 failed, 9 min 18 s; the lock check passes.
+* Release 1.4 in a clone of its own at f0e64f6 with an empty build folder
+  (``make gds`` then ``make eco-layout``, 4 min 6 s)::
+
+     36bf26bafe349cea18211cb5293f24b36867815f74691c0ba1d1a37497c7a270  build/flow/final.def       (L17)
+     3ef8294cda12a2f7ce8a513df803aaf1bba1c9d0eab775fe5d91c444661256f5  build/eco/flow/final.def   (L18)
+
+The RTL
+-------
+
+================================  ============  ============
+figure (synthesis, slow corner)   release 1.4   release 2.0
+================================  ============  ============
+cells                             28,170        29,444
+registers                         7,302         7,369
+clock gates in the netlist        32            100
+================================  ============  ============
+
+The 68 new gates are 53 word gates (lines of 31, 15 and 7 words), 7 SRAM port
+gates (hop buffer ports 0 and 1, preamble port 0, history and map port 0 of each
+macro) and 8 unit gates (6 in the refine unit, 2 in the feeder). The delay-line
+macros, the spectrum store's port and the preamble's read port stay ungated
+(design review rows 46 and the specification's power table). The testbench
+passes unchanged on the RTL, with hop_cycles 4376 and latency_cycles 4688; its
+twelve runs take 41 to 48 s together in simulation, over sign-off's 40 s
+(design review row 49).
+
+Each gate's enable has assertions beside it. ``make enable-seeds`` runs seeded
+bad enables on copies of the RTL through the simulator script, each of which
+must fail with its assertion's message after reset, with the unseeded copy
+passing first. The first table caught 32 of 32 in 72 s, and a row whose edit
+leaves the enable correct, and a row whose original text is absent, each failed
+the check. A probe of those assertions against design review row 42 found bad
+enables that passed them and the testbench (a request held high at a write-only
+port, a unit gate's pin tied open, the carrier banks' gates, a word gate that
+never opens), so they got further assertions (commit b7ca99e) and seeds: 56 of 56
+caught in 96 s on that RTL. Design review row 51 lists what they still miss.
+
+Sign-off's mutants on the RTL with the further assertions: 27 of 30 caught over
+all modules and 18 of 20 in control logic, with 2 more proved to change no output
+in each; the bars are 26 and 14. The survivors are:
+
+======================================  ==============================================================
+survivor                                fate
+======================================  ==============================================================
+bdet.sv:363 product_valid stuck at 1    as in release 1.4 (r08)
+bdet_sync.sv:15 second_stage no reset   as in release 1.4 (r08)
+bdet_refine.sv floor_base[8] stuck 0    a new draw of an unchanged register; the same fault in release
+                                        1.4's RTL passes its bench too, so it is a bench weakness
+bdet_refine.sv map_done inverted        as in release 1.4 (r08); with the gate, peak_m0 loads in step 2
+bdet_sram256.sv port0_mask[0] stuck 1   the first gated edge after a zero start writes byte 0 of word 0
+                                        with the power-up mask, before the first hop writes it; release
+                                        1.4's first edge did the same; not in the gating logic
+======================================  ==============================================================
+
+Placed tree
+-----------
+
+The first layout with the gated RTL, L19a, placed the tree with 11 buffer levels
+and 3.776 ns of insertion at ss_100C_1v60 (project clock report on the tree
+stage's estimated wires), against 3.196 ns on release 1.4's tree. Each gate puts
+its sdlclkp_4 (0.47 to 0.59 ns), an inverter and a leaf between its clock pin
+and its registers, and the tree builder balances every other register to the
+latest gated branch. The widest branches were the refine unit's and feeder's
+gates, whose registers spread over 500 to 1,176 um (1.40 to 1.47 ns), and the
+SRAM port gates (1.1 to 1.3 ns). The table gives each trial, judged on the
+placed tree before any routing; every row but the first keeps the regions of the
+second.
+
+==========================================================  ==========  =====  ===========================
+trial (placed tree, ss)                                     insertion   skew   other result
+==========================================================  ==========  =====  ===========================
+L19a, the gated RTL as first written                        3.776       0.414  8 drawn trunk parts open
+registers of a spread gate placed again in a region         3.744       0.425  tt slew 0.157 at 8 pins
+(span over 350 um)
+the spectrum port and preamble read port ungated            3.663       0.403
+clkinv_8 leaves under the SRAM gates                        3.930
+builder slew aims 0.20 and 0.16 ns                          later       -      builder latency 2.41 ns
+sink slew aim 0.15 ns                                       4.079
+SRAM leaves by face, corrected face mapping                 3.95, 4.22  -
+clkbuf_16 beside one-leaf gates, clkbuf_16 SRAM branches    3.688       0.390  tt slew 0.175 at 384 pins
+L19b: the two trials above together, routed                (3.663)     -      52 drawn trunk parts open,
+                                                                               stopped in the drawing
+L19c: region span 150 um, refine gates split                3.715       0.382  6 drawn trunk parts open
+L19d: words of a line in side-by-side regions               4.280       0.563  drawn trunks clean
+the same, regions at half spacing                           3.627       0.313  1 drawn trunk part open
+the same, at three quarters                                 4.034       0.390
+L19d with builder skew 0.45, SRAM leaves of 24, leaf 200    4.28, 4.07,  -      no gain
+um                                                          4.28
+==========================================================  ==========  =====  ===========================
+
+With the word gates of a line packed in 25 x 80 um (L19c), the drawing could not
+join their trunks; spread side by side (L19d) it drew every trunk, but the tree
+came out later. Neither meets the 3.5 ns target, and the routed L19d is worse:
+4.928 ns of insertion and 1.003 ns of skew at ss (project clock report on the
+routed layout), where one trunk (clknet_7_42__f) in the word-gate block reaches
+0.689 ns of slew. At tt and ff L19d passes every clock check.
+
+Trunk pins of the word-gate block on L19d's placed tree (``make trunk-pins``)::
+
+   trunk_pins: block *u_delay*, 53 gates and 53 drivers, 212 trunk pins, 212 with a column
+   trunk_pins: block at most 4 columns in one 20.4 um strap pitch of a row, least gap 1.840 um to another trunk's column, least clearance 2.000 um to a strap centre
+   trunk_pins: every trunk pin has a column within the rule
+
+The committed flow (fa57c11 and later) rebuilds L19d from an empty stage
+folder with the same routed DEF (final.def SHA-256 407aa922).
+
+Power on L19d
+-------------
+
+Sign-off's power on the workload at tt_025C_1v80 is 106.71 mW on L19d, against
+126.13 mW on L17 (run r18) and the goal of 110 mW. The split comes from the two
+per-instance lists (``scripts/power_split.py``, L17's from r18's record run and
+L19d's from ``signoff run --only power``).
+
+=================================  =======  =======  =========  =========
+part (mW)                          L17      L19d     estimate   measured
+                                                     saving     saving
+=================================  =======  =======  =========  =========
+SRAMs by rule                      45.00    45.00    0          0
+SRAMs, their Liberty power         22.82    11.48    11.1       11.34
+clock network with its gates       15.14    14.34    -          0.80
+flip-flops                         26.76    16.66    -          10.10
+other logic                        16.41    19.23    -          -2.82
+sign-off's power_mw                126.13   106.71   22.1       19.42
+=================================  =======  =======  =========  =========
+
+==================================  =======  =======  ========  ========
+unit (mW)                           L17      L19d     estimate  measured
+                                                      saving    saving
+==================================  =======  =======  ========  ========
+hop buffer macro                    3.08     0.16     2.9       2.92
+preamble macro                      3.09     1.56     1.5       1.53
+history macros, both                4.46     0.16     4.3       4.30
+map macros, both                    4.46     1.87     2.4       2.59
+delay lines of 32, 16 and 8 words   8.19     1.76     8         6.43
+refine unit                         2.12     0.11     2.5 with  2.01
+feeder                              0.79     (in      the       (not
+                                             other)   feeder)   apart)
+clock tree cells                    14.23    12.99    -         1.24
+logic without a unit name           17.26    20.31    -1        -3.05
+==================================  =======  =======  ========  ========
+
+The SRAM savings match their estimates within a tenth. The delay lines' cells
+save 6.43 mW of the estimated 8 mW, and the logic that synthesis leaves without a
+unit's name (the multiplexers among it) grew by 3.05 mW, so the lines' whole saving
+is less than estimated; their leaves' part is in the clock tree line, which fell
+by 1.24 mW with 68 more gates. Flip-flop power fell from 26.76 to 16.66 mW. Cells
+placed: L19d's synthesized netlist has 7,623 flip-flops in the per-instance list
+against 7,532 on L17 (the pointers and window registers).
+
+Sign-off of L19d
+----------------
+
+``signoff run signoff/bdet.toml -j 8`` on L19d in the working build (RTL of
+41479c8, before the further assertions, which change no synthesized logic; 23
+minutes)::
+
+   PASS  gatesim      24 of 24 items passed, 451 s
+   PASS  lvs          11 of 11 items passed, 706 s
+   PASS  drc          3 of 3 items passed, 1363 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row bdet:goals:power_mw: remove the row
+   FAIL  record       13 of 17 items passed, 0 s
+           fail cell_area_um2: 4.7707e+05, recorded as 4.4405e+05 (within 8.88e+03)
+           fail power_mw: 106.71, recorded as 126.13 (within 2.52)
+           fail synth_cells: 29435, recorded as 28227 (within 565)
+           fail wire_length_um: 2.6417e+06, recorded as 1.8783e+06 (within 3.76e+04)
+   figures: ... cell_area_um2=4.7707e+05 wire_length_um=2.6417e+06 power_mw=106.71 period_ns=12.5 setup_slack_ns=0.89423 hold_slack_ns=0.042737
+   SIGNOFF FAIL bdet (not signed off): 28 passed; failed: goals, record; not applicable: frozen, rebuilt, levels, faults
+
+The pending row for power is gone since. The record fails because it holds
+release 1.3's layout, which a record run replaces. Sign-off's own clock figures
+are clock_latency_ns 4.04 and clock_skew_ns 0.93; the limits bound neither, and
+the project's clock report fails them at ss, so L19d is not a release. Against
+L17 its wire grew by 41%, its cell area by 7% and its synthesized cells by 4.2%;
+where the wire went was not measured.
+
+What is open
+------------
+
+* Insertion (4.928 ns) and skew (1.003 ns) at ss on the routed L19d, against
+  3.5 and 0.6 ns. No trial brought the placed tree under 3.627 ns.
+* Clock-pin slew at tt of 0.155 to 0.157 ns at four of the hop buffer's
+  read-address registers on the trials without L19d's regions.
+* The trunk drawing leaves parts open on the layouts whose placed tree came out
+  best (L19c, half-spacing regions), so those do not finish.
+* The testbench's run time and the other rows listed in the design review.
