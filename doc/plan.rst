@@ -771,15 +771,20 @@ The testbench sees only the ports, so a gate held open by a fault changes no
 descriptor and no figure that it measures. The RTL therefore carries immediate
 assertions beside each enable, which run in every testbench run:
 
-* A wrapper's gate enable equals its request window, and its gated clock rises
-  only with its enable or ``scan_en``. Both skip the first two edges, while the
+* A wrapper's gate enable equals its request window, its gated clock rises only
+  with its enable or ``scan_en``, and its select register follows the request
+  through the window. A write-only port's request always writes. The window
+  checks skip the first two edges and an unknown request history, while the
   window registers leave their power-up state.
-* A word's gate is enabled exactly when its pointer bit is set, a word is
-  clocked only in its pointer's cycle or while ``scan_en`` is high, and the
-  pointer stays one-hot and moves one word each cycle.
+* A word's gate is enabled exactly when its pointer bit is set, the words
+  clocked in a cycle equal the pointer, and the pointer stays one-hot and moves
+  one word each cycle.
 * Each gate of the refine unit and the feeder is open in exactly the steps or
   cycles of the table above, which covers every cycle in which a register on it
-  changes.
+  changes, and its gated clock rises only with its enable. The carrier banks'
+  clocks rise only with their loads, which come in step 27 for the hop's carrier
+  alone, for an eligible hop whose floor is not held, and for the seam bank only
+  with a deferred peak. Every history read's data is used.
 
 Each assertion is seen to fail on a seeded bad enable (``make enable-seeds``,
 which CI runs). Sign-off's mutant runs use the RTL without assertions, so a
