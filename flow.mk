@@ -338,12 +338,14 @@ check-routing: $(FLOW_BUILD)/final.def
 	grep '^check_routing:' $(FLOW_BUILD)/check_routing.log; test $$status -eq 0
 
 # Show that the check rejects a signal wire moved to met5
-# The net whose wire is moved must not be among those that the real layout already fails.
+# The net whose wire is moved must not be among those that the real layout already fails. It is a synthesized
+# net that no clock gate drives, because a gate's output is a trunk, which the check leaves to the trunk report,
+# and its first wire must be a segment, not a patch (layout L19d).
 check-routing-bad: $(FLOW_BUILD)/final.def
 	@mkdir -p $(FLOW_BUILD)/bad
 	@test -f $(FLOW_BUILD)/check_routing.log || { echo "flow: run make check-routing first"; exit 1; }
-	@awk -v moved=$(FLOW_BUILD)/bad/moved_net.txt '/^NETS/ { nets = 1 } nets && /^    - / { name = ($$2 ~ /^_[0-9]+_$$/ && /USE SIGNAL/) ? $$2 : "" } \
-		nets && !done && name != "" && /^ *\+ ROUTED met2 / { sub(/ROUTED met2/, "ROUTED met5"); print name > moved; done = 1 } { print }' \
+	@awk -v moved=$(FLOW_BUILD)/bad/moved_net.txt '/^NETS/ { nets = 1 } nets && /^    - / { name = ($$2 ~ /^_[0-9]+_$$/ && /USE SIGNAL/ && !/ GCLK \)/) ? $$2 : "" } \
+		nets && !done && name != "" && /^ *\+ ROUTED met2 / && !/RECT/ { sub(/ROUTED met2/, "ROUTED met5"); print name > moved; done = 1 } { print }' \
 		$(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/final.def
 	@test -s $(FLOW_BUILD)/bad/moved_net.txt || { echo "flow: could not move a wire"; exit 1; }
 	@! grep -qF "FAIL $$(cat $(FLOW_BUILD)/bad/moved_net.txt) runs on" $(FLOW_BUILD)/check_routing.log || { echo "flow: the moved net already fails"; exit 1; }
