@@ -606,3 +606,10 @@ come from the work that followed. The layout figures are those of run r19.
      - low
      - None yet; the first three need a check outside the wrapper or a bench case.
      - Listed only.
+   * - 52
+     - Cells that the tree stage and the antenna repair add after the spare groups can
+       stand out of the groups' reach: on L19d a tree buffer (clkbuf_7_32__f, 238.8 um
+       from spare_g077) and an antenna diode (201.5 um), over the 200 um rule.
+     - low
+     - Open; the groups' reach pass runs at placement only.
+     - Group map on the routed layout, ``make spare-map-routed`` (r19): fails.

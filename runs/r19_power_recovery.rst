@@ -196,6 +196,30 @@ the project's clock report fails them at ss, so L19d is not a release. Against
 L17 its wire grew by 41%, its cell area by 7% and its synthesized cells by 4.2%;
 where the wire went was not measured.
 
+Layout checks of L19d
+---------------------
+
+``make layout-checks`` on L19d passes the floorplan, spare map on the placed
+design, power sources, trunk pins and their seeded fault, the trunk report and
+its seeded faults, the routing check, and the clock report's seeded fault, and
+fails four checks. Two more failed on the first try and were mended in the
+checks, not the layout: the frozen group, which L19d's trunk ECO writes with no
+cell moved (``make frozen-group``), and the routing check's seeded fault, whose
+seed fell on a patch and now takes a plain segment.
+
+==========================  ==============================================================
+failed check                cause
+==========================  ==============================================================
+clock-report-placed         insertion 4.280 ns at ss; 4 pins at 0.157 ns of slew at tt
+clock-report                insertion 4.928 ns and skew 1.003 ns at ss
+trunk-drawn-check           3 router violations on the drawn trunks
+spare-map-routed            a tree buffer 238.8 um and an antenna diode 201.5 um from the
+                            nearest group, over 200 um (design review row 52)
+==========================  ==============================================================
+
+``make handoff`` and its timing-model check were not run on L19d, since it is not
+a release.
+
 What is open
 ------------
 
@@ -205,4 +229,6 @@ What is open
   read-address registers on the trials without L19d's regions.
 * The trunk drawing leaves parts open on the layouts whose placed tree came out
   best (L19c, half-spacing regions), so those do not finish.
+* The drawn trunks' 3 router violations, and the spare reach of cells added
+  after the groups (design review row 52).
 * The testbench's run time and the other rows listed in the design review.
