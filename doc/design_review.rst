@@ -445,7 +445,7 @@ patched model test, and the layout figures those of the changed layout, L18
      - low
      - Each carrier's enable gate is gated alone. Its input from the term that loads only
        these eight gates moves to that term OR the hold term.
-     - Sign-off equivalence with the patched RTL synthesized again, and eqcheck of the
+     - Sign-off equivalence with the patched RTL synthesized again, and the equivalence checker on the
        changed netlist against the patched RTL; the seam cases at gate level on the
        changed netlist (sign-off gate simulation, r18).
    * - 37
