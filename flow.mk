@@ -88,7 +88,7 @@ place: $(FLOW_BUILD)/place.odb
 
 # Clock trees, timing repair and the SRAM pin buffers
 SCENE_INPUTS := flow/scenes.tcl flow/settings/cts.tcl
-CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/spares.tcl flow/clock_tree.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_place.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
+CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_feeds.tcl flow/spares.tcl flow/clock_tree.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_place.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/cts.stamp
 	$(call run_stage,cts,$(RUN_LAYOUT) flow/cts.tcl)

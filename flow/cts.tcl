@@ -9,6 +9,7 @@ source flow/scan.tcl
 source flow/scenes.tcl
 source flow/clock_tree.tcl
 source flow/clock_gates.tcl
+source flow/clock_feeds.tcl
 source flow/ports.tcl
 source flow/trunks.tcl
 source flow/trunk_wires.tcl
@@ -57,19 +58,48 @@ foreach inst [$block getInsts] {
 # Drive each other clock gate's registers through an inverter beside the gate and leaves of their own
 set gate_leaves [gate_leaves $gate_leaf_cell $gate_cell $sram_gates]
 
-# Build the clk tree below the root
-# The builder balances the gates and SRAM parents, each with the delay of its own branch, against the registers.
-# Leaves aim at 4/5 of the sink slew, which keeps clock pins under 0.15 ns at the typical corner.
-# Every clock net of the tree is held to 0.30 ns, below the 0.40 ns limit, because the builder otherwise let
-# one inverter drive 0.41 pF with 0.40 ns edges and the routed wire then decided the skew.
-set stand_ins [add_leaf_room $root_net $spare_stand_in_reach]
-puts "cts: building the tree on [$root_net getName]"
-set_max_transition $tree_max_clock_slew -clock_path [all_clocks]
-clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $tree_cells \
-    -max_slew $tree_max_slew -max_sink_slew $tree_max_sink_slew -max_skew $tree_max_skew \
-    -sink_clustering_size $leaf_most -sink_clustering_max_diameter $leaf_span -apply_ndr none
-remove_leaf_room $stand_ins
-add_spare_leaves $root_net $tree_buffer_cell $spare_leaf_reach
+if {$gate_tree} {
+    # Hang the clock gates on a tree of their own beside the root (flow/clock_feeds.tcl), and give those of
+    # SRAM ports and of more than feed_registers registers a hub and feed of their own on its root net
+    set root_driver [net_driver $root_net]
+    set spine_net [[$root_driver findITerm A] getNet]
+    lassign [$root_driver getLocation] root_dbu_x root_dbu_y
+    set fed_gates [expr {$feed_registers < 0 ? {} : [long_branch_gates $root_net $feed_registers]}]
+    set tree_gates [lmap gate [clock_gates] { expr {[[$gate findITerm CLK] getNet] eq $root_net && $gate ni $fed_gates ? $gate : [continue]} }]
+    set gate_root_net [gate_root $spine_net [ord::dbu_to_microns $root_dbu_x] [expr {[ord::dbu_to_microns $root_dbu_y] + 2.72}] $trunk_cell $tree_gates]
+    lassign [gate_feeds $gate_root_net $fed_gates $feed_cell $feed_span] feed_cells feeds
+
+    # Build the registers' tree, then the gates' tree, and balance them
+    set stand_ins [add_leaf_room $root_net $spare_stand_in_reach]
+    puts "cts: building the tree on [$root_net getName]"
+    set_max_transition $tree_max_clock_slew -clock_path [all_clocks]
+    clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $register_tree_cells \
+        -max_slew $tree_max_slew -max_sink_slew $tree_max_sink_slew -max_skew $tree_max_skew \
+        -sink_clustering_size $leaf_most -sink_clustering_max_diameter $leaf_span -apply_ndr none
+    remove_leaf_room $stand_ins
+    add_spare_leaves $root_net $tree_buffer_cell $spare_leaf_reach
+    puts "cts: building the tree on [$gate_root_net getName]"
+    clock_tree_synthesis -clk_nets [list [$gate_root_net getName]] -buf_list $gate_tree_cells \
+        -max_slew $tree_max_slew -max_skew $tree_max_skew -sink_clustering_size $gate_tree_most \
+        -sink_clustering_max_diameter $gate_tree_span -apply_ndr none
+    set ::clock_tree_built 1
+    read_scenes $constraints $build_dir/cts_constraints.log
+    balance_trees $root_driver [net_driver $gate_root_net] $feeds $balance_choices $feed_sizes
+} else {
+    # Build the clk tree below the root
+    # The builder balances the gates and SRAM parents, each with the delay of its own branch, against the registers.
+    # Leaves aim at 4/5 of the sink slew, which keeps clock pins under 0.15 ns at the typical corner.
+    # Every clock net of the tree is held to 0.30 ns, below the 0.40 ns limit, because the builder otherwise let
+    # one inverter drive 0.41 pF with 0.40 ns edges and the routed wire then decided the skew.
+    set stand_ins [add_leaf_room $root_net $spare_stand_in_reach]
+    puts "cts: building the tree on [$root_net getName]"
+    set_max_transition $tree_max_clock_slew -clock_path [all_clocks]
+    clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $tree_cells \
+        -max_slew $tree_max_slew -max_sink_slew $tree_max_sink_slew -max_skew $tree_max_skew \
+        -sink_clustering_size $leaf_most -sink_clustering_max_diameter $leaf_span -apply_ndr none
+    remove_leaf_room $stand_ins
+    add_spare_leaves $root_net $tree_buffer_cell $spare_leaf_reach
+}
 
 # Build the ring_clk tree from its port buffer
 # The builder balances the gate leaves, each with the delay of its own branch, against the registers.
