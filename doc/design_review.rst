@@ -563,8 +563,13 @@ come from the work that followed. The layout figures are those of run r19.
        first global placement are placed again in a region round their median, the
        refine unit's two largest gates are split in two, and the spectrum store's port
        and the preamble's read port, open 93.6% and 87.8% of each hop, keep an ungated
-       clock. The best placed tree of the trials reached 3.627 ns; the routed L19d has
-       4.928 ns of insertion and 1.003 ns of skew at ss.
+       clock. The routed L19d has 4.928 ns of insertion and 1.003 ns of skew at ss.
+       The builder hangs every gate at its leaf level, about 2.55 ns after the clk
+       pin, and delays the rest to the latest gated branch, two levels deeper than
+       release 1.4's tree. A gates' tree beside the registers' tree, balanced at its
+       root (``gate_tree``, off in the released flow), met skew on its routed trial
+       (0.434 ns) and cut insertion to 4.116 ns, but that layout failed the trunk
+       drawing and the antenna check (r19).
      - Project clock report on the placed tree and on the routed layout at every
        corner (r19): fails at ss.
    * - 47

@@ -116,6 +116,74 @@ came out later. Neither meets the 3.5 ns target, and the routed L19d is worse:
 routed layout), where one trunk (clknet_7_42__f) in the word-gate block reaches
 0.689 ns of slew. At tt and ff L19d passes every clock check.
 
+Gates' tree trials
+------------------
+
+A later look at L19d's placed tree (a per-gate list of the arrival at each gate's
+clock pin and at its registers, at ss on the tree stage's estimated wires) found
+why the trials above could not go under about 3.6 ns. The builder hangs every
+gate at its leaf level, four inverters and a clkbuf_16 below the root (2.55 to
+3.1 ns), whatever the gate's branch, and then delays every other register to the
+latest gated branch: the hop buffer's port-1 gate (1.287 ns from its clock pin to
+its latest register), the refine unit's level gate (1.213 ns), the map and
+history port gates (1.115 to 1.125 ns). Release 1.4's tree hung its 32 gates one
+level higher, at 1.97 to 2.12 ns, with branches of at most 1.05 ns. On L19d the
+tree has 8 to 10 levels below the root (the builder's report), against 6 to 8 on
+L17, and one of its nets (clkbuf_7_42__f) carries 0.347 pF with 0.53 ns edges.
+
+The trials below change only the tree stage, from L19d's placement. Figures are
+from the project clock report at ss (``make clock-report-placed``), except where
+the row says routed. None of them is in the released flow. The two rows marked
+gate_tree 1 are the gates' tree of flow/clock_feeds.tcl, which ``gate_tree`` in
+flow/settings/cts.tcl turns on (off by default, so the flow still rebuilds L19d,
+final.def SHA-256 407aa922); the others were edits of the tree stage that are not
+kept.
+
+==========================================================  ==========  =====  ===========================
+trial (ss)                                                  insertion   skew   other result
+==========================================================  ==========  =====  ===========================
+L19d, for reference                                         4.280       0.563  routed 4.928 and 1.003
+the 7 gates over 500 um west of the root fed by an inverter 3.939       1.173  those gates' registers
+beside the root, a hub and an inverter beside each gate                        2.77 ns, the rest 3.4 to 3.94
+the same for the 17 gates of SRAM ports, of over 64         4.202       1.662  8 feed inverters on the
+registers or over 500 um west                                                  spine's net: 0.54 ns edges
+every gate fed so                                           3.964       1.217  the builder's own tree still
+                                                                               7 to 9 levels deep; the spine
+                                                                               net 0.636 pF
+builder options on one pre-tree state: leaves of 48 in      no gain            inverters alone 0.15 ns
+200 um, slew aim 0.30 ns, buffers 1000 um apart, skew                          earlier than with clkbuf_16
+0.5 ns; clkinv_16 alone                                                        (tree stage's own timing)
+gates' tree from the spine's last net, SRAM and large gates 3.617       1.134  clk_port 0.55 pF, 0.58 ns
+fed from the spine                                                             edges; feeds 0.5 ns early
+the gates' tree from a second inverter at the clk pin       3.791       0.742  the clk port's input edge
+                                                                               0.383 ns
+gates' tree, no feeds (gate_tree 1, feed_registers -1)      3.630       0.335  routed: 4.116 and 0.434;
+                                                                               1 drawn trunk part open,
+                                                                               11 router violations,
+                                                                               6 antenna faults at finish
+the same with hubs and feeds for 8 gates (gate_tree 1)      3.599       0.525  not routed
+the same with those 8 gates' hubs started from the spine    3.518       0.687  the spine net's edge
+                                                                               0.514 ns
+==========================================================  ==========  =====  ===========================
+
+Each clkinv_16 input put on the spine's last net adds about 0.04 pF to a net
+that one clkinv_16 already drives with 0.30 pF on the tree stage's estimate
+(0.39 pF routed), so every tap there slows the whole clock: that is what the
+feed starts cost in the rows above.
+
+The gates' tree builds the registers' tree and the gates' tree apart, from two
+root inverters on the spine's last net, and puts inverter pairs in front of the
+earlier root until both reach their latest register together (the tree stage's
+log: registers' tree 2.755 ns, gates' tree 3.124 ns, four inverters in front of
+clk_spine1). It meets the skew target on its routed layout, where L19d misses it,
+and takes 0.81 ns off L19d's routed insertion, but 4.116 ns still misses 3.5 ns:
+the gates' tree is now the later one, its gates hang 1.9 to 2.2 ns after the clk
+pin, and each gated branch adds 0.8 to 1.2 ns. Its routed layout also fails the
+trunk drawing and the finish stage's antenna check, so it is not a layout of
+this release. What is left to try: a gates' tree with fewer levels above its
+gates, shorter SRAM gate branches, and tree-stage wire estimates that match the
+routed trunks (the routed spine carries 0.39 pF where the estimate gives 0.30).
+
 Trunk pins of the word-gate block on L19d's placed tree (``make trunk-pins``)::
 
    trunk_pins: block *u_delay*, 53 gates and 53 drivers, 212 trunk pins, 212 with a column
@@ -224,7 +292,9 @@ What is open
 ------------
 
 * Insertion (4.928 ns) and skew (1.003 ns) at ss on the routed L19d, against
-  3.5 and 0.6 ns. No trial brought the placed tree under 3.627 ns.
+  3.5 and 0.6 ns. No trial brought the placed tree under 3.599 ns; the gates'
+  tree trial reached 4.116 and 0.434 ns routed, but its layout fails the trunk
+  drawing and the antenna check.
 * Clock-pin slew at tt of 0.155 to 0.157 ns at four of the hop buffer's
   read-address registers on the trials without L19d's regions.
 * The trunk drawing leaves parts open on the layouts whose placed tree came out
