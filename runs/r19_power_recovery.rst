@@ -133,11 +133,14 @@ L17, and one of its nets (clkbuf_7_42__f) carries 0.347 pF with 0.53 ns edges.
 
 The trials below change only the tree stage, from L19d's placement. Figures are
 from the project clock report at ss (``make clock-report-placed``), except where
-the row says routed. None of them is in the released flow. The two rows marked
-gate_tree 1 are the gates' tree of flow/clock_feeds.tcl, which ``gate_tree`` in
-flow/settings/cts.tcl turns on (off by default, so the flow still rebuilds L19d,
-final.def SHA-256 407aa922); the others were edits of the tree stage that are not
-kept.
+the row says routed (project clock report on the routed DEF after the timing
+repair of the routed design, eco.def, since the finish stage stopped on antenna
+faults). None of them is
+in the released flow. The two rows marked gate_tree 1 are the gates' tree of
+flow/clock_feeds.tcl, which ``gate_tree`` in flow/settings/cts.tcl turns on (off
+by default, so the flow still rebuilds L19d, final.def SHA-256 407aa922; with it
+on, feed_registers -1 is the default); the others were edits of the tree stage
+that are not kept.
 
 ==========================================================  ==========  =====  ===========================
 trial (ss)                                                  insertion   skew   other result
@@ -161,7 +164,10 @@ gates' tree, no feeds (gate_tree 1, feed_registers -1)      3.630       0.335  r
                                                                                1 drawn trunk part open,
                                                                                11 router violations,
                                                                                6 antenna faults at finish
-the same with hubs and feeds for 8 gates (gate_tree 1)      3.599       0.525  not routed
+the same with hubs and feeds for 8 gates (gate_tree 1,      3.599       0.525  routed: 4.100 and 0.779;
+feed_registers 128)                                                            1 drawn trunk part open,
+                                                                               12 router violations,
+                                                                               9 antenna faults at finish
 the same with those 8 gates' hubs started from the spine    3.518       0.687  the spine net's edge
                                                                                0.514 ns
 ==========================================================  ==========  =====  ===========================

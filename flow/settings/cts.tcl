@@ -99,7 +99,8 @@ set spare_stand_in_reach 60
 # Gates' tree (flow/clock_feeds.tcl)
 # Off in the released flow: 1 hangs the clock gates on a tree of their own beside the registers' tree. The
 # gates of SRAM ports and of more than feed_registers registers (-1: none) then get a hub and a feed of their
-# own, gates within feed_span um sharing a hub; balance_choices are the inverters tried in front of the
+# own, gates within feed_span um sharing a hub; none get one here, since with feed_registers at 128 the routed
+# trial missed skew (0.779 ns at ss, run r19), and without feeds it met it (0.434 ns); balance_choices are the inverters tried in front of the
 # earlier tree's root and each hub, and each feed takes the slowest of feed_sizes that keeps it in time.
 # Both trees take clkinv_16 alone: on one placed tree of run r19 that brought the registers' latest arrival
 # 0.15 ns earlier than with clkbuf_16 beside it.
@@ -108,7 +109,7 @@ set register_tree_cells {sky130_fd_sc_hd__clkinv_16}
 set gate_tree_cells {sky130_fd_sc_hd__clkinv_16}
 set gate_tree_most 8
 set gate_tree_span 300
-set feed_registers 128
+set feed_registers -1
 set feed_span 800
 set feed_cell sky130_fd_sc_hd__clkinv_16
 set feed_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
