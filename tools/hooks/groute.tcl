@@ -6,6 +6,22 @@
 set_net_routing -layers $trunk_layers [lmap net $trunks { $net getName }]
 puts "route: [llength $trunks] clock trunk nets held to $trunk_layers"
 
+# Bound each trunk's length by its pins' half perimeter (flow/settings/route.tcl)
+# laypnr routes nets with a bound length first, and they give way last, so the trunks keep straight runs on met5.
+foreach net $trunks {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set half [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set_net_routing -max_length [format %.1f [expr {$half * $trunk_length_factor + $trunk_length_slack}]] [$net getName]
+}
+puts "route: [llength $trunks] clock trunk nets bounded to $trunk_length_factor times their half perimeter and $trunk_length_slack um"
+
 # Hold every other signal and clock net to met1 to met4
 # The detailed router takes met5 as its top layer for the trunks, and would use it for other nets too.
 set held [lmap net [[ord::get_db_block] getNets] {
