@@ -5,6 +5,8 @@
 # inverter pairs in front of it, and each hub and feed is sized, until both trees reach their registers
 # together. Run r19 gives the trials: on the placed tree it halves the skew and cuts insertion by 0.65 ns
 # against layout L19d, but its first routed layout left a trunk apart and antenna faults.
+# With feed_from_spine, the fed gates' roots stand on the spine itself, each at the spine's point nearest its
+# gates, and the gates are fed once both trees are built (spine_feeds); run r19 gives that trial too.
 
 # Return the clock gates on a net that clock an SRAM port or more than a number of registers
 proc long_branch_gates {net most} {
@@ -48,9 +50,13 @@ proc gate_root {net x y cell gates} {
     return $root_net
 }
 
-# Feed gates from a net: each group of gates within span um gets a hub among the gates and an inverter beside
-# each gate. Returns the new cells and, for each gate, its feed.
-proc gate_feeds {net gates cell span} {
+# Feed gates from a net: each group of gates within span um gets a hub (a hub_cell, by default the feeds' cell)
+# among the gates, or half way from them to the point toward (dbu), and an inverter beside each gate. Returns
+# the new cells and, for each gate, its feed.
+proc gate_feeds {net gates cell span {prefix clk_feed} {hub_cell {}} {toward {}}} {
+    if {$hub_cell eq ""} {
+        set hub_cell $cell
+    }
     if {![llength $gates]} {
         return {{} {}}
     }
@@ -60,13 +66,18 @@ proc gate_feeds {net gates cell span} {
     set feeds {}
     set index 0
     foreach group $groups {
-        set name clk_feed$index
+        set name $prefix$index
         set xs [lmap point $group { lindex $point 0 }]
         set ys [lmap point $group { lindex $point 1 }]
         set hub_x [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
         set hub_y [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {[llength $toward]} {
+            # Half way from the gates to the net's driver, clear of the rows beside the gates and their SRAMs
+            set hub_x [expr {round($hub_x + 0.5 * ([lindex $toward 0] - $hub_x))}]
+            set hub_y [expr {round($hub_y + 0.5 * ([lindex $toward 1] - $hub_y))}]
+        }
         lassign [clear_of_macros $hub_x $hub_y [ord::microns_to_dbu 14.0]] hub_x hub_y
-        lassign [add_driver $cell ${name}_hub [ord::dbu_to_microns $hub_x] [ord::dbu_to_microns $hub_y] $net] hub hub_net
+        lassign [add_driver $hub_cell ${name}_hub [ord::dbu_to_microns $hub_x] [ord::dbu_to_microns $hub_y] $net] hub hub_net
         lappend cells $hub
         set member 0
         foreach point $group {
@@ -94,11 +105,15 @@ proc latest_arrival {iterms} {
     return $latest
 }
 
-# Put inverters in front of a root inverter, on its input net, and return them
-proc delay_root {root cells} {
+# Put inverters in front of a root inverter, on its input net, and return them; they stand in the rows below
+# the root, or below the point at (dbu) where given
+proc delay_root {root cells {at {}}} {
     set input [$root findITerm A]
     set net [$input getNet]
     lassign [$root getLocation] x y
+    if {[llength $at]} {
+        lassign $at x y
+    }
     set added {}
     set index 0
     foreach cell $cells {
@@ -130,9 +145,10 @@ proc undelay_root {root added} {
 # Balance the registers' tree, the gates' tree and the feeds
 # Each choice of inverters in front of the earlier tree's root is tried; the one that brings its latest
 # register nearest the later tree's is kept. Each hub then gets the choice that brings its gates' registers
-# nearest the aim without passing it, and each feed the slowest size that keeps them no later than the aim.
+# nearest the aim, passing it by overshoot ns at most (with its size among hub_sizes, if given), and each feed
+# the size and the choice in front of it that bring its gate's registers nearest the aim in the same way.
 # Arrivals are the tree stage's, on estimated wires.
-proc balance_trees {register_root gate_root feeds choices sizes} {
+proc balance_trees {register_root gate_root feeds choices sizes {overshoot 0.0} {hub_sizes {}}} {
     set register_sinks [lmap iterm [clock_sinks [[$register_root findITerm Y] getNet]] { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
     set gate_sinks [clock_sinks [[$gate_root findITerm Y] getNet]]
     estimate_parasitics -placement
@@ -177,35 +193,97 @@ proc balance_trees {register_root gate_root feeds choices sizes} {
             lappend sinks {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
         }
         set best ""
-        foreach choice $choices {
-            set added [delay_root $hub $choice]
-            estimate_parasitics -placement
-            set arrival [latest_arrival $sinks]
-            undelay_root $hub $added
-            if {$arrival <= $aim && ($best eq "" || $aim - $arrival < $best)} {
-                set best [expr {$aim - $arrival}]
-                set chosen $choice
+        set kept [[$hub getMaster] getName]
+        set sizes_here [expr {[llength $hub_sizes] ? $hub_sizes : [list $kept]}]
+        foreach size $sizes_here {
+            $hub swapMaster [[ord::get_db] findMaster $size]
+            foreach choice $choices {
+                set added [delay_root $hub $choice]
+                estimate_parasitics -placement
+                set arrival [latest_arrival $sinks]
+                undelay_root $hub $added
+                if {$arrival <= $aim + $overshoot && ($best eq "" || abs($aim - $arrival) < $best)} {
+                    set best [expr {abs($aim - $arrival)}]
+                    set chosen $choice
+                    set kept $size
+                }
             }
         }
         if {$best eq ""} {
             set chosen {}
         }
+        $hub swapMaster [[ord::get_db] findMaster $kept]
         set added [delay_root $hub $chosen]
         set_dont_touch [lmap inst $added { sta::db_to_sta_inst $inst }]
-        puts "cts: [llength $chosen] inverters in front of $hub_name"
+        puts "cts: [llength $chosen] inverters in front of $hub_name, a [string map {sky130_fd_sc_hd__ {}} $kept]"
     }
     foreach entry $feeds {
         lassign $entry feed gate
         set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
         set kept [[$feed getMaster] getName]
+        set chosen {}
+        set best ""
+        # Inverters in front of a feed stand below its hub, away from the rows beside the gate
+        set hub_place [[net_driver [[$feed findITerm A] getNet]] getLocation]
         foreach size $sizes {
             $feed swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -placement
-            if {[latest_arrival $sinks] > $aim} break
-            set kept $size
+            foreach choice $choices {
+                set added [delay_root $feed $choice $hub_place]
+                estimate_parasitics -placement
+                set arrival [latest_arrival $sinks]
+                undelay_root $feed $added
+                if {$arrival <= $aim + $overshoot && ($best eq "" || abs($aim - $arrival) < $best)} {
+                    set best [expr {abs($aim - $arrival)}]
+                    set kept $size
+                    set chosen $choice
+                }
+            }
         }
         $feed swapMaster [[ord::get_db] findMaster $kept]
+        set added [delay_root $feed $chosen $hub_place]
+        set_dont_touch [lmap inst $added { sta::db_to_sta_inst $inst }]
         estimate_parasitics -placement
-        puts [format "cts: %s feeds %s as %s, its latest register at %.3f ns" [$feed getName] [$gate getName] $kept [latest_arrival $sinks]]
+        puts [format "cts: %s feeds %s as %s behind %d inverters, its latest register at %.3f ns" [$feed getName] \
+            [$gate getName] $kept [llength $chosen] [latest_arrival $sinks]]
     }
+}
+
+# Feed gates from the spine: each group of gates within span um gets a root of its own on the spine's net, at
+# the point of the spine nearest the group, and below it the hubs of gate_feeds, one for the gates within
+# hub_span um, and the inverter beside each gate. The spine runs along a row from from_x to to_x um. Each root
+# is a root_cell and each hub a hub_cell: the spine's net is inverted, so both are buffers (a clkbuf_16 input
+# loads the spine with a fifth of a clkinv_16's). Returns the new cells and, for each gate, its feed.
+proc spine_feeds {spine_net gates cell root_cell hub_cell span hub_span from_x to_x spine_y} {
+    if {![llength $gates]} {
+        return {{} {}}
+    }
+    set points [lmap gate $gates { list {*}[iterm_centre [$gate findITerm CLK]] $gate }]
+    set cells {}
+    set feeds {}
+    set taken_x {}
+    set index 0
+    foreach group [split_points $points [llength $points] [ord::microns_to_dbu $span]] {
+        set x [expr {min(max([ord::dbu_to_microns [lindex [mean_point $group] 0]], $from_x), $to_x)}]
+        # Roots that fall on one point of the spine stand side by side along it, towards the pin
+        while {[llength [lmap taken $taken_x { expr {abs($taken - $x) < 8.0 ? 1 : [continue]} }]]} {
+            set x [expr {$x - 8.0}]
+        }
+        lappend taken_x $x
+        lassign [add_driver $root_cell clk_feed_root$index $x [expr {$spine_y + 2.72}] $spine_net] root root_net
+        puts "cts: clk_feed_root$index on [$spine_net getName] at [format %.0f $x] um feeds [llength $group] clock gates"
+        lassign [gate_feeds $root_net [lmap point $group { lindex $point 2 }] $cell $hub_span clk_feed${index}_ $hub_cell \
+            [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $spine_y]]] group_cells group_feeds
+        lappend cells $root {*}$group_cells
+        lappend feeds {*}$group_feeds
+        incr index
+    }
+    return [list $cells $feeds]
+}
+
+# Return the mean point of a list of {x y ...} points, in dbu
+proc mean_point {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    return [list [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }

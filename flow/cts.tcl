@@ -67,7 +67,14 @@ if {$gate_tree} {
     set fed_gates [expr {$feed_registers < 0 ? {} : [long_branch_gates $root_net $feed_registers]}]
     set tree_gates [lmap gate [clock_gates] { expr {[[$gate findITerm CLK] getNet] eq $root_net && $gate ni $fed_gates ? $gate : [continue]} }]
     set gate_root_net [gate_root $spine_net [ord::dbu_to_microns $root_dbu_x] [expr {[ord::dbu_to_microns $root_dbu_y] + 2.72}] $trunk_cell $tree_gates]
-    lassign [gate_feeds $gate_root_net $fed_gates $feed_cell $feed_span] feed_cells feeds
+    if {$feed_from_spine} {
+        # The fed gates stay off every net while the builder works, and get their feeds from the spine after
+        foreach gate $fed_gates {
+            [$gate findITerm CLK] disconnect
+        }
+    } else {
+        lassign [gate_feeds $gate_root_net $fed_gates $feed_cell $feed_span] feed_cells feeds
+    }
 
     # Build the registers' tree, then the gates' tree, and balance them
     set stand_ins [add_leaf_room $root_net $spare_stand_in_reach]
@@ -82,9 +89,20 @@ if {$gate_tree} {
     clock_tree_synthesis -clk_nets [list [$gate_root_net getName]] -buf_list $gate_tree_cells \
         -max_slew $tree_max_slew -max_skew $tree_max_skew -sink_clustering_size $gate_tree_most \
         -sink_clustering_max_diameter $gate_tree_span -apply_ndr none
+    if {$feed_from_spine} {
+        # Each fed gate's root stands on the spine's net, at the spine's point nearest its gates
+        lassign [pin_centre clk] spine_x spine_y
+        lassign [spine_feeds $spine_net $fed_gates $feed_cell $feed_root_cell $feed_hub_cell $feed_span $feed_hub_span \
+            [expr {$spine_x + 20.0}] [ord::dbu_to_microns $root_dbu_x] $spine_y] feed_cells feeds
+    }
     set ::clock_tree_built 1
     read_scenes $constraints $build_dir/cts_constraints.log
-    balance_trees $root_driver [net_driver $gate_root_net] $feeds $balance_choices $feed_sizes
+    if {$feed_from_spine} {
+        balance_trees $root_driver [net_driver $gate_root_net] $feeds $feed_balance_choices $feed_sizes \
+            $feed_overshoot $feed_hub_sizes
+    } else {
+        balance_trees $root_driver [net_driver $gate_root_net] $feeds $balance_choices $feed_sizes
+    }
 } else {
     # Build the clk tree below the root
     # The builder balances the gates and SRAM parents, each with the delay of its own branch, against the registers.

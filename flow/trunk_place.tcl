@@ -444,7 +444,18 @@ proc place_trunk_cells {trunks reach_um rows clearance_um gap_um column_rows} {
             break
         }
         if {!$placed} {
+            # Without a column, the cell still takes the nearest free place, so that no trunk cell is left on
+            # another cell
             lappend stuck [$inst getName]
+            foreach place [trunk_place_candidates $inst $reach $rows] {
+                lassign $place x y
+                if {![trunk_place_free $y [expr {$x + $left}] [expr {$x + $left + $width}]]} continue
+                if {$x != $home_x || $y != $home_y} {
+                    trunk_place_move $inst $x $y
+                    incr moved
+                }
+                break
+            }
             set box [$inst getBBox]
             lappend ::trunk_place_held([$box yMin]) [list [$box xMin] [$box xMax]]
         }

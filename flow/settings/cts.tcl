@@ -101,7 +101,8 @@ set spare_stand_in_reach 60
 # gates of SRAM ports and of more than feed_registers registers (-1: none) then get a hub and a feed of their
 # own, gates within feed_span um sharing a hub; none get one here, since with feed_registers at 128 the routed
 # trial missed skew (0.779 ns at ss, run r19), and without feeds it met it (0.434 ns); balance_choices are the inverters tried in front of the
-# earlier tree's root and each hub, and each feed takes the slowest of feed_sizes that keeps it in time.
+# earlier tree's root and each hub, and each feed takes the size of feed_sizes and the choice in front of it that
+# bring its registers nearest the aim without passing it.
 # Both trees take clkinv_16 alone: on one placed tree of run r19 that brought the registers' latest arrival
 # 0.15 ns earlier than with clkbuf_16 beside it.
 set gate_tree 0
@@ -113,6 +114,24 @@ set feed_registers -1
 set feed_span 800
 set feed_cell sky130_fd_sc_hd__clkinv_16
 set feed_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+# Feeds from the spine (flow/clock_feeds.tcl), off: 1 gives each group of fed gates within feed_span um a
+# feed_root_cell on the spine's net and a feed_hub_cell for each set within feed_hub_span um (1: one a gate), and
+# lets each hub and feed pass the aim by feed_overshoot ns. Run r19's trial took feed_registers 70, feed_span
+# 650 and feed_balance_choices, without the clkinv_4 of balance_choices, whose pins found no trunk columns.
+set feed_from_spine 0
+set feed_root_cell sky130_fd_sc_hd__clkbuf_16
+set feed_hub_cell sky130_fd_sc_hd__clkbuf_16
+set feed_hub_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set feed_hub_span 1
+set feed_overshoot 0.03
+set feed_balance_choices {
+    {}
+    {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8}
+    {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+}
 set balance_choices {
     {}
     {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
