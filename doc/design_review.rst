@@ -566,10 +566,14 @@ come from the work that followed. The layout figures are those of run r19.
        clock. The routed L19d has 4.928 ns of insertion and 1.003 ns of skew at ss.
        The builder hangs every gate at its leaf level, about 2.55 ns after the clk
        pin, and delays the rest to the latest gated branch, two levels deeper than
-       release 1.4's tree. A gates' tree beside the registers' tree, balanced at its
-       root (``gate_tree``, off in the released flow), met skew on its routed trial
-       (0.434 ns) and cut insertion to 4.116 ns, but that layout failed the trunk
-       drawing and the antenna check (r19).
+       release 1.4's tree. Its spine and root runs had been routed round crowded
+       met5; with each trunk's length bounded by its pins' half perimeter the routed
+       L19e has 4.362 ns and 0.885 ns. A gates' tree beside the registers' tree,
+       balanced at its root (``gate_tree``, off in the released flow), met skew on
+       its routed trial with that bound (0.475 ns) at 3.728 ns of insertion, and
+       feeding the longest branches' gates from the spine (``feed_from_spine``, off)
+       met insertion once (3.379 ns, skew 0.645 ns), but those layouts fail the
+       trunk rule or the antenna check (r19).
      - Project clock report on the placed tree and on the routed layout at every
        corner (r19): fails at ss.
    * - 47
@@ -601,7 +605,8 @@ come from the work that followed. The layout figures are those of run r19.
      - high
      - The regions of one family of gates lie side by side round the family's
        centroid. L19d draws every trunk, with 3 router violations left on the drawn
-       trunks; at half that spacing the tree came out earlier but one part stayed open.
+       trunks (2 on L19e, both on one leaf net of the word-gate block); at half that
+       spacing the tree came out earlier but one part stayed open.
      - Trunk drawing counts and ``make trunk-drawn-check`` (r19): open.
    * - 51
      - The enable checks leave some faults unseen: a read port's request held high at
@@ -613,7 +618,7 @@ come from the work that followed. The layout figures are those of run r19.
      - Listed only.
    * - 52
      - Cells that the tree stage and the antenna repair add after the spare groups can
-       stand out of the groups' reach: on L19d a tree buffer (clkbuf_7_32__f, 238.8 um
+       stand out of the groups' reach: on L19d and L19e a tree buffer (clkbuf_7_32__f, 238.8 um
        from spare_g077) and an antenna diode (201.5 um), over the 200 um rule.
      - low
      - Open; the groups' reach pass runs at placement only.

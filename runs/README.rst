@@ -35,6 +35,7 @@ r17_spare_groups (L17)      9459227      sign-off         +0.907     0.00      +
 r18_floor_hold_eco (first)  af77c8b+     part sign-off    +0.907     0.00      +0.024     0         not run      2,535,768
 r18_floor_hold_eco (L18)    a49cd6e      sign-off         +0.907     0.00      +0.024     0         0            2,535,768
 r19_power_recovery (L19d)   41479c8+     sign-off, FAIL   +0.894     0.00      +0.043     0         0            2,568,787
+r19_power_recovery (L19e)   4cd20ae      sign-off, FAIL   +0.937     0.00      +0.071     0         0            2,568,857
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
@@ -68,3 +69,9 @@ the flow of fa57c11 and the RTL of 41479c8 (+: the later assertions change no
 synthesized logic). It failed only the pending row of the met power goal and the
 record of release 1.3's layout, and the project's clock report fails insertion
 and skew at ss, so it is not a release.
+
+Row r19 (L19e) gives the whole sign-off of layout L19e, L19d with each clock
+trunk's route length bounded, in the working build on 4cd20ae. It failed only
+the record, and the project's clock report fails insertion and skew at ss, so it
+is not a release either. Its area is sign-off's cell area, 4.7714e+05 um2 to
+its five digits, plus the macros, as in row r19 (L19d).

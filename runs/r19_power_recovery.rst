@@ -5,7 +5,7 @@ Release 2.0 gates the SRAM port clocks, the transform engine's delay lines of 32
 16 and 8 words, and the refine unit's and feeder's registers (Power, in the
 specification), with release 1.4's floor hold in the main source. This record
 covers the fold of release 1.4, the gated RTL, and the first layouts L19a to
-L19d with the placed-tree trials between them. Power meets its goal on L19d.
+L19e with the placed-tree trials between them. Power meets its goal on L19d.
 The clock tree does not yet meet the insertion and skew targets, so release 2.0
 is not signed off, and release 1.4 stays the release.
 
@@ -99,14 +99,14 @@ builder slew aims 0.20 and 0.16 ns                          later       -      b
 sink slew aim 0.15 ns                                       4.079
 SRAM leaves by face, corrected face mapping                 3.95, 4.22  -
 clkbuf_16 beside one-leaf gates, clkbuf_16 SRAM branches    3.688       0.390  tt slew 0.175 at 384 pins
-L19b: the two trials above together, routed                (3.663)     -      52 drawn trunk parts open,
+L19b: the two trials above together, routed                 (3.663)     -      52 drawn trunk parts open,
                                                                                stopped in the drawing
 L19c: region span 150 um, refine gates split                3.715       0.382  6 drawn trunk parts open
 L19d: words of a line in side-by-side regions               4.280       0.563  drawn trunks clean
 the same, regions at half spacing                           3.627       0.313  1 drawn trunk part open
 the same, at three quarters                                 4.034       0.390
-L19d with builder skew 0.45, SRAM leaves of 24, leaf 200    4.28, 4.07,  -      no gain
-um                                                          4.28
+L19d with builder skew 0.45, SRAM leaves of 24, leaf 200    4.28,       -      no gain
+um                                                          4.07, 4.28
 ==========================================================  ==========  =====  ===========================
 
 With the word gates of a line packed in 25 x 80 um (L19c), the drawing could not
@@ -146,8 +146,9 @@ that are not kept.
 trial (ss)                                                  insertion   skew   other result
 ==========================================================  ==========  =====  ===========================
 L19d, for reference                                         4.280       0.563  routed 4.928 and 1.003
-the 7 gates over 500 um west of the root fed by an inverter 3.939       1.173  those gates' registers
-beside the root, a hub and an inverter beside each gate                        2.77 ns, the rest 3.4 to 3.94
+the 7 gates over 500 um west of the root fed by an          3.939       1.173  those gates' registers 2.77
+inverter beside the root, a hub and an inverter beside                         ns, the rest 3.4 to 3.94
+each gate
 the same for the 17 gates of SRAM ports, of over 64         4.202       1.662  8 feed inverters on the
 registers or over 500 um west                                                  spine's net: 0.54 ns edges
 every gate fed so                                           3.964       1.217  the builder's own tree still
@@ -156,8 +157,8 @@ every gate fed so                                           3.964       1.217  t
 builder options on one pre-tree state: leaves of 48 in      no gain            inverters alone 0.15 ns
 200 um, slew aim 0.30 ns, buffers 1000 um apart, skew                          earlier than with clkbuf_16
 0.5 ns; clkinv_16 alone                                                        (tree stage's own timing)
-gates' tree from the spine's last net, SRAM and large gates 3.617       1.134  clk_port 0.55 pF, 0.58 ns
-fed from the spine                                                             edges; feeds 0.5 ns early
+gates' tree from the spine's last net, SRAM and large       3.617       1.134  clk_port 0.55 pF, 0.58 ns
+gates fed from the spine                                                       edges; feeds 0.5 ns early
 the gates' tree from a second inverter at the clk pin       3.791       0.742  the clk port's input edge
                                                                                0.383 ns
 gates' tree, no feeds (gate_tree 1, feed_registers -1)      3.630       0.335  routed: 4.116 and 0.434;
@@ -294,17 +295,112 @@ spare-map-routed            a tree buffer 238.8 um and an antenna diode 201.5 um
 ``make handoff`` and its timing-model check were not run on L19d, since it is not
 a release.
 
+Trunk lengths: layout L19e
+--------------------------
+
+A look at L19d's routed clock path to its latest register found its spine
+slower than release 1.4's: the clk pin's inverter drove 0.390 pF of routed wire
+(0.207 pF on L17) and the root's inverter 0.258 pF (0.151 pF), 0.445 and
+0.478 ns at ss against 0.310 and 0.269 ns. The global route had taken both runs
+round crowded met5: from their DEF, the clk pin's run is 1,811 um long against
+a half perimeter of 1,331 um, with 492 um of met4 climbing to y = 1,059 um and
+back (trunk report), and the root's run 993 um against 754 um; on L17 both are
+straight. Over all 339 trunk nets of L19d, the wire was 63.9 mm against 52.7 mm
+of half perimeters.
+
+The global route hook now bounds each trunk's length by 1.2 times its pins' half
+perimeter plus 30 um (``trunk_length_factor`` and ``trunk_length_slack`` in
+flow/settings/route.tcl, tools/hooks/groute.tcl), which the router routes first.
+With it the clk pin's run is 1,378 um and the root's 761 um, and the whole trunk
+wire 62.6 mm. The tree stage is unchanged (cts.def SHA-256 57e06f14, as L19d's),
+so the placed tree figures stay L19d's; the routed layout is L19e (final.def
+SHA-256 578cd93f, ``make gds`` on commit 4cd20ae, 3 min 26 s from the tree
+stage). Project clock report on the routed layout (``make clock-report``)::
+
+   clock_report: clk       7109 pins, latency 2.982 to 4.362 ns, skew late 0.885 early 0.756 ns   (ss_100C_1v60)
+   clock_report: clk       7109 pins, latency 1.660 to 2.293 ns, skew late 0.458 early 0.414 ns   (tt_025C_1v80)
+   clock_report: clk       7109 pins, latency 1.136 to 1.549 ns, skew late 0.293 early 0.265 ns   (ff_n40C_1v95)
+
+That is 0.566 ns less insertion and 0.118 ns less skew at ss than L19d, still
+over 3.5 and 0.6 ns. ``signoff run signoff/bdet.toml -j 8 --out
+build/signoff-l19e`` on L19e (29 min 31 s)::
+
+   PASS  lvs          11 of 11 items passed, 980 s
+   PASS  drc          3 of 3 items passed, 1763 s
+   FAIL  record       13 of 17 items passed, 0 s
+           fail cell_area_um2: 4.7714e+05, recorded as 4.4405e+05 (within 8.88e+03)
+           fail power_mw: 106.62, recorded as 126.13 (within 2.52)
+           fail synth_cells: 29435, recorded as 28227 (within 565)
+           fail wire_length_um: 2.646e+06, recorded as 1.8783e+06 (within 3.76e+04)
+   figures: ... cell_area_um2=4.7714e+05 wire_length_um=2.646e+06 power_mw=106.62 period_ns=12.5 setup_slack_ns=0.93738 hold_slack_ns=0.070997
+   SIGNOFF FAIL bdet (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but the record passes, goals with it (power 106.62 mW, 0.09 mW
+under L19d; by ``make power-split`` against L19d's list the clock network's
+part fell by 0.12 mW and other logic rose by 0.02 mW). Sign-off's clock figures are clock_latency_ns 3.60 and
+clock_skew_ns 0.82 (L19d: 4.04 and 0.93). ``make layout-checks`` on L19e fails the same checks as
+L19d: clock-report-placed (L19d's placed tree), clock-report, spare-map-routed
+(the tree buffer clkbuf_7_32__f 238.8 um from its group, 2 cells out of reach),
+and trunk-drawn-check with 2 router violations on the drawn trunks (L19d: 3);
+trunk-drawn-faults-bad fails with it, since its seed replaces a count of 0 and
+this layout has none.
+
+The same bound on the gates' tree (``gate_tree`` 1, no feeds) gave a clean trunk
+drawing (0 router violations, 0 parts left) and 3.728 ns of insertion and
+0.475 ns of skew at ss on its routed layout (project clock report on the trunk
+ECO's DEF; before the bound 4.116 and 0.434 ns). Its trunk ECO found 56 signal
+nets too near the trunks and left 52 of them in the router's faults, with 102
+spacing faults (L19e: 1 net, none left), and its finish stage stops on 7
+antenna faults, all on SRAM leaf nets, which the router keeps since the clock
+nets are under dont_touch (its message ANT-9406). Repairing those in the ECO
+stage with bridges (``repair_antennas -jumper_only``) left none there, but the
+trunk ECO then found 77 nets, and finish 13 antenna faults, so that repair is
+not in the flow.
+
+Spine feeds trial
+~~~~~~~~~~~~~~~~~
+
+The gates' tree leaves its latest branches (the SRAM port gates and the refine
+unit's large gates, 1.0 to 1.25 ns from clock pin to latest register) at the end
+of six levels of the builder's tree. ``feed_from_spine`` (flow/clock_feeds.tcl,
+off) takes them off the builder's trees and feeds each from the spine itself:
+a clkbuf_16 root on the spine's net at the spine's point nearest its gates (a
+fifth of a clkinv_16's input load), a clkbuf_16 or clkbuf_8 hub half way to
+each gate, and an inverter beside the gate, each hub and feed taking the size
+and inverter pairs that bring its registers nearest the later tree. The trials
+took feed_registers 70 (the SRAM ports, the refine unit's six large gates, the
+sequencer's number gate), feed_span 650 and choices without clkinv_4, whose
+pins found no trunk column. Project clock report at ss:
+
+==========================================================  ==========  =====  ===========================
+trial (ss)                                                  insertion   skew   other result
+==========================================================  ==========  =====  ===========================
+feeds before the builder, one hub a group, no overshoot     3.370       0.563  routed: 3.379 and 0.645;
+(placed)                                                                       the drawing left trunk parts
+                                                                               apart, 17 antenna faults
+feeds after the builder, a hub a gate, 0.03 ns overshoot    3.347       0.522  routed: 3.550 and 0.708;
+(placed)                                                                       75 router violations and 76
+                                                                               spacing faults on the trunks
+==========================================================  ==========  =====  ===========================
+
+Each clkinv_16 root put on the spine's net made the registers' tree about
+0.085 ns later, and the builder's registers' tree alone varied from 2.75 to
+2.98 ns (tree stage's own timing) as the spine's load and the data paths changed,
+so one run's gain did not carry to the next. The first trial is the only layout
+of this release that met the insertion target routed; both fail the trunk rule,
+so neither is a layout of this release.
+
 What is open
 ------------
 
-* Insertion (4.928 ns) and skew (1.003 ns) at ss on the routed L19d, against
-  3.5 and 0.6 ns. No trial brought the placed tree under 3.599 ns; the gates'
-  tree trial reached 4.116 and 0.434 ns routed, but its layout fails the trunk
-  drawing and the antenna check.
+* Insertion (4.362 ns) and skew (0.885 ns) at ss on the routed L19e (L19d:
+  4.928 and 1.003 ns), against 3.5 and 0.6 ns. The gates' tree with the trunk
+  bound reached 3.728 and 0.475 ns routed, and the spine feeds 3.379 and
+  0.645 ns, but neither layout passes the trunk rule and the antenna check.
 * Clock-pin slew at tt of 0.155 to 0.157 ns at four of the hop buffer's
   read-address registers on the trials without L19d's regions.
 * The trunk drawing leaves parts open on the layouts whose placed tree came out
   best (L19c, half-spacing regions), so those do not finish.
-* The drawn trunks' 3 router violations, and the spare reach of cells added
-  after the groups (design review row 52).
+* The drawn trunks' router violations (2 on L19e, 3 on L19d), and the spare
+  reach of cells added after the groups (design review row 52).
 * The testbench's run time and the other rows listed in the design review.
