@@ -351,8 +351,8 @@ drawing (0 router violations, 0 parts left) and 3.728 ns of insertion and
 ECO's DEF; before the bound 4.116 and 0.434 ns). Its trunk ECO found 56 signal
 nets too near the trunks and left 52 of them in the router's faults, with 102
 spacing faults (L19e: 1 net, none left), and its finish stage stops on 7
-antenna faults, all on SRAM leaf nets, which the router keeps since the clock
-nets are under dont_touch (its message ANT-9406). Repairing those in the ECO
+antenna faults, all on SRAM leaf nets, which the router leaves as they are
+since the clock nets are under dont_touch. Repairing those in the ECO
 stage with bridges (``repair_antennas -jumper_only``) left none there, but the
 trunk ECO then found 77 nets, and finish 13 antenna faults, so that repair is
 not in the flow.
