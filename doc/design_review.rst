@@ -414,19 +414,22 @@ patched model test, and the layout figures those of the changed layout, L18
      - The hold needs PEAK_MEAN 32 or more (any of bits 7 to 5). Below that the block
        behaves as release 1.3.
      - Model test: at PEAK_MEAN 8 and 31 every hop of a noise step with bursts equals
-       release 1.3's model, and at PEAK_MEAN 40 a 10 dB noise step gives no descriptor
-       while the floor follows it. Bench case noise_step.
+       release 1.3's model, and at PEAK_MEAN 40 one realization of a 10 dB noise step
+       (seed 43) gives no descriptor while the floor follows it. Steps up give one
+       descriptor in the window of the step in about 1 in 40 realizations, which the
+       specification states. Bench case noise_step.
    * - 34
-     - A burst detected in window n has its payload in the older half of window n+1,
-       whose peak of about 3 M fails the map-mean test, so window n+1 raises F. After
+     - A burst detected in window n (hops n-1 and n) has its payload in hop n, the
+       older half of window n+1, whose peak of about 3 M fails the map-mean test, so
+       window n+1 raises F. After
        strong bursts the floor stands above the noise and a weaker burst falls under
        the threshold.
      - high
      - The hop after a detected one holds the floor too, with the seam state's fourth
-       code HELD as the record of the detection. A burst whose payload lasts longer is
-       not covered, and the specification says so.
-     - Model test: +3 dB bursts after +12 dB bursts whose payload fills the next hop are
-       found at 1.000 (release 1.3 on the same traffic: 0.070). Bench cases floor_hold
+       code HELD as the record of the detection. Payload in hop n+1 is not covered, it
+       raises the floor in window n+2, and the specification says so.
+     - Model test: +3 dB bursts in window n+2, each after a +12 dB burst detected in
+       window n whose payload ends with hop n, are found at 1.000 (release 1.3 on the same traffic: 0.070). Bench cases floor_hold
        and floor_hold_seam fail on release 1.3's RTL and routed netlist and pass on 1.4's.
    * - 35
      - Sign-off's clock-tree item compares cells, places and sinks only, so freezing

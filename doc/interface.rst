@@ -156,7 +156,8 @@ write when its crossing FIFO is full at that edge. Otherwise the write's FIFO
 entry is reserved. A done write takes effect in the ring node's copy when byte 5
 arrives and is queued for the core in one FIFO entry. Writes reach the core in
 the order sent. For a done read, bytes 2 to 5 carry the register's value in the
-ring node's copy. Writes to an unknown or read-only address (STATUS included)
+ring node's copy, each byte as the copy stands at the ``ring_clk`` edge that takes
+that byte. Writes to an unknown or read-only address (STATUS included)
 take a FIFO entry like any write, and are applied as no-ops. Reads of an unknown
 address return 0. The hop count of an open packet is decremented whatever its
 command, 00 included.
@@ -225,8 +226,9 @@ both                    both of the above
 ======================  =======================================================================
 
 Each reset must be held for at least 3 ``ring_clk`` cycles (120 ns, about 10
-``clk`` cycles) with both clocks running. After release, ``hop_tready`` can rise
-2 ``clk`` cycles after the first edge that samples ``rst_n`` high. The ring node
+``clk`` cycles) with both clocks running. After release, ``hop_tready`` rises at
+the second ``clk`` edge after the first edge that samples ``rst_n`` high, and the
+next edge can take a transfer. The ring node
 takes its first byte at the second ``ring_clk`` edge after the first edge that
 samples ``ring_rst_n`` high. Bytes before that are ignored and packet framing
 starts at the next byte, so a ring reset must reach every node of the chain

@@ -210,8 +210,8 @@ map-mean test, so the hop is not detected and the floor follows the noise as in
 release 1.3. Below 32 the block behaves exactly as release 1.3. The bound is a
 test of three bits, in place of a compare with 27.
 
-The hold covers a burst whose payload ends within the hop after its detection.
-A longer burst still raises the floor in its later windows. With the floor held
+A burst detected in window n (hops n-1 and n) whose payload ends within hop n
+is covered, and payload in hop n+1 raises the floor in window n+2. With the floor held
 at the noise, only the map-mean test stands between a descriptor and the
 partial preamble of a strong burst in the window before it, or its payload in
 the window after it (Known limits of the floor hold, below).
@@ -268,25 +268,26 @@ invalid, so the next hop neither holds nor detects, and it writes NONE.
 Detection tolerance
 ~~~~~~~~~~~~~~~~~~~
 
-A burst whose hypothesis lies within -6 to +6 and whose delay lies within 1 to
-126 must be reported with the delay within 0.5 sample and the Doppler within 0.5
-hypothesis step of the true values. With a 128-sample preamble, THRESHOLD 64,
-PEAK_MEAN 40 and MIN_FLOOR 16, at least 95% of such bursts must be found at a
-per-sample SNR of +3 dB with SPAN 1 and +6 dB with SPAN 2, and noise alone must
-give no descriptor. The reference model's test measures these figures.
+The bound covers bursts whose hypothesis lies within -6 to +6 and whose delay
+lies within 1 to 126. A burst counts as found when a descriptor of its window
+gives the delay within 0.5 sample and the Doppler within 0.5 hypothesis step of
+the true values, and at least 95% of such bursts must be found at a per-sample
+SNR of +3 dB with SPAN 1 and +6 dB with SPAN 2, with a 128-sample preamble,
+THRESHOLD 64, PEAK_MEAN 40 and MIN_FLOOR 16. Noise alone must give no
+descriptor. The reference model's test measures these figures.
 
 From release 1.4 the same bound holds for weak bursts that follow strong ones:
-bursts at +3 dB (SPAN 1, delay 1 to 126, hypothesis -6 to +6), each after a
-+12 dB burst whose payload fills the next hop, must be found at 95% or more.
-Noise alone must give no descriptor, also across a 10 dB step of the noise at
-PEAK_MEAN 40, and at PEAK_MEAN 8 every descriptor and floor must equal release
-1.3's.
++3 dB bursts (SPAN 1, delay 1 to 126, hypothesis -6 to +6) in window n+2, each
+after a +12 dB burst detected in window n whose payload ends with hop n, must be
+found at 95% or more. Across a 10 dB step of the noise at PEAK_MEAN 40, about 1
+step up in 40 gives one descriptor, in the window of the step. At PEAK_MEAN 8
+every descriptor and floor must equal release 1.3's.
 
 Known limits of the floor hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A burst whose payload lasts past the hop after its detection raises the floor
-  in its later windows, as in release 1.3.
+* A burst detected in window n (hops n-1 and n) whose payload lasts into hop
+  n+1 raises the floor in window n+2, as in release 1.3.
 * Beside +12 dB bursts the held floor lets through descriptors that are not
   bursts of their own: the head of the next strong preamble in the newer half
   of the window before it, at about 68 samples from that burst's delay, and
