@@ -1,11 +1,11 @@
-# Four-state reset check, scan shift check and seeded gate enables
+# Four-state reset check, reset crossing check, scan shift check and seeded gate enables
 
 VERIFY_BUILD := build/verify
 SCAN_NETLIST ?= build/flow/place.v
 SIMULATE ?= tools/simulate.sh
 export SIMULATE
 
-.PHONY: xcheck xcheck-bad xcheck-bad-detect xcheck-bad-read enable-seeds scan-check scan-check-bad
+.PHONY: xcheck xcheck-bad xcheck-bad-detect xcheck-bad-read reset-check reset-check-bad enable-seeds scan-check scan-check-bad
 
 # Check that no output is unknown after each reset, and no descriptor or ring read is unknown
 xcheck:
@@ -51,6 +51,30 @@ xcheck-bad-read:
 	@! grep -E 'xcheck: (hop_tready|desc_tvalid|desc_tdata|scan_out|ring_out_valid) is ' $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out
 	@grep '^xcheck: FAIL' $(VERIFY_BUILD)/xcheck_bad_read/xcheck.out
 	@echo "verify: xcheck rejects the RTL copy without the PEAK_MEAN reset, as it must"
+
+# Reset crossing check of the synthesized netlist, with the slow-corner cells and the run-time SRAM views
+RESET_NETLIST ?= $(SYNTH_BUILD)/bdet.v
+RESET_VIEWS := $(filter %.lib,$(MACRO_VIEW_FILES))
+RESET_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(RESET_VIEWS)
+RESET_CHECK = python3 scripts/reset_crossings.py --liberty $(RESET_LIBERTY) --waivers scripts/reset_crossings.toml
+
+# List every register pair that one reset splits, clearing the source at once while the sink runs on
+reset-check: $(RESET_NETLIST) $(RESET_VIEWS)
+	@mkdir -p $(VERIFY_BUILD)/reset_check
+	@$(RESET_CHECK) --report $(VERIFY_BUILD)/reset_check/report.txt $(RESET_NETLIST)
+
+# Clear a sequencer flip-flop with the ring reset in a copy of the netlist, which must fail the check
+reset-check-bad: $(SYNTH_BUILD)/bdet.v $(RESET_VIEWS)
+	@mkdir -p $(VERIFY_BUILD)/reset_check_bad
+	@sed -E '/^ *sky130_fd_sc_hd__dfrtp_[0-9]+ \\u_seq\.busy\[0\]\$$_/,/\);/ s/\.RESET_B\([^)]*\)/.RESET_B(\\u_ring_reset.second_stage )/' \
+		$(SYNTH_BUILD)/bdet.v > $(VERIFY_BUILD)/reset_check_bad/bdet.v
+	@test "$$(diff $(SYNTH_BUILD)/bdet.v $(VERIFY_BUILD)/reset_check_bad/bdet.v | grep -c '^>')" -eq 1 || { echo "verify: could not rewire the reset of u_seq.busy[0]"; exit 1; }
+	@if $(RESET_CHECK) --report $(VERIFY_BUILD)/reset_check_bad/report.txt $(VERIFY_BUILD)/reset_check_bad/bdet.v > $(VERIFY_BUILD)/reset_check_bad/check.out 2>&1; then \
+		echo "verify: the reset check passed a netlist whose u_seq.busy[0] is cleared by the ring reset"; exit 1; fi
+	@grep -m 2 -E '^  u_seq\.busy\[0\] \{ring_rst_n\} -> .*\{rst_n\}' $(VERIFY_BUILD)/reset_check_bad/report.txt
+	@grep -m 2 -E ' \{rst_n\}\*? -> u_seq\.busy\[0\] \{ring_rst_n\}' $(VERIFY_BUILD)/reset_check_bad/report.txt
+	@grep '^reset-check: FAIL' $(VERIFY_BUILD)/reset_check_bad/check.out
+	@echo "verify: the reset check rejects the ring reset on u_seq.busy[0], as it must"
 
 # Seed each gate enable with a bad edit in its own copy of the RTL, which its assertion must catch
 enable-seeds:

@@ -36,6 +36,8 @@ step unconstrained-bad make --no-print-directory unconstrained-bad
 step power-sources-check make --no-print-directory power-sources-check
 step equivalence make --no-print-directory equivalence
 step early make --no-print-directory early
+step reset-check make --no-print-directory reset-check
+step reset-check-bad make --no-print-directory reset-check-bad
 step xcheck make --no-print-directory xcheck
 step xcheck-bad make --no-print-directory xcheck-bad
 step xcheck-bad-detect make --no-print-directory xcheck-bad-detect
