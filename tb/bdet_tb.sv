@@ -39,8 +39,8 @@ module bdet_tb;
   localparam int BACK_TO_BACK_MINIMUM = 12;
 
   // Packets to this node may be answered either way for this many ring_clk edges after
-  // the last reset release, which the link reset synchronizer needs.
-  localparam int LINK_SETTLE_EDGES = 8;
+  // the link reset is released in the ring domain.
+  localparam int LINK_SETTLE_EDGES = 6;
   localparam int STATUS_POLLS = 64;
   localparam longint NEVER = -64'sd1_000_000_000;
 
@@ -225,6 +225,8 @@ module bdet_tb;
   longint ring_release_ps = 0;
   bit ring_release_planned = 0;
   int ring_high_edges = 0;
+  logic [1:0] core_samples = 2'b00;
+  bit link_held = 1;
   longint core_release_edge = NEVER;
   bit core_release_seen = 0;
   bit ready_rise_pending = 0;
@@ -765,6 +767,7 @@ module bdet_tb;
     logic [31:0] read_value;
     int allowed;
     logic [1:0] status;
+    bit cut;
     logic [7:0] returned [0:5];
   } ring_context_t;
 
@@ -778,22 +781,24 @@ module bdet_tb;
   logic [31:0] ring_result_data [int];
   bit ring_ignore [int];
   bit ring_dropped [int];
-  longint crossing_byte5_ps = 0;
-  longint crossing_byte4_ps = 0;
+  longint crossing_byte_ps [0:5] = '{default: 0};
   int crossing_id = 0;
 
   always @(posedge ring_clk) begin
     logic [7:0] in_byte;
-    if (rst_n && ring_rst_n) begin
-      if (link_age < 1000000) link_age = link_age + 1;
-    end else begin
-      link_age = 0;
-    end
     if (!ring_rst_n) begin
       ring_high_edges = 0;
     end else if (ring_high_edges < 1000000) begin
       ring_high_edges = ring_high_edges + 1;
     end
+
+    // Model the link reset as the node sees it
+    // ring_rst_n asserts it at once. rst_n alone passes the ring domain's two synchronizer flops, so it
+    // asserts at the third edge that samples rst_n low and releases at the third that samples it high.
+    link_held = !ring_rst_n || ring_high_edges < 3 || !core_samples[1];
+    core_samples = {core_samples[0], rst_n};
+    if (link_held) link_age = 0;
+    else if (link_age < 1000000) link_age = link_age + 1;
     ring_expect_valid = 0;
 
     // Ignore bytes until the node's reset synchronizer has released, at the third edge that samples ring_rst_n high
@@ -813,18 +818,19 @@ module bdet_tb;
         ring_in_context.check_read = ring_wire.check_read;
         ring_in_context.read_value = ring_wire.read_value;
         ring_in_context.status = in_byte[5:4];
-        if (link_age <= 1) ring_in_context.allowed = ALLOW_FAILED;
+        ring_in_context.cut = 0;
+        if (link_held) ring_in_context.allowed = ALLOW_FAILED;
         else if (link_age <= LINK_SETTLE_EDGES) ring_in_context.allowed = ALLOW_EITHER;
         else ring_in_context.allowed = ALLOW_DONE;
         if (!ring_in_context.acted && in_byte[5:4] == ST_OPEN && in_byte[3:0] != 0)
           ring_expect_byte = {in_byte[7:4], in_byte[3:0] - 4'd1};
       end
-      if (crossing_id != 0 && ring_in_context.id == 32'(crossing_id)) begin
-        if (ring_in_index == 4) crossing_byte4_ps = now_ps();
-        if (ring_in_index == 5) crossing_byte5_ps = now_ps();
-      end
+      if (crossing_id != 0 && ring_in_context.id == 32'(crossing_id)) crossing_byte_ps[ring_in_index] = now_ps();
       ring_in_index = (ring_in_index == 5) ? 0 : ring_in_index + 1;
     end
+
+    // Stop a done read's data at the first edge where the link reset holds, idle or not
+    if (link_held) ring_in_context.cut = 1;
   end
 
   always @(negedge ring_clk) begin
@@ -855,11 +861,16 @@ module bdet_tb;
         end
       end else begin
         want = ring_expect_byte;
+        // A failed read, and a done read from the edge where the link reset holds, pass on unchanged
         if (ring_expect_index >= 2 && ring_in_context.acted && ring_in_context.command == CMD_READ) begin
-          if (ring_in_context.status == ST_DONE && ring_in_context.check_read) want = ring_in_context.read_value[8 * (ring_expect_index - 2) +: 8];
+          if (ring_in_context.status != ST_DONE || ring_in_context.cut) want = ring_expect_byte;
+          else if (ring_in_context.check_read) want = ring_in_context.read_value[8 * (ring_expect_index - 2) +: 8];
           else want = ring_out_data;
         end
-        if (ring_out_data !== want)
+        if (ring_out_data !== want && ring_in_context.cut)
+          fail($sformatf("ring byte %0d returned %h, expected %h unchanged after the link reset", ring_expect_index,
+                         ring_out_data, want));
+        else if (ring_out_data !== want)
           fail($sformatf("ring byte %0d returned %h, expected %h (input %h)", ring_expect_index, ring_out_data, want, ring_expect_input));
       end
       ring_in_context.returned[ring_expect_index] = ring_out_data;
@@ -1664,8 +1675,7 @@ module bdet_tb;
     int id;
     logic [7:0] bin;
 
-    crossing_byte4_ps = 0;
-    crossing_byte5_ps = 0;
+    crossing_byte_ps = '{default: 0};
     bin = 0;
     crossing_id = ring_next_id;
     if (preamble) begin
@@ -1677,10 +1687,10 @@ module bdet_tb;
 
     // Time the assertion from the ring edge that takes byte 4 or byte 5
     if (offset < 0) begin
-      wait (crossing_byte4_ps != 0);
+      wait (crossing_byte_ps[4] != 0);
       #(RING_PERIOD - 2.0);
     end else begin
-      wait (crossing_byte5_ps != 0);
+      wait (crossing_byte_ps[5] != 0);
       #(DRIVE_DELAY + real'(offset) * clk_period);
     end
     reset_pulse(core, ring, RESET_MIN_NS, 1, 0, base_carrier);
@@ -1694,6 +1704,98 @@ module bdet_tb;
     end else begin
       $display("crossing %0d: recovered, CONTROL back at 0", offset);
     end
+  endtask
+
+
+  // Reads cut by a core reset
+
+  localparam logic [31:0] CUT_FLOOR = 32'h0000_5A3C;
+  localparam logic [31:0] CUT_THRESHOLD = 32'h0000_0063;
+  localparam logic [31:0] CUT_SENT = 32'hA5C3_E10F;
+  localparam int READ_CUTS = 8;
+
+  // Build the data returned by a read whose byte last_before was the last taken before rst_n fell.
+  // Bytes taken at the first two ring_clk edges that sample rst_n low still carry the value.
+  function automatic logic [31:0] cut_read_data(input logic [31:0] value, input int last_before);
+    logic [31:0] data;
+    for (int index = 2; index <= 5; index++)
+      data[8 * (index - 2) +: 8] = (index <= last_before + 2) ? value[8 * (index - 2) +: 8] : CUT_SENT[8 * (index - 2) +: 8];
+    return data;
+  endfunction
+
+  // Send a MIN_FLOOR read and a THRESHOLD read back to back, and assert rst_n alone after byte
+  // after_byte of the first, early or late in that ring_clk cycle
+  task automatic read_cut(input int number, input int after_byte, input bit late, input int phase);
+    int floor_id;
+    int threshold_id;
+    int epoch;
+    int header_edge;
+    string header_result;
+    bit aborted;
+    logic [1:0] status;
+    logic [1:0] want_status;
+    logic [31:0] data;
+    logic [31:0] want;
+    real since_clk;
+
+    // Load values whose bytes differ from the reset values
+    plan(CMD_WRITE, MIN_FLOOR, CUT_FLOOR, 0);
+    plan(CMD_WRITE, THRESHOLD, CUT_THRESHOLD, 0);
+    run_register_plan();
+    if (ring_active || ring_queue.size() > 0) fail($sformatf("read cut %0d: the ring is still busy", number));
+
+    // Pick the ring_clk edge, and with it the phase against clk
+    do @(posedge ring_clk); while ((ring_cycle + longint'(after_byte) + 1) % 5 != longint'(phase));
+    crossing_byte_ps = '{default: 0};
+    crossing_id = ring_next_id;
+    floor_id = ring_push(CMD_READ, ST_OPEN, 4'd0, MIN_FLOOR, CUT_SENT, 1, CUT_FLOOR, 0, 0);
+    threshold_id = ring_push(CMD_READ, ST_OPEN, 4'd0, THRESHOLD, CUT_SENT, 1, CUT_THRESHOLD, 0, 0);
+
+    // Assert rst_n after the chosen byte
+    wait (crossing_byte_ps[after_byte] != 0);
+    since_clk = $realtime - clk_period / 2.0;
+    since_clk = since_clk - clk_period * $floor(since_clk / clk_period);
+    $display("read cut %0d: rst_n falls %.0f ns after the edge that takes byte %0d, which is %.2f ns after a clk edge",
+             number, late ? RING_PERIOD - 2.0 : 2.0, after_byte, since_clk);
+    #(late ? RING_PERIOD - 2.0 : 2.0);
+    epoch = ring_epoch;
+    reset_pulse(1, 0, RESET_MIN_NS, 0, 0, 0);
+    crossing_id = 0;
+    compare_mode = COMPARE_NONE;
+
+    // Check the cut read byte by byte
+    ring_wait(floor_id, epoch, aborted, status, data);
+    want = cut_read_data(CUT_FLOOR, after_byte);
+    if (aborted || status != ST_DONE || data !== want)
+      fail($sformatf("read cut %0d: MIN_FLOOR read returned status %b, bytes 5 to 2 %h, expected done and %h",
+                     number, status, data, want));
+
+    // Check the read behind it, whose header comes at edge 6 - after_byte of the reset: done at the second, failed from the third
+    ring_wait(threshold_id, epoch, aborted, status, data);
+    header_edge = 6 - after_byte;
+    want_status = ST_FAILED;
+    header_result = "failed";
+    if (header_edge <= 2) begin
+      want_status = ST_DONE;
+      header_result = "done";
+    end
+    if (aborted || status != want_status || data !== CUT_SENT)
+      fail($sformatf("read cut %0d: THRESHOLD read with its header at edge %0d returned status %b, bytes 5 to 2 %h, %s",
+                     number, header_edge, status, data, {"expected ", header_result, " and the bytes unchanged"}));
+    $display("read cut %0d: MIN_FLOOR bytes 5 to 2 %h, THRESHOLD read %s at edge %0d with its data unchanged",
+             number, want, header_result, header_edge);
+
+    // Check that both copies were cleared
+    wait_core_ready();
+    plan(CMD_READ, MIN_FLOOR, 32'd16, 1);
+    plan(CMD_READ, THRESHOLD, 32'd64, 1);
+    run_register_plan();
+  endtask
+
+  task automatic read_cuts();
+    for (int number = 0; number < READ_CUTS; number++)
+      read_cut(number, 1 + number % 4, number >= READ_CUTS / 2, number % 5);
+    $display("read cuts passed: %0d reads, rst_n after byte 1 to 4, early and late in the ring_clk cycle", READ_CUTS);
   endtask
 
 
@@ -1765,6 +1867,7 @@ module bdet_tb;
       length = RESET_MIN_NS + real'(draw(RANDOM_SCENARIO, 400));
       traffic_reset(1, 1, length, earliest, latest, $sformatf("both resets %0d", n));
     end
+    read_cuts();
   endtask
 
   task automatic program_reset_min();
