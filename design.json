@@ -3,6 +3,7 @@
   "files": [
     "rtl/bdet_sync.sv",
     "rtl/bdet_reset_sync.sv",
+    "rtl/bdet_link_reset_sync.sv",
     "rtl/bdet_clock_gate.sv",
     "rtl/bdet_sram256.sv",
     "rtl/bdet_sram512.sv",

@@ -162,11 +162,12 @@ take a FIFO entry like any write, and are applied as no-ops. Reads of an unknown
 address return 0. The hop count of an open packet is decremented whatever its
 command, 00 included.
 
-If the link reset is asserted while a done packet is still passing, a write
-that has not reached byte 5 is dropped, and a read passes its remaining bytes
-unchanged. Writes that were queued and not yet applied are lost. STATUS[1]
-reads 1 when the crossing FIFO is empty as seen in the ring domain, which is
-about 2 to 3 ``ring_clk`` cycles after the core has applied the last write.
+If the link reset is asserted in the ring domain while a done packet is still
+passing, a write that has not reached byte 5 is dropped, and a read passes its
+remaining bytes unchanged (Resets gives the edge). Writes that were queued and
+not yet applied are lost. STATUS[1] reads 1 when the crossing FIFO is empty as
+seen in the ring domain, which is about 2 to 3 ``ring_clk`` cycles after the core
+has applied the last write.
 
 Registers
 ~~~~~~~~~
@@ -228,15 +229,24 @@ both                    both of the above
 Each reset must be held for at least 3 ``ring_clk`` cycles (120 ns, about 10
 ``clk`` cycles) with both clocks running. After release, ``hop_tready`` rises at
 the second ``clk`` edge after the first edge that samples ``rst_n`` high, and the
-next edge can take a transfer. The ring node
-takes its first byte at the second ``ring_clk`` edge after the first edge that
-samples ``ring_rst_n`` high. Bytes before that are ignored and packet framing
-starts at the next byte, so a ring reset must reach every node of the chain
-together. Because the link reset is released at the same edge as the node's
-own reset, the first packet after a ring reset is done. After a core reset
-alone the ring keeps passing packets, and a packet whose header arrives at one
-of the first two ``ring_clk`` edges that sample ``rst_n`` high fails, because the
-link reset is still asserted in the ring domain.
+next edge can take a transfer. The ring node takes its first byte at the second
+``ring_clk`` edge after the first edge that samples ``ring_rst_n`` high. Bytes
+before that are ignored and packet framing starts at the next byte, so a ring
+reset must reach every node of the chain together. Because the link reset is
+released at the same edge as the node's own reset, the first packet after a ring
+reset is done. After a core reset alone the ring keeps passing packets, and a
+packet whose header arrives at one of the first two ``ring_clk`` edges that
+sample ``rst_n`` high fails, because the link reset is still asserted in the ring
+domain.
+
+A port reset reaches the other domain only at that domain's clock edges. After
+``rst_n`` falls alone, the ring node handles bytes as before up to and including
+the second ``ring_clk`` edge that samples ``rst_n`` low. From the third such edge
+the link reset holds in the ring domain: a packet addressed to this node fails,
+a done read passes its remaining bytes unchanged, and a done write whose byte 5
+has not arrived is dropped. After ``ring_rst_n`` falls alone, the core's copy and
+the read side of the crossing FIFO clear at the second ``clk`` edge that samples
+``ring_rst_n`` low, so the core sees every carrier disabled from the third.
 
 Orders and collisions
 ---------------------

@@ -588,10 +588,13 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a
 two-flip-flop reset synchronizer in their own domain. A third, the link reset,
-is asserted while either port reset is asserted and is released through its own
-synchronizer in each domain. It clears both sides of the Gray FIFO, the ring
-node's copy of the registers and the core's copy, so the two copies always
-agree. What each reset does at the ports is in the interface specification.
+has a synchronizer in each domain and is asserted while either port reset is
+asserted. Each synchronizer clears at once with its own domain's port reset and
+takes the other port reset through its two flip-flops, so the link reset
+reaches logic that keeps running under the other reset only at an edge of that
+logic's clock. It clears both sides of the Gray FIFO, the ring node's copy of
+the registers and the core's copy, so the two copies agree again once both have
+cleared. What each reset does at the ports is in the interface specification.
 Each reset must be held for at least 3 ring_clk cycles (120 ns, about 10 clk
 cycles) while both clocks run, so that both link-reset synchronizers see it.
 
@@ -605,7 +608,8 @@ qualified by one:
   FIFO of 4 entries, each holding the kind (register or preamble), an 8-bit
   address and 32 bits of data. The entries have no reset, so a write in flight
   lands whole or not at all. The pointers cross in two-flop synchronizers.
-* The link reset is released in each domain by its own synchronizer.
+* Each port reset enters the other domain through that domain's link reset
+  synchronizer, which asserts and releases the link reset there.
 * The ring node's status bits (core ready, writes done) are derived in the ring
   domain from the synchronized link reset and the FIFO pointers.
 

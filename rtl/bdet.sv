@@ -45,7 +45,6 @@ module bdet #(
   logic ring_rst_sync_n;
   logic link_rst_core_n;
   logic link_rst_ring_n;
-  logic link_rst_async_n;
 
   // Register ring and settings
   logic                  fifo_write_valid;
@@ -143,10 +142,8 @@ module bdet #(
   logic [2:0]            desc_count;
 
   // Synchronize the resets
-  // The link reset follows either port reset, so both register copies and the
-  // crossing FIFO clear together.
-  assign link_rst_async_n = rst_n & ring_rst_n;
-
+  // The link reset clears both register copies and the crossing FIFO. Each domain takes its own
+  // port reset at once and the other port reset at its own clock edges.
   bdet_reset_sync u_core_reset (
     .clk         (clk),
     .rst_async_n (rst_n),
@@ -161,16 +158,18 @@ module bdet #(
     .rst_n       (ring_rst_sync_n)
   );
 
-  bdet_reset_sync u_link_reset_core (
+  bdet_link_reset_sync u_link_reset_core (
     .clk         (clk),
-    .rst_async_n (link_rst_async_n),
+    .own_rst_n   (rst_n),
+    .other_rst_n (ring_rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (link_rst_core_n)
   );
 
-  bdet_reset_sync u_link_reset_ring (
+  bdet_link_reset_sync u_link_reset_ring (
     .clk         (ring_clk),
-    .rst_async_n (link_rst_async_n),
+    .own_rst_n   (ring_rst_n),
+    .other_rst_n (rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (link_rst_ring_n)
   );

@@ -35,6 +35,8 @@ module bdet_ring_node #(
   logic [2:0]          byte_index;
   logic                acting_read;
   logic                acting_write;
+  logic                reading;
+  logic                writing;
   logic                write_preamble;
   logic [7:0]          address;
   logic [23:0]         data_bytes;
@@ -92,7 +94,8 @@ module bdet_ring_node #(
   end
 
   // Note the action taken on this packet
-  // A link reset during the packet cancels it, so no write reaches a freshly cleared FIFO.
+  // A link reset during the packet cancels it from the edge where it asserts, so no write reaches
+  // a freshly cleared FIFO and a read passes its remaining bytes unchanged.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       acting_read <= 1'b0;
@@ -105,6 +108,9 @@ module bdet_ring_node #(
       acting_write <= addressed && !refused && write_command;
     end
   end
+
+  assign reading = acting_read && link_rst_n;
+  assign writing = acting_write && link_rst_n;
 
   // Capture the kind and the address
   // These select the outgoing byte, so they are reset to keep the output known from power-up.
@@ -122,7 +128,7 @@ module bdet_ring_node #(
   // Collect data bytes 2 to 4 of a write
   bdet_clock_gate u_data_gate (
     .clk       (ring_clk),
-    .enable    (ring_in_valid && acting_write && (byte_index >= 3'd2) && !last_byte),
+    .enable    (ring_in_valid && writing && (byte_index >= 3'd2) && !last_byte),
     .scan_en   (scan_en),
     .gated_clk (data_clock)
   );
@@ -132,7 +138,7 @@ module bdet_ring_node #(
   end
 
   // Queue the write when byte 5 arrives
-  assign commit = ring_in_valid && last_byte && acting_write;
+  assign commit = ring_in_valid && last_byte && writing;
   assign fifo_write_valid = commit;
   assign fifo_write_data = {write_preamble, address, ring_in_data, data_bytes};
 
@@ -181,7 +187,7 @@ module bdet_ring_node #(
     out_byte = ring_in_data;
     if (header_byte) begin
       out_byte = header_out;
-    end else if (acting_read && (byte_index >= 3'd2)) begin
+    end else if (reading && (byte_index >= 3'd2)) begin
       out_byte = read_byte;
     end
   end
