@@ -385,11 +385,12 @@ proc place_trunk_cells {trunks reach_um rows clearance_um gap_um column_rows} {
     trunk_place_setup
     set cells [trunk_cells $trunks]
 
-    # Hold the fixed cells where they stand
+    # Hold the fixed cells where they stand, with a site of padding beside each padded cell
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isFixed] || $inst in $cells} continue
         set box [$inst getBBox]
-        lappend ::trunk_place_held([$box yMin]) [list [$box xMin] [$box xMax]]
+        set pad [expr {[[$inst getMaster] getName] in $::padded_cells ? $::trunk_place_site : 0}]
+        lappend ::trunk_place_held([$box yMin]) [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
     }
 
     # Pair each clock gate with the inverter that its output drives
