@@ -57,6 +57,19 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# Repair once more where the incremental route has moved the repaired nets
+# The first round prices each new buffer's net before it is routed, and a net that the route then takes
+# round a congested channel can lose nanoseconds.
+estimate_parasitics -global_routing
+if {[worst_slack -max] < $route_slack_floor || [worst_slack -min] < $route_slack_floor} {
+    report_scenes "after the first repair"
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+}
+
 # Judge the global routes
 estimate_parasitics -global_routing
 report_scenes "after repair"
