@@ -576,17 +576,22 @@ come from the work that followed. The layout figures are those of run r19.
        its routed trial with that bound (0.475 ns) at 3.728 ns of insertion, and
        feeding the longest branches' gates from the spine (``feed_from_spine``, off)
        met insertion once (3.379 ns, skew 0.645 ns), but those layouts fail the
-       trunk rule or the antenna check (r19).
+       trunk rule or the antenna check (r19). L20, the next RTL laid out anew, has
+       3.838 ns and 0.445 ns routed (r20).
      - Project clock report on the placed tree and on the routed layout at every
-       corner (r19): fails at ss.
+       corner (r19, r20): fails at ss.
    * - 47
      - A leaf of a dual-port macro's read port carries the read-address registers on
        one face and capture flip-flops on another, and gave 0.155 to 0.159 ns of
        clock-pin slew at tt on the placed tree.
      - medium
      - Open. L19d, whose regions hold those registers apart, passes at tt on the placed
-       and the routed tree.
-     - Project clock report on the placed tree (r19).
+       and the routed tree. L20 fails on the routed tree, 9 pins at 0.177 ns. Ending
+       a leaf where the next load lies over 150 um along the outline gave the hop
+       buffer's port 1 six leaves, but the layouts built with it stopped on antenna
+       faults of drawn trunks (r20).
+     - Project clock report on the placed tree (r19) and sign-off's clocks check on
+       L20 (r20): fails.
    * - 48
      - The delay lines' one-hot pointer is one-hot only through reset. An upset, or a
        scan capture without a reset, leaves a line wrong until the next core reset.
@@ -608,9 +613,11 @@ come from the work that followed. The layout figures are those of run r19.
      - high
      - The regions of one family of gates lie side by side round the family's
        centroid. L19d draws every trunk, with 3 router violations left on the drawn
-       trunks (2 on L19e, both on one leaf net of the word-gate block); at half that
-       spacing the tree came out earlier but one part stayed open.
-     - Trunk drawing counts and ``make trunk-drawn-check`` (r19): open.
+       trunks (2 on L19e, both on one leaf net of the word-gate block, and 8 on L20);
+       at half that spacing the tree came out earlier but one part stayed open.
+       Trees built for other placements of the same RTL left 1 to 3 parts open or
+       trunks over the antenna rule (r20).
+     - Trunk drawing counts and ``make trunk-drawn-check`` (r19, r20): open.
    * - 51
      - The enable checks leave some faults unseen: a read port's request held high at
        the wrapper's port, a gate that drops only the capture edge of a read port, the
@@ -622,7 +629,26 @@ come from the work that followed. The layout figures are those of run r19.
    * - 52
      - Cells that the tree stage and the antenna repair add after the spare groups can
        stand out of the groups' reach: on L19d and L19e a tree buffer (clkbuf_7_32__f, 238.8 um
-       from spare_g077) and an antenna diode (201.5 um), over the 200 um rule.
+       from spare_g077) and an antenna diode (201.5 um), over the 200 um rule, and on
+       L20 19 cells, up to 401.8 um (ANTENNA_968).
      - low
      - Open; the groups' reach pass runs at placement only.
-     - Group map on the routed layout, ``make spare-map-routed`` (r19): fails.
+     - Group map on the routed layout, ``make spare-map-routed`` (r19, r20): fails.
+   * - 53
+     - Both link reset synchronizers cleared at once on rst_n and ring_rst_n, so a
+       port reset alone cleared the register copies and the crossing FIFO between the
+       clock edges of logic that the other reset leaves running. A read whose bytes
+       pass back to back, cut by a core reset after byte 1, returned THRESHOLD's reset
+       value 0x40 in byte 2. A ring reset alone near a clk edge could split the hop
+       queue's and the sequencer's decisions on CARRIER_EN, and a core reset near a
+       ring_clk edge the two status bits of a header.
+     - high
+     - Each domain's link reset synchronizer clears at once only with its own port
+       reset and takes the other port reset through its two flip-flops, and the ring
+       node qualifies its read and write actions with the link reset. The interface
+       specification gives the edge from which packets fail and reads pass unchanged.
+     - ``test=reset_traffic`` read cuts (rst_n after byte 1 to 4 of back-to-back reads,
+       early and late in the ring_clk cycle), which fail on the earlier RTL, and ``make
+       reset-check`` on the synthesized netlist: 691 same-clock pairs before the change
+       and none after (r20). Not covered by a directed case: a write cut at the edges
+       round the assertion, and the core's copy clearing after ring_rst_n alone.

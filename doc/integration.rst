@@ -60,7 +60,10 @@ cells again. Give them a cell derate of 1.0, early and late (for example
 -ignore_clock_latency`` in the block, and so are the scan inputs in functional
 mode. Their setup arcs hold the delay to the reset synchronizers (or first scan
 flip-flops) plus the recovery or setup time, without clock latency. Time them
-in the chip with a ``set_max_delay -ignore_clock_latency`` as well. The
+in the chip with a ``set_max_delay -ignore_clock_latency`` as well. Each reset
+also reaches the data pin of the other domain's link reset synchronizer, so the
+block times ``rst_n`` against ``ring_clk`` and ``ring_rst_n`` against ``clk``
+with no external delay, and keeps a hold check at that synchronizer alone. The
 functional models keep the clock latency in the ``scan_out`` arcs, which makes
 them pessimistic against the functional bound on those outputs.
 
@@ -213,7 +216,8 @@ Clocks and resets
   ``ring_clk`` cycles (120 ns, about 10 ``clk`` cycles) with both clocks running.
 * A core reset alone clears the core and both register copies, keeps the
   preamble memory, and leaves the ring passing packets, which fail at this node
-  until the reset has passed the ring-side synchronizer. A ring reset alone
+  from the third ``ring_clk`` edge that samples ``rst_n`` low until the release
+  has passed the ring-side synchronizer. A ring reset alone
   clears the ring node and both register copies, which disables every carrier.
   The interface specification gives each case in its Resets section.
 * Release a ring reset to every node of the ring in the same cycle, because a

@@ -36,6 +36,7 @@ r18_floor_hold_eco (first)  af77c8b+     part sign-off    +0.907     0.00      +
 r18_floor_hold_eco (L18)    a49cd6e      sign-off         +0.907     0.00      +0.024     0         0            2,535,768
 r19_power_recovery (L19d)   41479c8+     sign-off, FAIL   +0.894     0.00      +0.043     0         0            2,568,787
 r19_power_recovery (L19e)   4cd20ae      sign-off, FAIL   +0.937     0.00      +0.071     0         0            2,568,857
+r20_link_reset (L20)        f5b72a2      sign-off, FAIL   +0.086     0.00      +0.064     0         0            2,578,057
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
@@ -75,3 +76,9 @@ trunk's route length bounded, in the working build on 4cd20ae. It failed only
 the record, and the project's clock report fails insertion and skew at ss, so it
 is not a release either. Its area is sign-off's cell area, 4.7714e+05 um2 to
 its five digits, plus the macros, as in row r19 (L19d).
+
+Row r20 (L20) gives the whole sign-off of layout L20, the RTL with the link
+reset asserted at each domain's clock edges, in the working build on f5b72a2.
+It failed electrical, clocks and the record, and the project's clock report
+fails insertion at ss, so it is not a release. Its area is sign-off's cell area,
+4.8634e+05 um2, plus the macros, as in row r19 (L19e).
