@@ -60,8 +60,13 @@ if {[info exists env(RTL_INCLUDE)]} {
 read_rtl -top $top {*}$include_options {*}$rtl_files
 
 # Time the functional mode as the layout does, with the test pins free
+# $env(SYNTH_CONSTRAINTS) may name the functional constraints of another design, such as the layout's base.
+set constraints constraints/func.sdc
+if {[info exists env(SYNTH_CONSTRAINTS)]} {
+    set constraints $env(SYNTH_CONSTRAINTS)
+}
 set test_pins_free 1
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 synthesize -stages $output_dir/stages
 
