@@ -37,7 +37,7 @@ ci:
 # run of its own once that record is committed, compares the figures with it.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds synth
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	test $$status -eq 0

@@ -23,10 +23,23 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_FILES := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
 MACRO_VIEW_FILES := $(foreach sram,$(SRAMS),$(MACRO_VIEWS)/$(sram).lib $(MACRO_VIEWS)/$(sram).lef)
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc)
-LAYOUT_COMMON := flow/settings/common.tcl flow/kit.tcl flow/checks.tcl flow/scan.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
+
+# Base design of the layout
+# The layout is layout L19e, built from the RTL and constraints of BASE_COMMIT, the design before the link reset
+# change, and the change stage wires that change into its routed database. The stages up to finish read the base
+# design's netlist and constraints, which are taken from git into BASE_SOURCE, with each constraint file sourcing
+# its neighbours from there.
+BASE_COMMIT := da71e79
+BASE_BUILD := build/base
+BASE_SOURCE := $(BASE_BUILD)/src
+BASE_SYNTH := $(BASE_BUILD)/synth
+BASE_RTL_FILES := $(addprefix $(BASE_SOURCE)/,$(shell git show $(BASE_COMMIT):design.json 2>/dev/null | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null))
+BASE_CONSTRAINT_FILES := $(addprefix $(BASE_SOURCE)/,$(shell git ls-tree -r --name-only $(BASE_COMMIT) constraints 2>/dev/null | grep '\.sdc$$'))
+BASE_ENV := BASE_NETLIST=$(BASE_SYNTH)/bdet.v BASE_CONSTRAINTS=$(BASE_SOURCE)/constraints/func.sdc
+LAYOUT_COMMON := flow/settings/common.tcl flow/kit.tcl flow/checks.tcl flow/scan.tcl $(BASE_CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
 
 # Show a stage's own progress lines, and the end of its log if it fails
-STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place|cts|route|eco|trunk_draw|trunk_eco|timing|finish): |^worst slack|^tns|^Design area'
+STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place|cts|route|eco|trunk_draw|trunk_eco|timing|finish|change): |^worst slack|^tns|^Design area'
 define run_stage
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
@@ -43,7 +56,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks unconstrained-bad grade grade-check synth floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check trunk-drawn-faults-bad droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-placed trunk-pins trunk-pins-bad clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks unconstrained-bad grade grade-check synth base-synth link_reset frozen-change frozen-change-check frozen-change-bad change-equivalence floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check trunk-drawn-faults-bad droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-placed trunk-pins trunk-pins-bad clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -72,18 +85,43 @@ $(SYNTH_BUILD)/bdet.v: $(FLOW_BUILD)/synth.stamp
 	@grep -E 'FLOW-040|FLOW-046' $(SYNTH_BUILD)/synth.log || true
 synth: $(SYNTH_BUILD)/bdet.v
 
+# Take the base design from git
+# The copy is made again only when BASE_COMMIT changes or a file of it is missing.
+$(BASE_BUILD)/commit.stamp: FORCE
+	@mkdir -p $(BASE_BUILD)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(BASE_RTL_FILES) $(BASE_CONSTRAINT_FILES) &: $(BASE_BUILD)/commit.stamp
+	@test -n "$(BASE_RTL_FILES)" -a -n "$(BASE_CONSTRAINT_FILES)" || { echo "flow: git gives no design at commit $(BASE_COMMIT)"; exit 1; }
+	@rm -rf $(BASE_SOURCE)
+	@mkdir -p $(BASE_SOURCE)
+	@git archive $(BASE_COMMIT) rtl constraints | tar -x -m -C $(BASE_SOURCE)
+	@sed -i -E 's#^( *)source constraints/#\1source $(BASE_SOURCE)/constraints/#' $(BASE_SOURCE)/constraints/*.sdc
+	@! grep -n 'source constraints/' $(BASE_SOURCE)/constraints/*.sdc || { echo "flow: a base constraint file still sources the design's own"; exit 1; }
+	@echo "flow: base design of commit $(BASE_COMMIT) in $(BASE_SOURCE)"
+
+# Synthesize the base design
+BASE_SYNTH_INPUTS := $(BASE_RTL_FILES) tools/synth.tcl $(BASE_CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
+$(eval $(call stamp,base_synth,$(BASE_SYNTH_INPUTS),$(SYNTHESIZE) $(RTL_TOP) $(SYNTHESIS_VERSION)))
+$(BASE_SYNTH)/bdet.v: $(FLOW_BUILD)/base_synth.stamp
+	@mkdir -p $(BASE_SYNTH)
+	@echo "flow: base synth"
+	@SYNTH_CONSTRAINTS=$(BASE_SOURCE)/constraints/func.sdc $(SYNTHESIZE) $(BASE_SYNTH) $(RTL_TOP) $(BASE_RTL_FILES) > $(BASE_SYNTH)/synth.log 2>&1 || { tail -30 $(BASE_SYNTH)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-046' $(BASE_SYNTH)/synth.log || true
+base-synth: $(BASE_SYNTH)/bdet.v
+
 # Floorplan, scan flip-flops, macros, pins, taps and power grid
-FLOORPLAN_INPUTS := $(SYNTH_BUILD)/bdet.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pins.csv $(LAYOUT_COMMON)
+FLOORPLAN_INPUTS := $(BASE_SYNTH)/bdet.v flow/floorplan.tcl flow/settings/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pins.csv $(LAYOUT_COMMON)
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def &: $(FLOW_BUILD)/floorplan.stamp
-	$(call run_stage,floorplan,$(RUN_LAYOUT) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(BASE_ENV) $(RUN_LAYOUT) flow/floorplan.tcl)
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # Global placement, scan chains, repair and detailed placement
 PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/place.tcl flow/spares.tcl flow/clock_tree.tcl flow/ring_region.tcl flow/macro_flops.tcl flow/clock_gates.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_BUILD)/place.stamp
-	$(call run_stage,place,$(RUN_LAYOUT) flow/place.tcl)
+	$(call run_stage,place,$(BASE_ENV) $(RUN_LAYOUT) flow/place.tcl)
 place: $(FLOW_BUILD)/place.odb
 
 # Clock trees, timing repair and the SRAM pin buffers
@@ -91,7 +129,7 @@ SCENE_INPUTS := flow/scenes.tcl flow/settings/cts.tcl
 CTS_INPUTS := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_feeds.tcl flow/spares.tcl flow/clock_tree.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_place.tcl flow/clock_gates.tcl flow/ports.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/cts.stamp
-	$(call run_stage,cts,$(RUN_LAYOUT) flow/cts.tcl)
+	$(call run_stage,cts,$(BASE_ENV) $(RUN_LAYOUT) flow/cts.tcl)
 cts: $(FLOW_BUILD)/cts.odb
 
 # Trunk rules, global routes, antenna repair and decap
@@ -99,14 +137,14 @@ ROUTE_SETTINGS := flow/settings/route.tcl flow/settings/cts.tcl flow/settings/pl
 GROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/groute.tcl $(wildcard $(LAYOUT_HOOKS)/groute.tcl) flow/trunks.tcl flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,groute,$(GROUTE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/groute.def &: $(FLOW_BUILD)/groute.stamp
-	$(call run_stage,groute,$(RUN_LAYOUT) flow/groute.tcl)
+	$(call run_stage,groute,$(BASE_ENV) $(RUN_LAYOUT) flow/groute.tcl)
 groute: $(FLOW_BUILD)/groute.odb
 
 # Clock trunks routed alone, redrawn as via stacks at their columns, and held to double spacing
 TRUNK_DRAW_INPUTS := $(FLOW_BUILD)/groute.odb flow/trunk_draw.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl flow/clock_tree.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,trunk_draw,$(TRUNK_DRAW_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/trunk_draw.odb $(FLOW_BUILD)/trunk_draw.def $(FLOW_BUILD)/trunk_plans.tcl $(FLOW_BUILD)/trunk_draw_open.txt &: $(FLOW_BUILD)/trunk_draw.stamp
-	$(call run_stage,trunk_draw,$(RUN_LAYOUT) flow/trunk_draw.tcl)
+	$(call run_stage,trunk_draw,$(BASE_ENV) $(RUN_LAYOUT) flow/trunk_draw.tcl)
 trunk_draw: $(FLOW_BUILD)/trunk_draw.odb
 
 # Judge the drawn trunks by the trunk report before any signal is routed, and print its totals
@@ -147,29 +185,36 @@ trunk-drawn-faults-bad: $(FLOW_BUILD)/trunk_drawn_report.log
 DROUTE_INPUTS := $(FLOW_BUILD)/trunk_draw.odb $(FLOW_BUILD)/trunk_plans.tcl $(FLOW_BUILD)/trunk_drawn_report.log flow/droute.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,droute,$(DROUTE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/droute.def &: $(FLOW_BUILD)/droute.stamp
-	$(call run_stage,droute,$(RUN_LAYOUT) flow/droute.tcl)
+	$(call run_stage,droute,$(BASE_ENV) $(RUN_LAYOUT) flow/droute.tcl)
 droute: $(FLOW_BUILD)/droute.odb
 
 # Timing repair of the routed design, and signal nets routed again off met5
 ECO_INPUTS := $(FLOW_BUILD)/droute.odb $(FLOW_BUILD)/trunk_plans.tcl flow/eco.tcl flow/trunks.tcl flow/trunk_wires.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.def &: $(FLOW_BUILD)/eco.stamp
-	$(call run_stage,eco,$(RUN_LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco,$(BASE_ENV) $(RUN_LAYOUT) flow/eco.tcl)
 eco: $(FLOW_BUILD)/eco.odb
 
 # Clock trunks redrawn to their width and spacing, and the signal nets beside them routed again
 TRUNK_ECO_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/trunk_plans.tcl flow/trunk_eco.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,trunk_eco,$(TRUNK_ECO_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
 $(FLOW_BUILD)/trunk_eco.odb $(FLOW_BUILD)/trunk_eco.def &: $(FLOW_BUILD)/trunk_eco.stamp
-	$(call run_stage,trunk_eco,$(RUN_LAYOUT) flow/trunk_eco.tcl)
+	$(call run_stage,trunk_eco,$(BASE_ENV) $(RUN_LAYOUT) flow/trunk_eco.tcl)
 trunk_eco: $(FLOW_BUILD)/trunk_eco.odb
 
-# Final checks, extracted timing and the final database
+# Checks and extracted timing of the base layout, and its database
 FINISH_INPUTS := $(FLOW_BUILD)/trunk_eco.odb flow/finish.tcl flow/clock_tree.tcl $(ROUTE_SETTINGS) $(SCENE_INPUTS) $(LAYOUT_COMMON)
 $(eval $(call stamp,finish,$(FINISH_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/finish.stamp
-	$(call run_stage,finish,$(RUN_LAYOUT) flow/finish.tcl)
-finish: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/finish.odb $(FLOW_BUILD)/finish.def $(FLOW_BUILD)/finish.v &: $(FLOW_BUILD)/finish.stamp
+	$(call run_stage,finish,$(BASE_ENV) $(RUN_LAYOUT) flow/finish.tcl)
+finish: $(FLOW_BUILD)/finish.odb
+
+# Link reset change wired into the base layout, with the design's own constraints, and the final database
+CHANGE_INPUTS := $(FLOW_BUILD)/finish.odb flow/link_reset.tcl flow/settings/change.tcl flow/clock_tree.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) flow/settings/common.tcl flow/kit.tcl flow/checks.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
+$(eval $(call stamp,link_reset,$(CHANGE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/link_reset_frozen.toml &: $(FLOW_BUILD)/link_reset.stamp
+	$(call run_stage,link_reset,$(RUN_LAYOUT) flow/link_reset.tcl)
+link_reset: $(FLOW_BUILD)/final.odb
 
 # Merge the drawn cells and macros into the final GDS
 PYTHON ?= python3
@@ -184,7 +229,7 @@ gds: $(FLOW_BUILD)/final.gds
 # functional flip-flop whose clock pin is cut
 unconstrained-bad: $(FLOW_BUILD)/place.odb
 	@mkdir -p $(FLOW_BUILD)/bad
-	@$(RUN_LAYOUT) scripts/unconstrained_seed.tcl > $(FLOW_BUILD)/bad/unconstrained.log 2>&1; status=$$?; \
+	@$(BASE_ENV) $(RUN_LAYOUT) scripts/unconstrained_seed.tcl > $(FLOW_BUILD)/bad/unconstrained.log 2>&1; status=$$?; \
 	grep -E '^(unconstrained_seed|checks):' $(FLOW_BUILD)/bad/unconstrained.log; \
 	test $$status -eq 0 && grep -q 'unconstrained_seed: the check fails as it must' $(FLOW_BUILD)/bad/unconstrained.log
 
@@ -198,7 +243,8 @@ power-sources-check: $(FLOW_BUILD)/floorplan.odb
 	@cmp $(POWER_SOURCES) $(FLOW_BUILD)/power_sources.toml && echo "flow: $(POWER_SOURCES) matches the floorplan"
 
 # Commit the trunk ECO's frozen group, which names the cells that it moved
-FROZEN_GROUP := signoff/bdet.frozen.toml
+# Sign-off's frozen check judges the link reset change (below), so this group is kept beside it and checked here.
+FROZEN_GROUP := signoff/trunk_eco.frozen.toml
 frozen-group: $(FLOW_BUILD)/trunk_eco.odb
 	cp $(FLOW_BUILD)/trunk_eco_frozen.toml $(FROZEN_GROUP)
 
@@ -209,6 +255,31 @@ frozen-group-check: $(FLOW_BUILD)/trunk_eco.odb
 	@if ! grep -q '^\[frozen\]' $(FROZEN_GROUP); then \
 		cmp -s $(FLOW_BUILD)/eco.def $(TRUNK_ECO_DEF) || { echo "flow: $(FROZEN_GROUP) holds no group, but $(TRUNK_ECO_DEF) differs from eco.def"; exit 1; }; \
 		echo "flow: the trunk ECO left the layout unchanged, as its empty frozen group says"; fi
+
+# Commit the link reset change's frozen table, which sign-off's frozen check reads
+FROZEN_CHANGE := signoff/bdet.frozen.toml
+frozen-change: $(FLOW_BUILD)/link_reset_frozen.toml
+	cp $(FLOW_BUILD)/link_reset_frozen.toml $(FROZEN_CHANGE)
+
+# Check that the committed frozen table is the change stage's
+FROZEN_CHANGE_CHECKED ?= $(FROZEN_CHANGE)
+frozen-change-check: $(FLOW_BUILD)/link_reset_frozen.toml
+	@cmp $(FROZEN_CHANGE_CHECKED) $(FLOW_BUILD)/link_reset_frozen.toml && echo "flow: $(FROZEN_CHANGE_CHECKED) matches the change stage"
+
+# Show that the check rejects a table that leaves out one of the change's nets
+frozen-change-bad: $(FLOW_BUILD)/link_reset_frozen.toml
+	@mkdir -p $(FLOW_BUILD)/bad
+	@grep -q -x '    "link_reset_core_delay1_out",' $(FROZEN_CHANGE) || { echo "flow: $(FROZEN_CHANGE) names no net link_reset_core_delay1_out"; exit 1; }
+	@grep -v -x '    "link_reset_core_delay1_out",' $(FROZEN_CHANGE) > $(FLOW_BUILD)/bad/frozen_change.toml
+	@! cmp -s $(FROZEN_CHANGE) $(FLOW_BUILD)/bad/frozen_change.toml || { echo "flow: could not take a net out of $(FROZEN_CHANGE)"; exit 1; }
+	@if $(MAKE) --no-print-directory -f flow.mk frozen-change-check FROZEN_CHANGE_CHECKED=$(FLOW_BUILD)/bad/frozen_change.toml > $(FLOW_BUILD)/bad/frozen_change.log 2>&1; then \
+		echo "flow: frozen-change-check passed a table without one of the change's nets"; exit 1; fi
+	@grep -F 'differ' $(FLOW_BUILD)/bad/frozen_change.log
+	@echo "flow: frozen-change-check rejects a table without one of the change's nets, as it must"
+
+# Prove the changed netlist equal to the design's RTL, through the design's own synthesis
+change-equivalence: $(FLOW_BUILD)/final.v $(SYNTH_BUILD)/bdet.v
+	$(CHECK_EQUIVALENCE) $(FLOW_BUILD)/change_equivalence $(FLOW_BUILD)/final.v $(SYNTH_BUILD)/stages $(RTL_TOP) $(RTL_FILES)
 
 # Show that the check rejects an empty frozen group on a changed layout
 # Where the trunk ECO changed the layout, the seed is an empty group in place of the committed one; where it
@@ -404,9 +475,9 @@ check-floorplan-straps-bad: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/floorplan.def
 		{ echo "flow: the widened pitch fails more than the two channels"; exit 1; }
 	@echo "flow: check_floorplan rejects north channels without a strap of each supply net, as it must"
 
-# Prove the placed netlist equal to the RTL
+# Prove the placed netlist equal to the base design's RTL
 equivalence: $(FLOW_BUILD)/place.v
-	$(CHECK_EQUIVALENCE) $(FLOW_BUILD)/equivalence $(FLOW_BUILD)/place.v $(SYNTH_BUILD)/stages $(RTL_TOP) $(RTL_FILES)
+	$(CHECK_EQUIVALENCE) $(FLOW_BUILD)/equivalence $(FLOW_BUILD)/place.v $(BASE_SYNTH)/stages $(RTL_TOP) $(BASE_RTL_FILES)
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_BUILD)/place.def
@@ -418,7 +489,7 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
-LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad trunk-pins trunk-pins-bad clock-report-placed trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad frozen-change-check frozen-change-bad trunk-pins trunk-pins-bad clock-report-placed trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
@@ -429,6 +500,6 @@ layout-checks: $(FLOW_BUILD)/final.gds
 flow-ci: grade-check synth floorplan place check-floorplan check-floorplan-bad equivalence early
 
 flow-clean:
-	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/kit $(FLOW_BUILD)/bad $(FLOW_BUILD)/equivalence
+	rm -rf $(SYNTH_BUILD) $(BASE_BUILD) $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/kit $(FLOW_BUILD)/bad $(FLOW_BUILD)/equivalence
 
 include spares.mk

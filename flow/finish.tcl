@@ -1,4 +1,4 @@
-# Final stage
+# Finish stage of the base layout
 
 source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
@@ -35,6 +35,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_buffer_levels
 report_design_area
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/finish.odb
+write_def $build_dir/finish.def
+write_verilog $build_dir/finish.v

@@ -46,6 +46,9 @@ step enable-seeds make --no-print-directory enable-seeds
 step scan-check make --no-print-directory scan-check
 step scan-check-bad make --no-print-directory scan-check-bad
 step layout make --no-print-directory gds
+step change-equivalence make --no-print-directory change-equivalence
+step frozen-change-check make --no-print-directory -f flow.mk frozen-change-check
+step frozen-change-bad make --no-print-directory -f flow.mk frozen-change-bad
 step trunk-spacing-bad make --no-print-directory -f flow.mk trunk-spacing-bad
 
 if [ $failed -ne 0 ]; then

@@ -13,8 +13,17 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set top bdet
 set build_dir build/flow
 set macro_view_dir $build_dir/kit
+# The stages up to finish build the base layout from the base design's netlist and constraints, which flow.mk
+# gives them (BASE_NETLIST, BASE_CONSTRAINTS); the link reset change stage reads the design's own constraints.
 set netlist build/synth/bdet.v
 set constraints constraints/func.sdc
+set change_constraints constraints/func.sdc
+if {[info exists ::env(BASE_NETLIST)]} {
+    set netlist $::env(BASE_NETLIST)
+}
+if {[info exists ::env(BASE_CONSTRAINTS)]} {
+    set constraints $::env(BASE_CONSTRAINTS)
+}
 set thread_count 8
 
 # Cells that repair must not choose
