@@ -307,8 +307,8 @@ close $channel
 puts "change: routed [llength $changed] nets again, [llength $others] signal nets held"
 
 # Write the frozen table of the change
-# The layout keeps its ports, pins, outline, clock tree and the place of every cell but the fill taken out, and
-# every wire but those of the changed nets.
+# The layout keeps its ports, pins, outline, clock tree and the place of every cell, and every wire but those of
+# the changed nets. Sign-off's placement item leaves fill out, so the fill taken out and laid again is not listed.
 proc toml_list {names} {
     return "\[\n[join [lmap name $names { format {    "%s",} [string map {\\ \\\\} $name] }] \n]\n\]"
 }
@@ -318,9 +318,9 @@ puts $channel {[frozen]}
 puts $channel "start = \"$build_dir/finish.def\""
 puts $channel {keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]}
 puts $channel {layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]}
-puts $channel "except = [toml_list [concat [lsort $removed_fill] $changed_names]]"
+puts $channel "except = [toml_list $changed_names]"
 puts $channel [join [list "reason = \"the link reset change adds [llength $new_cells] cells into room taken from"\
-    "[llength $removed_fill] fill cells, listed first, and routes its [llength $changed_names] nets again, listed next;"\
+    "[llength $removed_fill] fill cells and routes its [llength $changed_names] nets again, which are listed;"\
     "every other cell keeps its place and every other wire stays\""] " "]
 puts $channel ""
 puts $channel {[[goal]]}
