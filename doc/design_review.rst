@@ -577,9 +577,10 @@ come from the work that followed. The layout figures are those of run r19.
        feeding the longest branches' gates from the spine (``feed_from_spine``, off)
        met insertion once (3.379 ns, skew 0.645 ns), but those layouts fail the
        trunk rule or the antenna check (r19). L20, the next RTL laid out anew, has
-       3.838 ns and 0.445 ns routed (r20).
+       3.838 ns and 0.445 ns routed (r20). Main's layout L21 is L19e with the link
+       reset change wired in, and keeps L19e's tree: 4.362 ns and 0.884 ns (r21).
      - Project clock report on the placed tree and on the routed layout at every
-       corner (r19, r20): fails at ss.
+       corner (r19, r20, r21): fails at ss.
    * - 47
      - A leaf of a dual-port macro's read port carries the read-address registers on
        one face and capture flip-flops on another, and gave 0.155 to 0.159 ns of
@@ -589,9 +590,9 @@ come from the work that followed. The layout figures are those of run r19.
        and the routed tree. L20 fails on the routed tree, 9 pins at 0.177 ns. Ending
        a leaf where the next load lies over 150 um along the outline gave the hop
        buffer's port 1 six leaves, but the layouts built with it stopped on antenna
-       faults of drawn trunks (r20).
+       faults of drawn trunks (r20). L21 keeps L19d's regions and L19e's tree.
      - Project clock report on the placed tree (r19) and sign-off's clocks check on
-       L20 (r20): fails.
+       L20 (r20): fails; sign-off's clocks check on L21 (r21): passes.
    * - 48
      - The delay lines' one-hot pointer is one-hot only through reset. An upset, or a
        scan capture without a reset, leaves a line wrong until the next core reset.
@@ -613,11 +614,12 @@ come from the work that followed. The layout figures are those of run r19.
      - high
      - The regions of one family of gates lie side by side round the family's
        centroid. L19d draws every trunk, with 3 router violations left on the drawn
-       trunks (2 on L19e, both on one leaf net of the word-gate block, and 8 on L20);
+       trunks (2 on L19e and on L21, which keeps its drawn trunks, both on one leaf
+       net of the word-gate block, and 8 on L20);
        at half that spacing the tree came out earlier but one part stayed open.
        Trees built for other placements of the same RTL left 1 to 3 parts open or
        trunks over the antenna rule (r20).
-     - Trunk drawing counts and ``make trunk-drawn-check`` (r19, r20): open.
+     - Trunk drawing counts and ``make trunk-drawn-check`` (r19, r20, r21): open.
    * - 51
      - The enable checks leave some faults unseen: a read port's request held high at
        the wrapper's port, a gate that drops only the capture edge of a read port, the
@@ -630,10 +632,10 @@ come from the work that followed. The layout figures are those of run r19.
      - Cells that the tree stage and the antenna repair add after the spare groups can
        stand out of the groups' reach: on L19d and L19e a tree buffer (clkbuf_7_32__f, 238.8 um
        from spare_g077) and an antenna diode (201.5 um), over the 200 um rule, and on
-       L20 19 cells, up to 401.8 um (ANTENNA_968).
+       L20 19 cells, up to 401.8 um (ANTENNA_968). L21 keeps L19e's 2.
      - low
      - Open; the groups' reach pass runs at placement only.
-     - Group map on the routed layout, ``make spare-map-routed`` (r19, r20): fails.
+     - Group map on the routed layout, ``make spare-map-routed`` (r19, r20, r21): fails.
    * - 53
      - Both link reset synchronizers cleared at once on rst_n and ring_rst_n, so a
        port reset alone cleared the register copies and the crossing FIFO between the
@@ -647,8 +649,12 @@ come from the work that followed. The layout figures are those of run r19.
        reset and takes the other port reset through its two flip-flops, and the ring
        node qualifies its read and write actions with the link reset. The interface
        specification gives the edge from which packets fail and reads pass unchanged.
+       Main's layout L21 carries the change as an ECO stage on L19e's routed
+       database, with delay cells that hold each new input path at the other
+       domain's first stage (r21).
      - ``test=reset_traffic`` read cuts (rst_n after byte 1 to 4 of back-to-back reads,
        early and late in the ring_clk cycle), which fail on the earlier RTL, and ``make
        reset-check`` on the synthesized netlist: 691 same-clock pairs before the change
-       and none after (r20). Not covered by a directed case: a write cut at the edges
+       and none after (r20). ``make change-equivalence`` and sign-off's equiv and rtl
+       checks on L21 (r21). Not covered by a directed case: a write cut at the edges
        round the assertion, and the core's copy clearing after ring_rst_n alone.

@@ -29,8 +29,8 @@ eco-handoff`` writes them into build/eco/handoff. On main, ``make handoff``
 writes the views of the layout under work for release 2.0, which is not signed
 off; use release 1.4's views until release 2.0 is. Release 2.0 keeps the pins,
 pin order, outline and macro placement, so what the chip will see change is the
-power (106.71 mW on the workload at the typical corner against 126.13 mW) and the
-timing models.
+power (106.62 mW on the workload at the typical corner against 126.13 mW, run
+r21) and the timing models.
 
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The hand-off checks that
 every view loads in OpenSTA or OpenROAD, that the models have the netlist's
@@ -63,7 +63,11 @@ flip-flops) plus the recovery or setup time, without clock latency. Time them
 in the chip with a ``set_max_delay -ignore_clock_latency`` as well. Each reset
 also reaches the data pin of the other domain's link reset synchronizer, so the
 block times ``rst_n`` against ``ring_clk`` and ``ring_rst_n`` against ``clk``
-with no external delay, and keeps a hold check at that synchronizer alone. The
+with no external delay, and keeps a hold check at that synchronizer alone. On
+main's layout L21, delay cells ahead of those two synchronizers hold that check:
+the earliest arrival at the first stage is 4.31 ns after the ``ring_rst_n`` pin
+and 2.74 ns after the ``rst_n`` pin at ss_100C_1v60, and 1.55 and 0.98 ns at
+ff_n40C_1v95 (run r21). The
 functional models keep the clock latency in the ``scan_out`` arcs, which makes
 them pessimistic against the functional bound on those outputs.
 

@@ -37,6 +37,7 @@ r18_floor_hold_eco (L18)    a49cd6e      sign-off         +0.907     0.00      +
 r19_power_recovery (L19d)   41479c8+     sign-off, FAIL   +0.894     0.00      +0.043     0         0            2,568,787
 r19_power_recovery (L19e)   4cd20ae      sign-off, FAIL   +0.937     0.00      +0.071     0         0            2,568,857
 r20_link_reset (L20)        f5b72a2      sign-off, FAIL   +0.086     0.00      +0.064     0         0            2,578,057
+r21_link_reset_eco (L21)    836464f      sign-off, FAIL   +0.937     0.00      +0.071     0         0            2,568,937
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
@@ -82,3 +83,9 @@ reset asserted at each domain's clock edges, in the working build on f5b72a2.
 It failed electrical, clocks and the record, and the project's clock report
 fails insertion at ss, so it is not a release. Its area is sign-off's cell area,
 4.8634e+05 um2, plus the macros, as in row r19 (L19e).
+
+Row r21 (L21) gives the whole sign-off of layout L21, L19e with the link reset
+change wired into its routed database by the change stage, in the working build
+on 836464f. It failed only the record, and the project's clock report fails
+insertion and skew at ss, so it is not a release. Its area is sign-off's cell
+area, 4.7722e+05 um2, plus the macros, as in row r19 (L19e).
