@@ -413,11 +413,17 @@ patched model test, and the layout figures those of the changed layout, L18
      - high
      - The hold needs PEAK_MEAN 32 or more (any of bits 7 to 5). Below that the block
        behaves as release 1.3.
-     - Model test: at PEAK_MEAN 8 and 31 every hop of a noise step with bursts equals
-       release 1.3's model, and at PEAK_MEAN 40 one realization of a 10 dB noise step
-       (seed 43) gives no descriptor while the floor follows it. Steps up give one
-       descriptor in the window of the step in about 1 in 40 realizations, which the
-       specification states. Bench case noise_step.
+     - Model test: at PEAK_MEAN 8 and 31 every hop of a noise step with bursts
+       equals release 1.3's model, and at PEAK_MEAN 40 one realization of a 10 dB
+       noise step (seed 43) gives no descriptor while the floor follows it. On the
+       model test's noise-step traffic with the step at hop 30 of 38 (seeds 1001 to
+       24999 odd), 319 of 12,000 steps up give one descriptor in the window of the
+       step and 1 gives one 3 windows after it, as release 1.3's model gives. Over
+       80,080 steps up, 40 hops apart with 150 per component below the step (seeds
+       100001 to 116015 odd, 10 steps a run), 2,110 give one in the window of the
+       step and 14 in one of the 5 windows after it, and none follows a step down.
+       The specification states both rates. The model test does not repeat these
+       counts. Bench case noise_step.
    * - 34
      - A burst detected in window n (hops n-1 and n) has its payload in hop n, the
        older half of window n+1, whose peak of about 3 M fails the map-mean test, so

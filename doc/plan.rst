@@ -273,15 +273,17 @@ lies within 1 to 126. A burst counts as found when a descriptor of its window
 gives the delay within 0.5 sample and the Doppler within 0.5 hypothesis step of
 the true values, and at least 95% of such bursts must be found at a per-sample
 SNR of +3 dB with SPAN 1 and +6 dB with SPAN 2, with a 128-sample preamble,
-THRESHOLD 64, PEAK_MEAN 40 and MIN_FLOOR 16. Noise alone must give no
-descriptor. The reference model's test measures these figures.
+THRESHOLD 64, PEAK_MEAN 40 and MIN_FLOOR 16. Noise of constant power alone
+must give no descriptor. The reference model's test measures these figures.
 
 From release 1.4 the same bound holds for weak bursts that follow strong ones:
 +3 dB bursts (SPAN 1, delay 1 to 126, hypothesis -6 to +6) in window n+2, each
 after a +12 dB burst detected in window n whose payload ends with hop n, must be
 found at 95% or more. Across a 10 dB step of the noise at PEAK_MEAN 40, about 1
-step up in 40 gives one descriptor, in the window of the step. At PEAK_MEAN 8
-every descriptor and floor must equal release 1.3's.
+step up in 40 gives one descriptor in the window of the step, and fewer than 1
+in 2,000 give one in one of the 6 windows after it, while the floor rises to
+the new noise. At PEAK_MEAN 8 every descriptor and floor must equal release
+1.3's.
 
 Known limits of the floor hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
