@@ -39,7 +39,7 @@ BASE_ENV := BASE_NETLIST=$(BASE_SYNTH)/bdet.v BASE_CONSTRAINTS=$(BASE_SOURCE)/co
 LAYOUT_COMMON := flow/settings/common.tcl flow/kit.tcl flow/checks.tcl flow/scan.tcl $(BASE_CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
 
 # Show a stage's own progress lines, and the end of its log if it fails
-STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place|cts|route|eco|trunk_draw|trunk_eco|timing|finish|change): |^worst slack|^tns|^Design area'
+STAGE_LINES := grep -E '^(checks|floorplan|macros|pins|pdn|scan|place|cts|route|eco|trunk_draw|trunk_eco|timing|finish|change|room): |^worst slack|^tns|^Design area'
 define run_stage
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }
@@ -56,7 +56,7 @@ $(FLOW_BUILD)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: layout-checks unconstrained-bad grade grade-check synth base-synth link_reset frozen-change frozen-change-check frozen-change-bad change-equivalence floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check trunk-drawn-faults-bad droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-report-placed trunk-pins trunk-pins-bad clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
+.PHONY: layout-checks unconstrained-bad grade grade-check synth base-synth link_reset clock_room frozen-change frozen-change-check frozen-change-bad change-equivalence floorplan place cts groute trunk_draw trunk-drawn-report trunk-drawn-check trunk-drawn-faults-bad droute eco trunk_eco finish gds power-sources power-sources-check frozen-group frozen-group-check frozen-group-empty-bad trunk-report trunk-report-bad trunk-spacing-bad clock-report clock-path-check clock-path-bad clock-report-placed trunk-pins trunk-pins-bad clock-report-bad check-routing check-routing-bad check-floorplan check-floorplan-bad check-floorplan-straps-bad equivalence early picture flow-ci flow-clean FORCE
 FORCE:
 
 # Regenerate the grade from the kit's Liberty
@@ -209,12 +209,30 @@ $(FLOW_BUILD)/finish.odb $(FLOW_BUILD)/finish.def $(FLOW_BUILD)/finish.v &: $(FL
 	$(call run_stage,finish,$(BASE_ENV) $(RUN_LAYOUT) flow/finish.tcl)
 finish: $(FLOW_BUILD)/finish.odb
 
-# Link reset change wired into the base layout, with the design's own constraints, and the final database
+# Link reset change wired into the base layout, with the design's own constraints
 CHANGE_INPUTS := $(FLOW_BUILD)/finish.odb flow/link_reset.tcl flow/settings/change.tcl flow/clock_tree.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) flow/settings/common.tcl flow/kit.tcl flow/checks.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
 $(eval $(call stamp,link_reset,$(CHANGE_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/link_reset_frozen.toml &: $(FLOW_BUILD)/link_reset.stamp
+$(FLOW_BUILD)/link_reset.odb $(FLOW_BUILD)/link_reset.def $(FLOW_BUILD)/link_reset.v $(FLOW_BUILD)/link_reset_nets.txt &: $(FLOW_BUILD)/link_reset.stamp
 	$(call run_stage,link_reset,$(RUN_LAYOUT) flow/link_reset.tcl)
-link_reset: $(FLOW_BUILD)/final.odb
+link_reset: $(FLOW_BUILD)/link_reset.odb
+
+# Clock path pins over the constraints' limit on the link reset layout, from the clock report at the room corner
+ROOM_CORNER = $(shell sed -n 's/^set room_corner //p' flow/settings/clock_room.tcl)
+$(FLOW_BUILD)/clock_room_over.txt: $(FLOW_BUILD)/link_reset.def scripts/clock_report.tcl flow/settings/clock_room.tcl
+	@echo "flow: clock report of link_reset.def at $(ROOM_CORNER)"
+	@rm -f $@.part
+	@-CLOCK_DEF=$(FLOW_BUILD)/link_reset.def CLOCK_CORNER=$(ROOM_CORNER) CLOCK_PATH_OVER=$@.part $(OPENROAD) scripts/clock_report.tcl \
+		> $(FLOW_BUILD)/clock_room_report.log 2>&1
+	@grep -E '^clock_report: (pass|FAIL) clock path slew' $(FLOW_BUILD)/clock_room_report.log || { tail -5 $(FLOW_BUILD)/clock_room_report.log; echo "flow: the clock report of link_reset.def stopped"; exit 1; }
+	@mv -f $@.part $@
+
+# Clock room stage: the room leaves that load a clock net over the clock-path slew limit move to a driver of
+# their own, and the final database
+ROOM_INPUTS := $(FLOW_BUILD)/link_reset.odb $(FLOW_BUILD)/link_reset_nets.txt $(FLOW_BUILD)/clock_room_over.txt $(FLOW_BUILD)/finish.def flow/clock_room.tcl flow/settings/clock_room.tcl flow/settings/change.tcl flow/clock_tree.tcl flow/trunks.tcl flow/trunk_wires.tcl flow/trunk_spacing.tcl $(wildcard $(LAYOUT_HOOKS)/routes.tcl) $(ROUTE_SETTINGS) $(SCENE_INPUTS) flow/settings/common.tcl flow/kit.tcl flow/checks.tcl $(CONSTRAINT_FILES) $(MACRO_VIEW_FILES)
+$(eval $(call stamp,clock_room,$(ROOM_INPUTS),$(RUN_LAYOUT) $(LAYOUT_VERSION)))
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_frozen.toml &: $(FLOW_BUILD)/clock_room.stamp
+	$(call run_stage,clock_room,$(RUN_LAYOUT) flow/clock_room.tcl)
+clock_room: $(FLOW_BUILD)/final.odb
 
 # Merge the drawn cells and macros into the final GDS
 PYTHON ?= python3
@@ -256,18 +274,18 @@ frozen-group-check: $(FLOW_BUILD)/trunk_eco.odb
 		cmp -s $(FLOW_BUILD)/eco.def $(TRUNK_ECO_DEF) || { echo "flow: $(FROZEN_GROUP) holds no group, but $(TRUNK_ECO_DEF) differs from eco.def"; exit 1; }; \
 		echo "flow: the trunk ECO left the layout unchanged, as its empty frozen group says"; fi
 
-# Commit the link reset change's frozen table, which sign-off's frozen check reads
+# Commit the frozen table of the link reset change and the clock room stage, which sign-off's frozen check reads
 FROZEN_CHANGE := signoff/bdet.frozen.toml
-frozen-change: $(FLOW_BUILD)/link_reset_frozen.toml
-	cp $(FLOW_BUILD)/link_reset_frozen.toml $(FROZEN_CHANGE)
+frozen-change: $(FLOW_BUILD)/final_frozen.toml
+	cp $(FLOW_BUILD)/final_frozen.toml $(FROZEN_CHANGE)
 
-# Check that the committed frozen table is the change stage's
+# Check that the committed frozen table is the clock room stage's
 FROZEN_CHANGE_CHECKED ?= $(FROZEN_CHANGE)
-frozen-change-check: $(FLOW_BUILD)/link_reset_frozen.toml
-	@cmp $(FROZEN_CHANGE_CHECKED) $(FLOW_BUILD)/link_reset_frozen.toml && echo "flow: $(FROZEN_CHANGE_CHECKED) matches the change stage"
+frozen-change-check: $(FLOW_BUILD)/final_frozen.toml
+	@cmp $(FROZEN_CHANGE_CHECKED) $(FLOW_BUILD)/final_frozen.toml && echo "flow: $(FROZEN_CHANGE_CHECKED) matches the clock room stage's table"
 
 # Show that the check rejects a table that leaves out one of the change's nets
-frozen-change-bad: $(FLOW_BUILD)/link_reset_frozen.toml
+frozen-change-bad: $(FLOW_BUILD)/final_frozen.toml
 	@mkdir -p $(FLOW_BUILD)/bad
 	@grep -q -x '    "link_reset_core_delay1_out",' $(FROZEN_CHANGE) || { echo "flow: $(FROZEN_CHANGE) names no net link_reset_core_delay1_out"; exit 1; }
 	@grep -v -x '    "link_reset_core_delay1_out",' $(FROZEN_CHANGE) > $(FLOW_BUILD)/bad/frozen_change.toml
@@ -359,6 +377,38 @@ clock-report: $(FLOW_BUILD)/final.def
 		grep '^clock_report:' $(FLOW_BUILD)/clock_report_$$corner.log; \
 		test "$$(cat $(FLOW_BUILD)/clock_report_$$corner.status)" = 0 || status=1; \
 	done; test $$status -eq 0
+
+# Hold every pin of the routed clock networks to the constraints' clock-path slew limit at every corner
+# This is the clock report's clock path item alone, from the logs of clock-report, which it runs first where they
+# are missing or older than the layout; the report's other items are judged by clock-report.
+clock-path-check: $(FLOW_BUILD)/final.def
+	@for corner in $(CLOCK_CORNERS); do \
+		test $(FLOW_BUILD)/clock_report_$$corner.log -nt $(FLOW_BUILD)/final.def || { $(MAKE) --no-print-directory -f flow.mk clock-report > /dev/null; break; }; \
+	done; status=0; for corner in $(CLOCK_CORNERS); do \
+		grep -E '^clock_report: (pass|FAIL) clock path slew' $(FLOW_BUILD)/clock_report_$$corner.log || { echo "flow: no clock path item at $$corner"; status=1; }; \
+		grep -qE '^clock_report: pass clock path slew' $(FLOW_BUILD)/clock_report_$$corner.log || status=1; \
+	done; test $$status -eq 0
+
+# Show that the clock path item rejects a tree buffer too weak for its net
+# The seeded fault weakens the driver of a net of the clk tree that the real layout keeps under the limit at the
+# slow corner, and takes that net's wire out, since the smaller cell's pins no longer meet it.
+BAD_TREE_NET := clknet_7_42__f_clk_spine1_out
+clock-path-bad: $(FLOW_BUILD)/final.def
+	@mkdir -p $(FLOW_BUILD)/bad
+	@test -f $(FLOW_BUILD)/clock_report_ss_100C_1v60.log || { echo "flow: run make clock-report first"; exit 1; }
+	@! grep -qE '^clock_report: over .* on $(BAD_TREE_NET)$$' $(FLOW_BUILD)/clock_report_ss_100C_1v60.log || { echo "flow: the real layout already has $(BAD_TREE_NET) over the limit"; exit 1; }
+	@driver=$$(grep -m 1 -oE '^    - $(BAD_TREE_NET) \( [^ ]+ X \)' $(FLOW_BUILD)/final.def | awk '{ print $$4 }'); \
+	test -n "$$driver" || { echo "flow: no buffer drives $(BAD_TREE_NET)"; exit 1; }; \
+	awk -v driver="$$driver" '/^NETS/ { nets = 1 } nets && /^    - / { tree = ($$2 == "$(BAD_TREE_NET)") } \
+		nets && tree && /^ *(\+ ROUTED|NEW) / { if (/;$$/) print "      ;"; next } \
+		!nets && $$1 == "-" && $$2 == driver { sub(/clkbuf_16/, "clkbuf_1") } { print }' $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/clock_path.def
+	@! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/clock_path.def || { echo "flow: could not weaken the driver of $(BAD_TREE_NET)"; exit 1; }
+	@if CLOCK_DEF=$(FLOW_BUILD)/bad/clock_path.def CLOCK_CORNER=ss_100C_1v60 $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/bad/clock_path.log 2>&1; then \
+		echo "flow: the clock report passed a weak tree buffer"; exit 1; fi
+	@grep -E '^clock_report: FAIL clock path slew' $(FLOW_BUILD)/bad/clock_path.log
+	@grep -qE '^clock_report: over .* on $(BAD_TREE_NET)$$' $(FLOW_BUILD)/bad/clock_path.log || \
+		{ echo "flow: the clock report failed, but not on $(BAD_TREE_NET)"; tail -5 $(FLOW_BUILD)/bad/clock_path.log; exit 1; }
+	@echo "flow: the clock path item rejects a weak tree buffer, as it must"
 
 # Measure clock pin slew, skew and insertion on the placed tree, with wires estimated from the placement
 clock-report-placed: $(FLOW_BUILD)/cts.def
@@ -489,7 +539,7 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
-LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad frozen-change-check frozen-change-bad trunk-pins trunk-pins-bad clock-report-placed trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
+LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad frozen-change-check frozen-change-bad trunk-pins trunk-pins-bad clock-report-placed trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad clock-path-check clock-path-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \

@@ -306,32 +306,6 @@ puts $channel [join $changed_names \n]
 close $channel
 puts "change: routed [llength $changed] nets again, [llength $others] signal nets held"
 
-# Write the frozen table of the change
-# The layout keeps its ports, pins, outline, clock tree and the place of every cell, and every wire but those of
-# the changed nets. Sign-off's placement item leaves fill out, so the fill taken out and laid again is not listed.
-proc toml_list {names} {
-    return "\[\n[join [lmap name $names { format {    "%s",} [string map {\\ \\\\} $name] }] \n]\n\]"
-}
-set channel [open $build_dir/link_reset_frozen.toml w]
-puts $channel "# Frozen table of the link reset change, written by flow/link_reset.tcl; make frozen-change copies it to signoff/"
-puts $channel {[frozen]}
-puts $channel "start = \"$build_dir/finish.def\""
-puts $channel {keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]}
-puts $channel {layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]}
-puts $channel "except = [toml_list $changed_names]"
-puts $channel [join [list "reason = \"the link reset change adds [llength $new_cells] cells into room taken from"\
-    "[llength $removed_fill] fill cells and routes its [llength $changed_names] nets again, which are listed;"\
-    "every other cell keeps its place and every other wire stays\""] " "]
-puts $channel ""
-puts $channel {[[goal]]}
-puts $channel {figure = "cells_added"}
-puts $channel "max = [expr {[llength $new_cells] + [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] LINK_FILL_*]]}]"
-puts $channel ""
-puts $channel {[[goal]]}
-puts $channel {figure = "nets_rerouted"}
-puts $channel "max = [llength $changed_names]"
-close $channel
-
 # Count what the router left
 check_routes $build_dir/link_reset_check.rpt
 set channel [open $build_dir/link_reset_check.rpt]
@@ -359,9 +333,9 @@ foreach {scene corner library} $scene_corners {
     }
 }
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/link_reset.odb
+write_def $build_dir/link_reset.def
+write_verilog $build_dir/link_reset.v
 if {$markers > $base_markers || $antennas || [llength $short]} {
     error "change: $markers router violations ($base_markers on the base layout), $antennas antenna violations,\
         hold short at [llength $short] scenes"

@@ -50,6 +50,8 @@ step change-equivalence make --no-print-directory change-equivalence
 step frozen-change-check make --no-print-directory -f flow.mk frozen-change-check
 step frozen-change-bad make --no-print-directory -f flow.mk frozen-change-bad
 step trunk-spacing-bad make --no-print-directory -f flow.mk trunk-spacing-bad
+step clock-path-check make --no-print-directory -f flow.mk clock-path-check
+step clock-path-bad make --no-print-directory -f flow.mk clock-path-bad
 
 if [ $failed -ne 0 ]; then
     echo "ci: failed steps: ${failed_steps[*]}"

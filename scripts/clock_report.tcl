@@ -150,6 +150,51 @@ foreach clock {clk ring_clk} {
     check [expr {$over == 0}] [format "%s clock pin slew %.3f ns at %s, at most %.2f; %d pins over" $clock $slew $slew_pin $limit $over]
 }
 
+# Hold every pin of the clock networks to the constraints' clock-path limit at this corner
+# The networks run from the clock ports through buffers, inverters and clock gates to the clock pins, and every
+# pin on them counts: drivers, buffer and gate inputs and the clock pins themselves.
+lassign [clock_network] network_cells network_nets
+set path_slews {}
+foreach net $network_nets {
+    set name [$net getName]
+    set sta_net [get_nets -quiet [string map {\\ {}} $name]]
+    if {$sta_net eq ""} {
+        set sta_net [get_nets -quiet $name]
+    }
+    if {$sta_net eq ""} {
+        error "clock_report: timing has no net $name"
+    }
+    set net_pins [get_pins -quiet -of_objects $sta_net]
+    if {[llength $net_pins] != [llength [$net getITerms]]} {
+        error "clock_report: timing finds [llength $net_pins] pins on $name, the layout [llength [$net getITerms]]"
+    }
+    foreach pin $net_pins {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > 1e6} {
+            error "clock_report: no slew at [get_full_name $pin]"
+        }
+        lappend path_slews [list $slew [get_full_name $pin] $name]
+    }
+}
+set path_slews [lsort -real -index 0 -decreasing $path_slews]
+set path_over [lmap entry $path_slews { if {[lindex $entry 0] > $slew_limit} { set entry } else continue }]
+lassign [lindex $path_slews 0] path_slew path_pin
+check [expr {[llength $path_over] == 0}] [format "clock path slew %.3f ns at %s, at most %.2f; %d of %d pins on %d clock nets over" \
+    $path_slew $path_pin $slew_limit [llength $path_over] [llength $path_slews] [llength $network_nets]]
+foreach entry [lrange $path_over 0 19] {
+    puts [format "clock_report: over %.3f ns at %s on %s" {*}$entry]
+}
+# The layout flow's clock room stage reads every pin over the limit, with its net, from CLOCK_PATH_OVER
+if {[info exists ::env(CLOCK_PATH_OVER)]} {
+    set channel [open $::env(CLOCK_PATH_OVER) w]
+    puts $channel "# Clock path pins over [format %.2f $slew_limit] ns at $corner in $routed_def, written by scripts/clock_report.tcl"
+    foreach entry $path_over {
+        puts $channel [format "%.4f %s %s" {*}$entry]
+    }
+    puts $channel "end [llength $path_over]"
+    close $channel
+}
+
 # Report the buffer levels of each tree
 foreach port {clk ring_clk} {
     lassign [clock_depth [[[ord::get_db_block] findBTerm $port] getNet]] buffers gates
