@@ -539,10 +539,13 @@ picture: $(FLOW_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/place.def PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl
 
 # Run the project's own checks of the routed layout, each also on its seeded fault, and keep going past a failure
+# A seeded fault's target passes when its check fails on the seeded copy, and prints the FAIL lines that it found.
 LAYOUT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-straps-bad spare-map-placed spare-map-bad spare-map-routed power-sources-check frozen-group-check frozen-group-empty-bad frozen-change-check frozen-change-bad trunk-pins trunk-pins-bad clock-report-placed trunk-drawn-check trunk-drawn-faults-bad clock-report clock-report-bad clock-path-check clock-path-bad trunk-report trunk-report-bad trunk-spacing-bad check-routing check-routing-bad
 layout-checks: $(FLOW_BUILD)/final.gds
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
-		echo "flow: $$check"; $(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
+		case $$check in *-bad) echo "flow: $$check, a seeded fault: the FAIL lines that it prints are the ones it must find";; \
+			*) echo "flow: $$check";; esac; \
+		$(MAKE) --no-print-directory -f flow.mk $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flow: failed layout checks:$$failed"; exit 1; fi; echo "flow: all layout checks passed"
 
