@@ -583,10 +583,12 @@ come from the work that followed. The layout figures are those of run r19.
        feeding the longest branches' gates from the spine (``feed_from_spine``, off)
        met insertion once (3.379 ns, skew 0.645 ns), but those layouts fail the
        trunk rule or the antenna check (r19). L20, the next RTL laid out anew, has
-       3.838 ns and 0.445 ns routed (r20). Main's layout L21 is L19e with the link
-       reset change wired in, and keeps L19e's tree: 4.362 ns and 0.884 ns (r21).
+       3.838 ns and 0.445 ns routed (r20). L21 is L19e with the link reset change
+       wired in, and keeps L19e's tree: 4.362 ns and 0.884 ns (r21). Main's layout
+       L22 adds the clock room stage, which took 5 room leaves off the net above the
+       latest leaf: 4.180 ns and 0.702 ns (r22).
      - Project clock report on the placed tree and on the routed layout at every
-       corner (r19, r20, r21): fails at ss.
+       corner (r19, r20, r21, r22): fails at ss.
    * - 47
      - A leaf of a dual-port macro's read port carries the read-address registers on
        one face and capture flip-flops on another, and gave 0.155 to 0.159 ns of
@@ -620,12 +622,12 @@ come from the work that followed. The layout figures are those of run r19.
      - high
      - The regions of one family of gates lie side by side round the family's
        centroid. L19d draws every trunk, with 3 router violations left on the drawn
-       trunks (2 on L19e and on L21, which keeps its drawn trunks, both on one leaf
+       trunks (2 on L19e and on L21 and L22, which keep its drawn trunks, both on one leaf
        net of the word-gate block, and 8 on L20);
        at half that spacing the tree came out earlier but one part stayed open.
        Trees built for other placements of the same RTL left 1 to 3 parts open or
        trunks over the antenna rule (r20).
-     - Trunk drawing counts and ``make trunk-drawn-check`` (r19, r20, r21): open.
+     - Trunk drawing counts and ``make trunk-drawn-check`` (r19, r20, r21, r22): open.
    * - 51
      - The enable checks leave some faults unseen: a read port's request held high at
        the wrapper's port, a gate that drops only the capture edge of a read port, the
@@ -638,10 +640,11 @@ come from the work that followed. The layout figures are those of run r19.
      - Cells that the tree stage and the antenna repair add after the spare groups can
        stand out of the groups' reach: on L19d and L19e a tree buffer (clkbuf_7_32__f, 238.8 um
        from spare_g077) and an antenna diode (201.5 um), over the 200 um rule, and on
-       L20 19 cells, up to 401.8 um (ANTENNA_968). L21 keeps L19e's 2.
+       L20 19 cells, up to 401.8 um (ANTENNA_968). L21 and L22 keep L19e's 2.
      - low
      - Open; the groups' reach pass runs at placement only.
-     - Group map on the routed layout, ``make spare-map-routed`` (r19, r20, r21): fails.
+     - Group map on the routed layout, ``make spare-map-routed`` (r19, r20, r21, r22):
+       fails.
    * - 53
      - Both link reset synchronizers cleared at once on rst_n and ring_rst_n, so a
        port reset alone cleared the register copies and the crossing FIFO between the
@@ -664,3 +667,17 @@ come from the work that followed. The layout figures are those of run r19.
        and none after (r20). ``make change-equivalence`` and sign-off's equiv and rtl
        checks on L21 (r21). Not covered by a directed case: a write cut at the edges
        round the assertion, and the core's copy clearing after ring_rst_n alone.
+   * - 54
+     - Room leaves that the tree stage hung beside spare groups on the parent of the
+       nearest leaf load that parent with their wire. On the routed L21, which keeps
+       L19e's tree and its wires, 9 of them on ``clknet_7_42__f_clk_spine1_out`` took its 13 pins to 0.617 ns at
+       ss_100C_1v60, and 3 on ``clknet_7_29__f_clk_spine1_out`` its pins to 0.401 ns,
+       over the constraints' 0.40 ns clock-path limit. The project's clock report held
+       only the clock pins, and sign-off's electrical check here passes those layouts.
+     - high
+     - The clock room stage hangs the room leaves that lie away from such a net's other
+       loads on a clkbuf_16 of their own, on the net's own parent, and redraws the
+       changed trunks (L22). The clock report holds every pin of the clock networks to
+       0.40 ns at every corner.
+     - ``make clock-path-check`` at every corner (worst 0.396 ns at ss on L22) and its
+       seeded fault ``make clock-path-bad``, both in CI (r22).

@@ -64,12 +64,13 @@ in the chip with a ``set_max_delay -ignore_clock_latency`` as well. Each reset
 also reaches the data pin of the other domain's link reset synchronizer, so the
 block times ``rst_n`` against ``ring_clk`` and ``ring_rst_n`` against ``clk``
 with no external delay, and keeps a hold check at that synchronizer alone. On
-main's layout L21, delay cells ahead of those two synchronizers hold that check:
-the earliest arrival at the first stage is 4.31 ns after the ``ring_rst_n`` pin
-and 2.74 ns after the ``rst_n`` pin at ss_100C_1v60, and 1.55 and 0.98 ns at
-ff_n40C_1v95 (run r21). The
-functional models keep the clock latency in the ``scan_out`` arcs, which makes
-them pessimistic against the functional bound on those outputs.
+layout L21, and on main's layout L22, whose clock room stage leaves those paths
+and the clock to those synchronizers as they were, delay cells ahead of them
+hold that check: the earliest arrival at the first stage is 4.31 ns after the
+``ring_rst_n`` pin and 2.74 ns after the ``rst_n`` pin at ss_100C_1v60, and
+1.55 and 0.98 ns at ff_n40C_1v95 (run r21). The functional models keep the
+clock latency in the ``scan_out`` arcs, which makes them pessimistic against
+the functional bound on those outputs.
 
 ``scan_en`` and ``scan_mode`` carry no arcs in either model, because each mode
 holds them constant.
@@ -317,7 +318,11 @@ yet, and the change adds one.
   drive nothing until a change uses them: 28 that the tree builder made for the
   groups with no register near, and 6 added beside groups (``room_leaf_gNNN``).
   They toggle with the clock, and their power is in the block's figure. Time the change
-  again: the new flip-flop's arrival is that of its leaf.
+  again: the new flip-flop's arrival is that of its leaf. On main's layout L22,
+  8 of its room leaves hang on two clkbuf_16 drivers of their own
+  (``room_driver0`` and ``room_driver1``), each on the parent net of the leaves'
+  former driver, so those leaves stay at their level of the tree while their
+  former nets keep within the 0.40 ns clock-path slew limit (run r22).
 * **Used in release 1.4.** The floor hold uses spare_g018_buf0, aoi0 and xor0;
   spare_g012_oai0, aoi0, inv1, nor0 and nor1; spare_g019_oai0, nor0 and xor0;
   and spare_g011_nand1. A nor2 with its B input left on the tie low serves as an

@@ -581,9 +581,11 @@ nothing to change.
 
 Skew must stay within 0.6 ns and insertion within 3.5 ns at every corner with
 the grade's derates, and clock pins within 0.15 ns of slew at the typical corner
-and 0.40 ns at the others. The project's clock report measures them on the tree
-stage's estimated wires and on the routed layout, and the run records give the
-figures.
+and 0.40 ns at the others. Every other pin of the clock networks, from the
+ports through the buffers, inverters and clock gates, stays within the
+constraints' clock-path limit of 0.40 ns at every corner. The project's clock
+report measures all of these on the tree stage's estimated wires and on the
+routed layout, and the run records give the figures.
 
 Resets
 ~~~~~~
@@ -1072,6 +1074,15 @@ on the parent of that leaf (6 on L17), 40 um short of the rule because the trunk
 cell placement can still move leaf drivers by up to 40 um. Stand-ins at every
 group deepened the tree by two levels and took the insertion at the slow corner
 over 3.5 ns.
+
+These room leaves drive nothing, but their wire loads the parent. Where that
+takes a parent's pins over the 0.40 ns clock-path limit at the slow corner on
+the routed layout, the clock room stage hangs the room leaves that lie more than
+40 um outside the box of the parent's other loads on a clkbuf_16 of their own,
+on the parent's own parent net, so that they stay at the level of the tree
+where they were (run r22: 5 of the 9 room leaves of
+``clknet_7_42__f_clk_spine1_out`` and the 3 of
+``clknet_7_29__f_clk_spine1_out``).
 The group map (``scripts/spare_map.tcl``) checks the placed and routed layouts
 for the reach of every logic cell, the ties, the open outputs and the leaf room
 of every group.

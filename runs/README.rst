@@ -38,6 +38,7 @@ r19_power_recovery (L19d)   41479c8+     sign-off, FAIL   +0.894     0.00      +
 r19_power_recovery (L19e)   4cd20ae      sign-off, FAIL   +0.937     0.00      +0.071     0         0            2,568,857
 r20_link_reset (L20)        f5b72a2      sign-off, FAIL   +0.086     0.00      +0.064     0         0            2,578,057
 r21_link_reset_eco (L21)    836464f      sign-off, FAIL   +0.937     0.00      +0.071     0         0            2,568,937
+r22_clock_room (L22)        69b8440      sign-off, FAIL   +0.940     0.00      +0.073     0         0            2,568,983
 ==========================  ===========  ===============  =========  ========  =========  ========  ===========  ==============
 
 A commit marked * is the flow's commit, run on a draft of the RTL from
